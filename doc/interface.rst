@@ -293,9 +293,9 @@ cover partition alone.
 
 ``PASS_STARTED`` and ``PASS_DONE`` count passes, empty ones included, from
 core reset, modulo 2^32. ``STATUS.last_started`` and ``STATUS.last_done``
-hold the tag of the newest pass started and finished. A paint slot may be
-rewritten and committed once ``PASS_STARTED`` has reached the number of the
-last pass that uses it, counted from core reset. A tag alone does not say
+hold the tag of the newest pass started and finished. Staging registers may be written at any time, but a
+paint slot may be committed only once ``PASS_STARTED`` has reached the number
+of the last pass that uses its old paint, counted from core reset. A tag alone does not say
 this when one path is sent for several tiles.
 
 Registers
@@ -422,7 +422,9 @@ Resets
 Both reset pins are asynchronous, active low, and each passes a two-stage
 synchronizer on its own clock, so a reset takes effect two to three rising
 edges after the pin falls and ends two to three edges after the pin rises.
-Everything else is reset synchronously. The layer pipe has no reset.
+Everything else is reset synchronously, so both clocks must run while a
+reset is asserted, and each reset pin must stay low for at least 8 rising
+edges of its own clock. The layer pipe has no reset.
 
 .. list-table::
    :header-rows: 1

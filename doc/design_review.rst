@@ -1,0 +1,172 @@
+Sutri-PFU design review
+=======================
+
+The plan was reviewed before any design work by readers who were given only
+the requirements and the plan, and who worked concrete cases through it step
+by step. Only faults shown with a failing case were kept. The plan was
+corrected for each finding, and the corrected plan is the specification.
+Findings S1 to S4 were raised against the corrected plan and are settled in
+the specification in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At 16 lanes both halves of a block have the same word address. The
+       second half hits the forward register and takes rows 0 and 1 as its
+       own, so each stencil block writes the wrong counts into rows 2 and 3,
+       and a cover block resolves zeros.
+     - serious
+     - The S1 to S2 compare includes the half. A half is next read two cycles
+       after its write, so at 16 lanes the forward register never hits.
+     - bank pipeline model at both lane counts, 16-lane bench run
+       (``tests/run_lanes16.sh``)
+   * - R2
+     - Counted over all cycles, a full-tile rectangle with its cover pass
+       gives about 350 stencil blocks per thousand cycles against 1000,
+       because the credit-limited cover walk (four beats per full block)
+       holds the walker.
+     - serious
+     - The figure is measured over the workload's stencil burst (queue full,
+       ``pix_ready`` high, steady acceptance). The cover pass runs at the
+       pixel port's rate and is outside it.
+     - ``test=workload`` and its throughput figure
+   * - R3
+     - Credits come back when the FIFO pops, before painting. With
+       ``pix_ready`` low after the last pop, the walker starts the next pass
+       and changes the paint, and the stalled beats leave with the new paint
+       and tile.
+     - serious
+     - A pass-start bit travels through the broadcast, the ``cov_`` outputs
+       and the FIFO. The cover holds a next-pass paint and tile register and
+       switches at the pass-start beat.
+     - ``test=backpressure``, pass flow model
+   * - R4
+     - A gradient slot spans several AXI words. A pass that starts between
+       the writes paints with a mix of old and new values, and software
+       cannot see when passes start.
+     - serious
+     - Staging registers with a one-cycle commit per slot, and status of
+       passes started and finished.
+     - ``test=commit``
+   * - R5
+     - West of the hub the central channel carried the broadcast twice
+       (walker to hub, and hub back to mid-bank pins), plus coverage and
+       paint, about 700 nets against about 509 M4 and M6 tracks in 14 um.
+       A channel without logic is also capped at 12 um.
+     - serious
+     - The bank pins move to each bank's inner corner and the broadcast forks
+       at the crossing. Plain channels are at most 12 um. The config
+       registers sit beside the cover, so paint does not cross the die.
+     - top's global route with no overflow, channel-width check
+   * - R6
+     - A 12 um strip gives 328 usable tracks for 272 bus bits plus the
+       stage 2 flops' wiring, clock and power vias, and 272 pins do not fit
+       the M4 positions of 12 um of edge.
+     - serious
+     - Strips of about 18 um, and each half's pins spread over about 40 um
+       of edge on M4 and M6.
+     - top's global route with no overflow, pin placement check
+   * - R7
+     - Outlines sized from synthesized area at 54% and 58% end at 57 to 63%
+       (bank) and 64 to 73% (cover) after hold buffers, taps and the usual
+       growth to routing, while utilization is judged on the final layout.
+     - serious
+     - Utilization is defined on the final routed layout. First estimates
+       carry 15% growth, and outlines are set at RTL freeze from the routed
+       areas of the first full pass.
+     - utilization check on each partition's final layout
+   * - R8
+     - Samples lie on the vertices' 1/16 grid. A quad fanned from
+       (10.375, 8) has a shared edge on x = 10.375 through bank 0's samples.
+       With a strict test neither fan counts them and a seam at 3/4 coverage
+       appears, and with ``E >= 0`` both count them.
+     - serious
+     - Top-left rule. Edge setup subtracts one unit from the origin value of
+       each edge that does not own its boundary, and the banks test
+       ``E >= 0``.
+     - ``test=shared_edge``
+   * - R9
+     - With synchronous reset everywhere, a register behind a closed clock
+       gate keeps its old or random value through reset (paint slots under a
+       configuration reset, walker and bank control).
+     - serious
+     - Every clock gate is forced open while its domain's reset is asserted.
+     - four-state reset check, ``test=core_reset``, ``test=cfg_reset``
+   * - R10
+     - Counters on ``cfg_clk`` that sample one-cycle core strobes count only
+       every second one.
+     - minor
+     - The counters run on ``clk`` and are read across.
+     - ``test=workload``, ``test=random`` (seeds 1 and 2), counters against
+       the reference model
+   * - R11
+     - Flow constraints that hold ``test_mode`` at 1 leave gated flops
+       untimed in shift, so shift hold is not repaired before sign-off.
+     - minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
+       the sign-off modes fix them.
+     - sign-off slack in mode shift
+   * - R12
+     - With only M8 and M9 at the top joined to the partitions' M6, the
+       queue macros (supply pins on M4) and the top's cells have no
+       supply path, and the strip tracks leave out the straps.
+     - minor
+     - M1 and M2 rails and M5 and M6 straps in the top's regions, joined up
+       to M8, M5 straps over the queue macros, and strips of 18 um that
+       include the straps.
+     - sign-off grid check of the top
+   * - S1
+     - A path whose fans all walk no block has no cover block, so its pass
+       never reports completion, or reports it out of order, and a wait on
+       ``PASS_DONE`` hangs.
+     - serious
+     - The empty path issues no cover block and leaves the next-pass
+       register alone. Its pass starts and finishes together once every
+       earlier pass has finished, so the counts and tags advance in path
+       order.
+     - ``test=empty_path``, pass flow model
+   * - S2
+     - A path that spans tiles is sent once per tile with the same tag, so
+       seeing its tag in ``last_started`` does not tell software that its
+       last sending has started and the slot is free.
+     - serious
+     - ``PASS_STARTED`` and ``PASS_DONE`` count passes, empty ones included.
+       A slot may be committed again once ``PASS_STARTED`` has reached the
+       number of the last pass that uses it.
+     - ``test=commit``
+   * - S3
+     - The top's IR-drop run has no stated load from the partitions, so the
+       drops of the two levels cannot be added against 3%.
+     - serious
+     - The top's analysis draws each partition's full power (cells and
+       macros, from the partition's power run at the top's workload) at
+       its supply connections. Each partition's drop is added to the
+       top's drop at that instance, rail by rail.
+     - summed IR check
+   * - S4
+     - The plan does not say whether fan coordinates are signed, so a front
+       end may send negative vertices for a path that leaves the canvas.
+     - minor
+     - Coordinates are unsigned 12.4, 0 to 4095.9375. The front end clips
+       the path, not single vertices, to the canvas. Vertices at both limits
+       are legal.
+     - ``test=random`` (seeds 1 and 2)
+
+The readers also worked through the following and found them sound: the
+fan-to-first-write latency (10 to 12 cycles against 15), forwarding at 32
+lanes at distances 1, 2 and 3 and between stencil and cover, the edge
+function widths and the walker's steps, the sizes of the broadcast and fan
+words, the S2 loop with the derated macro access (about 715 ps with hold
+buffers), the compositor pipe's segments, the crossings between ``clk`` and
+``cfg_clk``, the macro areas and the fit of two facing macro pairs on the
+bank's long edge, the edge pin counts, the queue at full and empty, each
+reset alone, the clear after reset, count wrap, the SLVT cap, the scan chain
+count and the IR split, which is tight inside a bank at about 4.5 to 7 mV of
+its 7 mV.

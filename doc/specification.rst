@@ -1,0 +1,755 @@
+Sutri-PFU specification
+=======================
+
+Sutri-PFU fills vector paths by stencil and cover. The path front end sends
+a path as fan triangles. Each of the four stencil banks owns one of the four
+samples of a pixel, and for each fan the banks add the fan's winding sign to
+an 8-bit count at their samples of the pixels that the fan covers. After the
+last fan of the path, a cover pass reads those counts back, turns them into
+coverage, paints the covered pixels and sends premultiplied pixels to the
+blend unit. The unit works on one 64 x 64 pixel
+tile at a time and runs at 1.0 GHz in ASAP7.
+
+We harden it in three levels: the top ``sutri_pfu``, the bank partition
+``sutri_bank`` (placed four times) and the cover partition ``sutri_cover``.
+What is seen at the ports and registers is defined in *Sutri-PFU
+interface*. This page explains how the unit does it and why it is built
+the way it is.
+
+Data flow
+---------
+
+A fan enters on the west edge, is queued, set up and walked at the top, and
+is broadcast to the four banks at the centre of the die. Coverage leaves the
+banks eastward to the cover partition, which sends pixels out on the east
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Level
+     - Work
+   * - fan queue
+     - top
+     - 64 fans of 128 bits in two ``fakeregfile_64x64`` macros, filled from
+       the fan link
+   * - edge setup
+     - top
+     - vertices relative to the tile, orientation, three edge functions with
+       the top-left bias, bounding box and the first block's edge values, one
+       fan per cycle in three stages
+   * - walker
+     - top
+     - steps the fan's box in 8 x 4 blocks, one block per cycle, and after
+       the last fan of a path walks the path's box again as a cover pass
+   * - broadcast hub
+     - top
+     - one register stage that forks at the crossing of the four banks, so
+       all four banks get the same word in the same cycle
+   * - config registers
+     - top
+     - AXI4-Lite slave on ``cfg_clk``, four paint slots with staging and
+       commit, and status. The counters are kept on ``clk``.
+   * - layer pipe
+     - top
+     - the compositor bus, 544 bits through three register stages
+   * - bank
+     - ``sutri_bank``
+     - edge tests at its sample for 32 pixels, read-modify-write of the
+       counts, and resolve and clear in the cover pass
+   * - cover
+     - ``sutri_cover``
+     - coverage FIFO with credits, merge of the four sample bits, solid or
+       linear gradient paint, 8 pixels per beat to the blend unit
+
+Fan word
+--------
+
+The fan word, its fields and the rasterisation rules are defined in *Sutri-PFU
+interface*, sections "Fan link" and "Rasterisation rules". Fill rule, paint
+slot and tile are taken from the fan that ends the path. The count delta is
+the winding sign alone, because edge setup orients each triangle so that
+its inside is positive.
+
+Fan coordinates are unsigned 12.4 fixed point, from 0 to 4095.9375 pixels.
+There is no sign bit, so a vertex cannot lie left of or above the canvas. A
+front end whose path reaches outside the canvas must clip the path itself to
+the canvas before it fans it, so that each sample on the canvas keeps its
+winding number. Clamping single vertices is not enough, because it moves
+edges across samples that lie inside the canvas. Vertices at 0 and at
+4095.9375 are legal, and the bench uses both.
+
+Edge setup and the walker
+-------------------------
+
+Edge setup works in integer units of 1/16 pixel relative to the tile origin.
+It computes the doubled signed area and swaps ``v1`` and ``v2`` when the
+area is negative. For each edge from ``a`` to ``b`` it forms ``A = ya - yb``,
+``B = xb - xa`` and ``C = xa * yb - xb * ya``. Samples lie on the same 1/16
+grid as the vertices, so a sample exactly on an edge is common. To count such
+a sample exactly once, we apply a top-left rule. An edge that does not own
+its boundary gets a bias of 1 subtracted from its value, and the banks test
+``E >= 0``. Without it, the two fans of a quad both count, or both miss, the
+samples on their shared diagonal.
+
+The box of a fan is the pixel range of its vertices, clipped to the tile.
+The walker sends the blocks of that box in row-major order. For each block it
+broadcasts ``A`` and ``B`` of the three edges and ``E`` at the block's origin
+corner ``(128 * bx, 64 * by)``. It gets the next origin value by adding
+``128 * A`` along a row and ``64 * B`` down a column. Each bank adds
+``A * (16 * col + sx) + B * (16 * row + sy)`` for its sample ``(sx, sy)``
+and its lane. A bank takes its sample offset from its ``bank_id`` input,
+which is tied at the top, because a hardened block is instantiated without
+parameters.
+
+A fan of zero area, or one whose box misses the tile, walks no block but
+still counts for its path. A path's box is the union of the boxes of its
+fans that walk blocks. When the fan with ``end`` has been walked, the walker
+walks that union again as a cover pass.
+
+Example
+~~~~~~~
+
+Take one fan in tile (1, 0), sent with the vertices (68.5, 2.25),
+(72.0, 7.75) and (76.75, 6.5) and ``sign`` 0. The tile origin is x = 64
+pixels, so relative to the tile in 1/16 pixel the vertices are (72, 36),
+(128, 124) and (204, 104). The doubled area is
+``56 * 68 - 88 * 132 = -7808``, so edge setup swaps the last two vertices
+and works with (72, 36), (204, 104), (128, 124) and an area of 7808.
+
+==========  ===========================  =====  =====  ======  ====
+Edge        From, to                     A      B      C       bias
+==========  ===========================  =====  =====  ======  ====
+0           (72, 36) to (204, 104)       -68    132    144     1
+1           (204, 104) to (128, 124)     -20    -76    11984   1
+2           (128, 124) to (72, 36)       88     -56    -4320   0
+==========  ===========================  =====  =====  ======  ====
+
+Only edge 2 has ``A > 0``, so only edge 2 owns its boundary. The pixel box
+is x from 4 to 12 and y from 2 to 7, so the walker sends blocks ``bx`` 0 to 1
+and ``by`` 0 to 1, that is block indices 0, 1, 8 and 9 in four cycles. The
+table gives the broadcast origin values and what each bank finds. A mask bit
+``8 * row + col`` is set for a covered lane.
+
+=====  ========  ====================  ====================================  =========
+Block  (bx, by)  E0, E1, E2 at origin  Covered lanes, banks 0 to 3           Samples
+=====  ========  ====================  ====================================  =========
+0      (0, 0)    143, 11983, -4320     20000000 20000000 c0200000 e0200000   1 1 3 4
+1      (1, 0)    -8561, 9423, 6944     none                                  0 0 0 0
+8      (0, 1)    8591, 7119, -7904     0080c0c0 8080c0e0 000080c0 008080c0   5 7 3 4
+9      (1, 1)    -113, 4559, 3360      030f0300 010f0300 011f0701 00070701   8 7 10 7
+=====  ========  ====================  ====================================  =========
+
+As a check, lane 9 of block 9 in bank 0 (row 1, column 1) has its sample at
+(150, 82) in the tile. Edge 0 gives
+``-113 + (-68) * 22 + 132 * 18 = 767``, and edges 1 and 2 give 2751 and 4288,
+so the lane is covered and its count goes from 0 to 1. The 60 covered
+samples agree with the area, 15.25 pixels times four samples. Block 1 is
+inside the box but covers no sample, and in the cover pass it sends no beat.
+If this fan were the whole path, its cover pass would walk the same four
+blocks and send 10 beats (rows 2 and 3 of block 0 and all four rows of
+blocks 8 and 9).
+
+Bank pipeline
+-------------
+
+The bank is never stalled. A block enters at S0 and its counts are written at
+the end of S2.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+S0     broadcast word registered at the partition boundary
+S1     read address to the four macros, lane edge tests give 32 covered
+       bits, S1 address compared with the S2 address
+S2     count from the forward register on a hit, otherwise from the macro,
+       plus or minus one on covered lanes (stencil) or resolve and zero
+       (cover), written to the macros at the end of S2 and kept in the
+       forward register
+S3     coverage bits and block index registered on the ``cov_`` outputs,
+       cover blocks only
+=====  ==================================================================
+
+Ordering is strict. A fan that touches a sample still being updated by the
+previous block must see that update. A macro read of the word being written
+at the same edge returns the old data, so a block one cycle behind a block on
+the same word would read stale counts. The forward register holds the word
+written at the end of the previous cycle, and that block takes it instead. A
+block two or more cycles behind reads the new data from the macro. The
+forward register is the only bypass, and it works the same way between
+stencil and cover blocks. A cover block right after a stencil block gets the
+updated count, and a stencil block right after a cover block gets zero.
+
+The loop from the forward register through the select and the 8-bit add back
+to the forward register must close in one cycle. The slower path starts at
+the macro read data. With the 10% derate on the macro and hold buffers, it
+is estimated at about 715 ps.
+
+Example at 32 lanes
+~~~~~~~~~~~~~~~~~~~
+
+Blocks X and Y both fall on word 9, Y one cycle behind X, and both add one
+to lane 5, whose count starts at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 18 34 18
+
+   * - Cycle
+     - S0
+     - S1
+     - S2
+     - At the end of the cycle
+     - Forward register
+   * - 1
+     - X
+     -
+     -
+     -
+     -
+   * - 2
+     - Y
+     - X
+     -
+     - X reads word 9 (count 0)
+     -
+   * - 3
+     -
+     - Y, compare hits
+     - X: 0 + 1 = 1
+     - X writes 1, Y reads the old 0
+     -
+   * - 4
+     -
+     -
+     - Y: 1 + 1 = 2
+     - Y writes 2
+     - 1, from X
+   * - 5
+     -
+     -
+     -
+     -
+     - 2, from Y
+
+Without the forward register Y would have used the 0 it read at the end of
+cycle 3 and written 1, losing X's update. Now suppose the block right behind
+Y is on another word and a block Z on word 9 follows it, entering S0 in cycle
+4. Z reads at the end of cycle 5 and gets 2 from the macro, because Y's write
+is complete by then, and its compare does not hit.
+
+Sixteen lanes
+~~~~~~~~~~~~~
+
+``BANK_LANES`` in the package is 32 or 16. It is set after the first
+synthesis to bring the bank closest to its 20,000-cell estimate. At 16 lanes
+each bank takes two cycles for a block, first rows 0 and 1 (macros 0 and 1),
+then rows 2 and 3 (macros 2 and 3), and the walker sends a block every second
+cycle. Both halves of a block carry the same word address, so the S1 to S2
+compare includes the half. Without it, the second half would take the first
+half's rows from the forward register. A half is next read two cycles after
+it was written, so at 16 lanes the forward register never hits.
+
+Clearing after reset
+--------------------
+
+The macros hold unknown data at power-up, so after a core reset each
+bank writes zero to all 128 words, one word per cycle in all four macros at
+once. The bank holds ``cov_clearing`` at 1 until it is done, and the top keeps
+``fan_ready`` at 0 and shows ``clearing`` in ``STATUS`` meanwhile.
+
+Cover pass and flow control
+---------------------------
+
+The cover partition's coverage FIFO holds 8 blocks. The walker starts with 8
+credits after a core reset, sends a cover block only while it holds one, and
+gets one back on each ``crd_return``. Credits return when the FIFO entry is
+taken by the paint pipeline, before the pixels leave. A cover block gives up
+to four beats, one per row, and a beat whose 8-pixel mask is empty is not
+sent. The stencil blocks of later paths follow the cover walk in the same
+broadcast, so they see the cleared counts.
+
+Back-pressure on ``pix_ready`` stalls the paint pipeline. The FIFO then fills,
+the credits run out and the walker waits, and the fan queue fills until
+``fan_ready`` falls. No beat is dropped or reordered.
+
+Pass start and the next-pass register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Credits come back before the painted beats leave, so the walker can start the
+next pass while beats of the previous one are still held by ``pix_ready``.
+We keep the two passes apart with a pass-start bit and a second paint
+register in the cover partition:
+
+1. The walker starts a pass only while ``crd_next_free`` is 1.
+2. At the start it pulses ``pnt_load``, and the top copies the live paint
+   slot named by the path, the tile position and the tag into the cover's
+   next-pass register in that cycle.
+3. The first cover block carries ``pass_start`` through the broadcast, the
+   bank's ``cov_`` outputs and the FIFO.
+4. The cover moves the next-pass register to its current paint when it takes
+   that FIFO entry, and ``crd_next_free`` rises in the next cycle.
+
+The tail of the previous pass keeps its paint and tile even under long
+stalls.
+
+Staging and commit
+~~~~~~~~~~~~~~~~~~
+
+A gradient slot spans six registers, so software cannot update a live slot
+in one write. Software writes the staging registers, then writes ``COMMIT``
+with the slot number, and all six words are copied to the live slot at one
+``cfg_clk`` edge. A pass takes the live slot at one ``clk`` edge, so it sees
+the slot entirely before or entirely after a commit. The exact edges are
+given in *Sutri-PFU interface*, section "Registers".
+
+Status and slot reuse
+~~~~~~~~~~~~~~~~~~~~~
+
+Passes start and finish in path order. The top counts them in
+``PASS_STARTED`` and ``PASS_DONE`` and keeps the tags of the newest pass
+started and finished in ``STATUS``. Software may commit new contents to a
+slot once ``PASS_STARTED`` has reached the number of the last pass that uses
+the old contents, counted from core reset. Tags alone cannot tell this,
+because a path that spans tiles is sent once per tile with the same tag. For
+example, if slot 2 is used by a path sent for three tiles as passes 5, 6 and
+7, the tag shows up as started already at pass 5, but the slot is free only
+when ``PASS_STARTED`` reads 7 or more (compared modulo 2^32).
+
+Empty paths
+~~~~~~~~~~~
+
+A path whose fans all walk no block has an empty box. It issues no cover
+block and leaves the next-pass register alone. Its pass starts and finishes
+together, once every earlier pass has finished (``PASS_DONE`` equal to
+``PASS_STARTED``), and at that edge both counters step and both tags take
+the path's tag. The walker holds the following fans until then, so the
+counters and tags advance in path order. The wait costs at most the drain of
+the pass that is still open, which we accept for a path that draws nothing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Clock
+     - Source
+     - Functional
+     - Shift
+   * - ``clk``
+     - north pin, core clock
+     - 1.0 ns
+     - 10 ns
+   * - ``cfg_clk``
+     - north pin, ``clk`` divided by two in the chip's clock controller,
+       rising edges aligned
+     - 2.0 ns
+     - 10 ns
+
+The two clocks are related and timed together, so there is no synchronizer
+between them. ``cfg_clk`` enters on a separate pin so that the AXI4-Lite
+ports are timed on it at the boundary. Each rising edge of ``cfg_clk`` is
+also a rising edge of ``clk``, so a path from one clock to the other is timed
+over one ``clk`` period, 1.0 ns, in either direction. The crossings are the
+paint words from the live slots into the cover, ``pnt_load`` and the commit,
+and the counters and status read over AXI.
+
+The counters run on ``clk`` and are read across. A counter on ``cfg_clk``
+that samples one-cycle core strobes would miss every second one.
+
+``clk`` enters at the middle of the north edge. Its trunk runs down the
+channel between the bank columns to the crossing and branches from there to
+the four banks, the cover and the top's regions. The branches are balanced
+against the partitions' insertion delays from its timing view.
+``cfg_clk`` has a small separate tree, balanced to ``clk`` at the registers
+that cross between them. Partitions see only ``clk``.
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``cfg_rst_n`` to ``cfg_clk``. Each pin is
+asynchronous and active low, and passes a two-stage synchronizer in its
+domain. Every other register resets synchronously, because the ASAP7 scan
+flop has no asynchronous reset. A register behind a closed clock gate would
+then keep its old value through reset, so every clock gate is forced open
+while its domain's reset is asserted. The partitions get ``rst_n`` as a
+synchronous signal registered at the top.
+
+Either reset can be asserted alone. A core reset clears the queue, the
+pipeline, the counters and the counts, and drops ``fan_ready`` and
+``pix_valid``. The paint slots and the AXI4-Lite port keep working. A
+configuration reset returns the registers to their defaults and holds the
+AXI4-Lite ready signals low, while a pass that has already started keeps its
+paint. No port takes a transfer while the logic behind it is in reset. The
+layer pipe has no reset, no clock gate and no stall, because its bits belong
+to the display and mean nothing to us, so its traffic passes through both
+resets. The full outcome of each reset, and of an access in the first cycle
+after it, is given in *Sutri-PFU interface*, section "Resets".
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 10 ns. The flow's constraints
+leave ``scan_en`` and ``test_mode`` free, so that shift paths are timed and
+get hold repair during the build. The sign-off modes fix them by case
+analysis. Clock gates are the kit's ICG behind ``sutri_clock_gate``, with the
+test enable on ``test_mode``.
+
+Scan is full. Each chain keeps to one level and one clock domain and holds at
+most 400 flops.
+
+=============================  ======  ===========
+Level and domain               Chains  Flop limit
+=============================  ======  ===========
+``sutri_bank`` (each of four)  4       1,600
+``sutri_cover``                12      4,800
+top, ``clk``                   18      7,200
+top, ``cfg_clk``               6       2,400
+=============================  ======  ===========
+
+That makes 52 chains at the top pins. The top's ``clk`` chains carry, among
+others, the layer pipe's 1,632 flops. The ``cfg_clk`` chains carry the paint
+slots, 1,288 flops for the staging and live copies of four slots of 161 bits.
+The ASAP7 scan flop has only a QN output, so chains invert. No chain ends on
+the first stage of a synchronizer, and any flop left off a chain is listed
+with its reason.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 14 36
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Organisation
+   * - fan queue
+     - ``fakeregfile_64x64``, two
+     - 64 x 64
+     - 8.36 x 28.0
+     - one fan across both macros
+   * - bank counts
+     - ``fakeregfile_128x64``, four in each bank
+     - 128 x 64
+     - 8.36 x 33.6
+     - the word is the block index, macro r holds row r of the block as 8
+       counts of 8 bits
+
+All 18 macros sit behind the wrappers ``sutri_sram_64x64`` and
+``sutri_sram_128x64``. We wrote the simulation model ourselves on the LEF's
+pin names, because the kit's model has other ports and ORs its writes. A read
+of the word written at the same edge returns the old data. The Liberty view
+of the macros is typical only, so sign-off derates it by 10% and any figure
+that depends on it is an estimate.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long side east to west, and data flows from west
+to east. The picture shows the plan's first estimate.
+
+.. code-block:: text
+
+            north edge: AXI4-Lite, clk (middle), cfg_clk, resets, scan
+   +--------------------------------------------------------------------------+
+   | north strip, 18 um: compositor bits 0 to 271                             |
+   | stage 1 at the west pins, stage 2 at the middle, stage 3 at the east     |
+   +-----------+-------------------+---+-------------------+---+--------------+
+   |           | macros            |   | macros            |   | config       |
+   | fan pins  | bank0, R0         |   | bank1, MY         |   | registers    |
+   | fan queue |                   |   |                   |   |              |
+   | edge setup|          [bc, cov]|   |[bc, cov]          |   |              |
+   | walker    +-------------------+   +-------------------+   +--------------+
+   |            ==== broadcast ===> hub === coverage =========>| cover        | pixel
+   |           +-------------------+   +-------------------+   |              | pins
+   |           |          [bc, cov]|   |[bc, cov]          |   |              |
+   |           | bank2, MX         |   | bank3, R180       |   |              |
+   |           | macros            |   | macros            |   |              |
+   +-----------+-------------------+---+-------------------+---+--------------+
+   | south strip, 18 um: compositor bits 272 to 543, same stages              |
+   +--------------------------------------------------------------------------+
+       82 um          104 um        12        104 um        12      62 um
+
+   heights, north to south: strip 18, bank row 70, channel 12, bank row 70, strip 18 um
+
+The fan link and both halves of the compositor input are on the west edge,
+and the pixel link and the compositor output on the east edge. AXI4-Lite,
+clocks, resets and scan are on the north edge.
+
+Bank placement
+~~~~~~~~~~~~~~
+
+The bank is hardened once. Its master has the ``bc_`` and ``cov_`` pins at its
+south-east corner, which is the inner corner, and its four macros along its
+north edge. The macros stand in two pairs. In each pair one macro is
+unmirrored with its pins west and one is mirrored with its pins east, and
+the two pin edges face each other across a gap through which the logic
+reaches them. The top places the four copies so that all four inner
+corners meet the crossing.
+
+========  ========  ===================  ============  ==============  =========
+Instance  Quadrant  Orientation          Inner corner  Macro edge      ``bank_id``
+========  ========  ===================  ============  ==============  =========
+bank0     NW        R0                   SE            north           0
+bank1     NE        MY (about y axis)    SW            north           1
+bank2     SW        MX (about x axis)    NE            south           2
+bank3     SE        R180                 NW            south           3
+========  ========  ===================  ============  ==============  =========
+
+The broadcast therefore forks at the crossing into four equal short branches.
+The hub register sits at the crossing if its flops fit there, and otherwise
+at the channel's west mouth with the fork at the crossing. Coverage, about
+140 nets, leaves the crossing eastward to the cover, whose coverage pins face
+west and pixel pins east. The config registers sit in the east band above the
+cover, so the paint words do not cross the die. The fan queue macros stand at
+the west edge, mirrored so that their pins face east.
+
+Channels and strips
+~~~~~~~~~~~~~~~~~~~
+
+Over a partition only M7 is free, and it runs north-south. Every east-west
+net of the top must therefore use a channel or a strip on M2, M4 and M6. The
+channels between the bank columns, between the bank rows and between the
+banks and the cover are plain, at most 12 um wide, and hold only repeaters
+and the hub register. West of the crossing the central channel carries the
+232 broadcast nets and a few control nets, such as the credits and the pass
+start.
+
+The compositor bus takes half its bits through each strip. Each half has its
+stage 1 at the west pins, stage 2 at the middle and stage 3 at the east pins,
+so it keeps exactly three cycles. Each half's 272 pins are spread over about
+40 um of edge on M4 and M6.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid is M8 and M9 over the whole die, joined to the partitions' M6
+straps through M7. Partitions and the top's regions use M1 and M2 rails
+with M5 and M6 straps joined up to M8. M5 straps also cross the fan queue
+macros, whose supply pins are on M4. The strips' track budget below already
+allows for the straps and their vias.
+
+Sizes and margins
+-----------------
+
+Every size in this section is the plan's first estimate. It will be
+replaced at RTL freeze by the routed areas of the first full pass, and the
+outline is fixed then. We take 0.12 um2 per cell with scan, 15% growth from
+synthesis to the routed layout, and the utilization targets below.
+
+Areas
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 18 20 12
+
+   * - Level
+     - Cells and macros (um2)
+     - Needed (um2)
+     - Outline (um)
+     - Utilization
+   * - bank
+     - cells 20,000 x 0.12 x 1.15 = 2,760, macros 4 x 8.36 x 33.6 = 1,124
+     - 3,884 / 0.54 = 7,192
+     - 104 x 70 = 7,280
+     - 53.4%
+   * - cover
+     - cells 18,000 x 0.12 x 1.15 = 2,484
+     - 2,484 / 0.58 = 4,283
+     - 62 x 70 = 4,340
+     - 57.2%
+   * - top logic
+     - cells 17,000 x 0.12 = 2,040, macros 2 x 8.36 x 28.0 = 468
+     - 2,508 / 0.50 = 5,016
+     - west band, strips and east band
+     - about 50%
+
+The bank outline is rounded to 104 x 70 um. The four macros take 33.4 um of
+its north edge plus the pin gaps, and the 70 um height leaves about 36 um of
+logic below them. Both partitions land within two points of their targets. The die height is
+``18 + 70 + 12 + 70 + 18 = 188`` um (strip, bank row, channel, bank row,
+strip). The 2:1 outline then sets the width at 376 um, of which the banks,
+the channels and the cover take ``104 + 12 + 104 + 12 + 62 = 294`` um. The
+remaining 82 um form the west band. The die is 70,688 um2, so the top's
+logic has room to spare, and the strips and channels are set by wiring, not
+by area.
+
+Tracks
+~~~~~~
+
+The ASAP7 technology LEF gives an M4 pitch of 0.048 um and an M6 pitch of
+0.064 um. We count 75% of the tracks as usable, to allow for the M5 and M6
+straps, their vias and the local wiring of the flops in the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 22 10 14 10
+
+   * - Route
+     - Width
+     - M4 + M6 tracks
+     - Usable
+     - Nets
+     - Use
+   * - strip, one half of the compositor bus
+     - 18 um
+     - 375 + 281 = 656
+     - 492
+     - 272
+     - 55%
+   * - strip at 12 um, for comparison
+     - 12 um
+     - 250 + 187 = 437
+     - 328
+     - 272
+     - 83%
+   * - central channel, west of the crossing
+     - 12 um
+     - 250 + 187 = 437
+     - 328
+     - 232 and a few control nets
+     - 71% and up
+
+The central channel is the tighter route. Its control nets add a few points
+to the 71%, and M2 in the channel (333 tracks at a 0.036 um pitch) is the
+reserve. The top's global route with no overflow is the check.
+
+At the west and east edges we keep one free track between pins, so that
+each pin can be reached and the stage 1 and stage 3 flops can sit beside
+them. On 18 um of edge that gives 187 M4 positions, fewer than 272 pins. On
+40 um it gives 416 M4 and 312 M6 positions, 728 in all, and the 272 pins use
+37% of them. Each bank's corner has 275 pins. On M4 with the same spacing,
+the 232 broadcast inputs need ``232 x 0.096 = 22.3`` um of the master's
+east edge, and the 43 coverage outputs need about 4 um of its south edge on
+M5.
+
+Budgets
+-------
+
+================  =====================================================================
+Item              Budget
+================  =====================================================================
+timing            1.0 ns at SS (0.63 V, 100 C) with 30 ps setup and 8 ps hold uncertainty
+                  and 5% OCV, hold met at FF too, worst placed slack no worse than -50 ps
+                  before routing
+port delays       fan 400 ps, pixel 450 ps, compositor 350 ps, AXI4-Lite 1.0 ns on
+                  ``cfg_clk``, each on inputs and outputs of its link
+partition ports   registered on both sides, budgets derived from the floorplan and
+                  closed by each partition alone
+IR drop           3% per rail, 1% in a partition and 2% at the top, macros at 5 mW
+                  (128 x 64) and 3 mW (64 x 64)
+layers            partitions M1 to M6, top M1 to M7, power on M8 and M9
+Vt                SLVT at most 35% of cells at every level, LVT unrestricted
+utilization       bank 54%, cover 58%, as (cells + macros) / core area at the final
+                  routed layout without fill, within two points
+throughput        one block per cycle at 32 lanes
+latency           15 cycles from fan accepted to first block written in every bank
+================  =====================================================================
+
+The partition port budgets follow from the floorplan. Because every
+partition port is registered inside the partition, each boundary path is one
+register-to-register hop from the top to the partition or back, and the
+budget gives each side its share of the cycle.
+
+IR drop
+~~~~~~~
+
+At the nominal 0.7 V, the 3% is 21 mV per rail, of which 7 mV belongs to a
+partition and 14 mV to the top. A partition's drops and the top's drops add,
+so they are analysed together. The top's IR-drop analysis draws each
+partition's full power, cells and macros, at that partition's supply
+connections. The power comes from the partition's power run at the top's
+workload. Each partition's drop is then added to the top's drop at that
+instance, rail by rail, and the sum is held to 3%.
+
+Throughput
+~~~~~~~~~~
+
+The workload run prints ``FIGURE stencil_blocks_per_kcycle`` and
+``FIGURE bank_lanes``. The figure is the number of blocks of the fans accepted
+in a window of steady acceptance, divided by the window's cycles. It is
+measured in the workload's stencil burst, a path of several thousand blocks
+fed with the queue kept full and ``pix_ready`` high. Scaled to 32 lanes it
+must reach 950 blocks per thousand cycles. A cover pass runs at the pixel
+port's rate of 8 pixels per cycle and is not part of the figure. Counting
+all cycles of a stream with cover passes in it would give about 350 for a
+full-tile rectangle, which measures the pixel port rather than the stencil
+path.
+
+Latency
+~~~~~~~
+
+With an empty queue, a fan accepted on the link has its first block written
+in every bank 11 cycles later, against the limit of 15.
+
+=================================  ======
+Step                               Cycles
+=================================  ======
+input register                     1
+queue write and read               2
+edge setup                         3
+walker                             1
+broadcast hub                      1
+bank S0 to S2                      3
+total                              11
+=================================  ======
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The top-level
+testbench is self-checking and is written from this specification
+independently of the RTL. The partitions are tested where they stand,
+through the top's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - What
+     - Where
+   * - ports, registers, counters and pixels against the reference model,
+       vertices at 0 and at 4095.9375
+     - bench runs ``test=workload`` and ``test=random`` (seeds 1 and 2)
+   * - stencil throughput and the activity for power
+     - ``test=workload``
+   * - shared edges on the sample grid of each bank
+     - ``test=shared_edge``
+   * - forwarding at distances 1, 2 and 3, stencil and cover
+     - ``test=forward``, and at 16 lanes the 16-lane bench run
+       (``tests/run_lanes16.sh``)
+   * - passes with different paints under ``pix_ready`` stalls
+     - ``test=backpressure``
+   * - staging, commit and slot reuse
+     - ``test=commit``
+   * - each reset alone in mid-traffic, and the first access after it
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - empty paths between non-empty ones
+     - ``test=empty_path``
+   * - gradient paint
+     - ``test=gradient``
+   * - bank pipeline ordering at both lane counts, walker-to-cover flow
+     - the bank pipeline model and the pass flow model, outside CI
+   * - scan shift through all chains, four-state reset, flat timing
+     - the project's scripts
+   * - utilization, channel widths, pin placement, Vt mix, latency, the
+       layer pipe's three cycles, the summed IR drop
+     - the project's scripts
+   * - timing in every mode and corner, equivalence, clock-domain
+       crossings, power grid, IR drop, DRC and LVS, coverage and mutants
+     - the sign-off command
+
+The model checks, with what they found and what had to be decided for them,
+are described in *Sutri-PFU model check*, and the bench and its runs in
+*Sutri-PFU verification*. CI runs the bench, the early sign-off check of each
+level and the flow through global placement, followed by the equivalence
+check of that netlist. The model checks and the full sign-off run outside CI.
