@@ -303,9 +303,11 @@ Registers
 
 Registers are 32 bits wide at 4-byte aligned addresses. ``s_axi_wstrb``
 selects bytes of a write. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
-An access to an address not listed, or a write to a read-only register, is
-answered with SLVERR (``2'b10``), writes nothing, and reads 0. All other
-accesses answer OKAY.
+An access to an address not listed or not 4-byte aligned, or a write to a
+read-only register, is answered with SLVERR (``2'b10``), writes nothing, and
+reads 0. All other accesses answer OKAY. A read of ``COMMIT`` returns 0, a
+write to it copies a slot only when ``s_axi_wstrb[0]`` is 1, and ``SLOT_KIND``
+holds bit 0 alone.
 
 .. list-table::
    :header-rows: 1
