@@ -1,0 +1,46 @@
+include = "signoff/sutri_pfu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sutri_pfu/synth/sutri_pfu.v"
+def = "build/sutri_pfu/final.def"
+gds = "build/sutri_pfu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sutri_pfu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sutri_pfu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "sutri_bank"
+lef = "build/sutri_bank/views/sutri_bank.lef"
+gds = "build/sutri_bank/final.gds"
+lib = { slow = "build/sutri_bank/views/sutri_bank_SS.lib", typical = "build/sutri_bank/views/sutri_bank_TT.lib", fast = "build/sutri_bank/views/sutri_bank_FF.lib" }
+
+[[macro]]
+name = "sutri_cover"
+lef = "build/sutri_cover/views/sutri_cover.lef"
+gds = "build/sutri_cover/final.gds"
+lib = { slow = "build/sutri_cover/views/sutri_cover_SS.lib", typical = "build/sutri_cover/views/sutri_cover_TT.lib", fast = "build/sutri_cover/views/sutri_cover_FF.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous reset pins, each through a two-stage synchronizer on its own clock"
