@@ -75,7 +75,9 @@
   "model": "model/sutri_model_pkg.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sutri_bank",
+    "sutri_cover"
   ],
   "platform": "asap7",
   "flow": {
