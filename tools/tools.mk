@@ -1,0 +1,15 @@
+# Tool commands for the root Makefile
+
+THREADS ?= 4
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# OpenROAD's command set; the flow scripts use nothing else
+LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_VERSION = laypnr -version
+
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck --config
+
+TOOL_VERSIONS = $(SYNTH_VERSION); $(LAYOUT_VERSION)
