@@ -1,0 +1,102 @@
+# Sutri-PFU: synthesis and layout of the hardened partitions
+
+include tools/tools.mk
+
+LEVELS := sutri_bank sutri_cover
+LEVEL ?= sutri_bank
+B := build
+STAGES := floorplan scan place resize detail
+
+RTL_COMMON := rtl/sutri_pkg.sv rtl/sutri_sram_128x64.sv rtl/sutri_sram_64x64.sv \
+              rtl/sutri_clock_gate.sv rtl/sutri_sync.sv
+RTL_sutri_bank ?= $(RTL_COMMON) $(wildcard rtl/sutri_bank*.sv)
+RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
+
+export FLOW_HOME PDK_ROOT THREADS
+
+.PHONY: all synth floorplan scan place resize detail image ci-flow check-floorplan clean-level FORCE
+.DELETE_ON_ERROR:
+
+all: detail image
+
+# A stamp holds the digest of a step's inputs and is rewritten only when the
+# digest changes, so steps rerun on changed content and never on file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_rules
+$(B)/$(1)/stamp/synth.sha: FORCE
+	$$(call stamp,cat $$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1)*.sdc; $$(TOOL_VERSIONS))
+
+$(B)/$(1)/synth/$(1).v: $(B)/$(1)/stamp/synth.sha
+	@mkdir -p $(B)/$(1)/logs
+	THREADS=$$(THREADS) $$(SYNTHESIZE) $(1) constraints/$(1).sdc $(B)/$(1)/synth.tmp $$(RTL_$(1)) \
+	  > $(B)/$(1)/logs/synth.log 2>&1 || { tail -30 $(B)/$(1)/logs/synth.log; exit 1; }
+	rm -rf $(B)/$(1)/synth && mv $(B)/$(1)/synth.tmp $(B)/$(1)/synth
+	@grep -E "^(cells|registers|area|worst slack)" $(B)/$(1)/synth/results.txt
+
+$(B)/$(1)/stamp/floorplan.sha: $(B)/$(1)/stamp/synth.sha FORCE
+	$$(call stamp,cat $$< flow/lib/common.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/*.tcl constraints/$(1)*.sdc tools/tools.mk)
+$(B)/$(1)/floorplan.odb: $(B)/$(1)/stamp/floorplan.sha | $(B)/$(1)/synth/$(1).v
+
+$(B)/$(1)/stamp/scan.sha: $(B)/$(1)/stamp/floorplan.sha FORCE
+	$$(call stamp,cat $$< flow/lib/scan.tcl)
+$(B)/$(1)/scan.odb: $(B)/$(1)/stamp/scan.sha | $(B)/$(1)/floorplan.odb
+
+$(B)/$(1)/stamp/place.sha: $(B)/$(1)/stamp/scan.sha FORCE
+	$$(call stamp,cat $$< flow/lib/place.tcl flow/lib/chains.tcl)
+$(B)/$(1)/place.odb: $(B)/$(1)/stamp/place.sha | $(B)/$(1)/scan.odb
+
+$(B)/$(1)/stamp/resize.sha: $(B)/$(1)/stamp/place.sha FORCE
+	$$(call stamp,cat $$< flow/lib/resize.tcl)
+$(B)/$(1)/resize.odb: $(B)/$(1)/stamp/resize.sha | $(B)/$(1)/place.odb
+
+$(B)/$(1)/stamp/detail.sha: $(B)/$(1)/stamp/resize.sha FORCE
+	$$(call stamp,cat $$< flow/lib/detail.tcl flow/lib/vt.tcl flow/lib/report.tcl)
+$(B)/$(1)/detail.odb: $(B)/$(1)/stamp/detail.sha | $(B)/$(1)/resize.odb
+
+$(B)/$(1)/stamp/image.sha: $(B)/$(1)/stamp/detail.sha FORCE
+	$$(call stamp,cat $$< flow/lib/image.tcl)
+doc/images/$(1)_placed.png: $(B)/$(1)/stamp/image.sha | $(B)/$(1)/detail.odb
+	cd $(B)/$(1) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) openroad -no_init -no_splash -exit \
+	  $(CURDIR)/flow/lib/image.tcl > logs/image.log 2>&1 || { tail -20 logs/image.log; exit 1; }
+	cp $(B)/$(1)/placed.png $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# every layout step reads the previous step's database and writes its own
+define stage_rule
+$(B)/%/$(1).odb:
+	@mkdir -p $(B)/$$*/logs $(B)/$$*/reports
+	@echo "$$* $(1)"
+	@start=$$$$(date +%s); \
+	LEVEL=$$* STAGE=$(1) $$(LAYOUT) flow/lib/$(1).tcl > $(B)/$$*/logs/$(1).log 2>&1 \
+	  || { tail -40 $(B)/$$*/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(B)/$$*/logs/times.txt
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+synth: $(B)/$(LEVEL)/synth/$(LEVEL).v
+floorplan scan place resize detail: %: $(B)/$(LEVEL)/%.odb
+image: doc/images/$(LEVEL)_placed.png
+
+check-floorplan: $(B)/$(LEVEL)/detail.odb
+	LEVEL=$(LEVEL) $(LAYOUT) scripts/check_floorplan.tcl > $(B)/$(LEVEL)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(B)/$(LEVEL)/logs/check_floorplan.log | head -20; exit 1; }
+	@grep -E "^(utilization|chain|floorplan check)" $(B)/$(LEVEL)/logs/check_floorplan.log
+
+# CI: the bank through placement, with the layout checks. Global placement
+# already stops on open supplies, illegal macros, unmatched or missing
+# constraints; the legal placement costs seconds more and is what the
+# floorplan check reads.
+ci-flow:
+	$(MAKE) LEVEL=sutri_bank detail
+	$(MAKE) LEVEL=sutri_bank check-floorplan
+
+clean-level:
+	rm -rf $(B)/$(LEVEL)
+
+FORCE:

@@ -1,0 +1,8 @@
+# sutri_bank, constraints for synthesis and layout
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan_en and test_mode are left free, so that shift paths get hold repair
+source constraints/sutri_bank_ports.sdc

@@ -1,0 +1,11 @@
+# sutri_cover, sign-off mode shift
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Shift mode: every flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/sutri_cover_ports.sdc

@@ -1,0 +1,15 @@
+# sutri_pfu, sign-off mode shift
+
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Both clocks run at 10 ns in shift, still with rising edges aligned.
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# Shift mode: every flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/sutri_pfu_ports.sdc

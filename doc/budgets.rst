@@ -1,0 +1,176 @@
+Partition budgets
+=================
+
+Every input and output of ``sutri_bank`` and ``sutri_cover`` is registered
+inside the partition, so each crossing between partitions, or between a
+partition and the top, is one register-to-register path of 1.0 ns. We split
+that cycle three ways. The source partition gets its clock-to-output and the
+route to its pin, the top gets the wire and repeaters between the pins, and
+the sink partition gets the route from its pin to its register and the setup
+time. The partition's share is what its SDC leaves it, so each partition
+closes its ports on its own. Port delays count from the mean clock arrival at
+the partition's registers (``at_mean_arrival``), so the budgets hold whatever
+insertion delay the two trees end up with.
+
+Figures used
+------------
+
+The delays below are from the kit's SS Liberty (LVT, 0.63 V, 100 C) and FF
+Liberty for the minimum values. Wires are taken on M4 at 0.020 kOhm and
+0.19 fF per um, so a 60 um segment between repeaters is 1.2 kOhm and
+11.4 fF and adds about 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - SS
+     - FF
+   * - SDFHx1 clock to QN, 4 fF load
+     - 77 ps
+     - 38 ps
+   * - SDFHx1 setup
+     - 37 ps
+     - 16 ps
+   * - BUFx4 repeater driving 60 um (12 fF)
+     - 55 ps
+     - 27 ps
+
+Distances come from the floorplan of the architecture, with the outlines
+below. The four banks meet at the crossing of the plain channels, and each
+bank's ``bc_`` and ``cov_`` pins lie within about 30 um of its inner corner.
+Coverage leaves the crossing eastward past the eastern bank (92.9 um) and one
+12 um channel to the cover's west edge, about 105 um. The walker sits in the
+west band, so the credit and paint nets cross about 300 um of die.
+
+Derivation
+----------
+
+For an input, the top's part is the clock-to-output of its register plus its
+repeaters and wire. For an output it is the repeaters and wire plus the
+capture register's setup, or the sink partition's whole budget where the
+sink is another partition. We give the top two to three times its estimate,
+because its repeaters sit where the channels have room, not where the
+estimate puts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top path
+     - Top estimate
+     - Max delay
+     - Min delay
+   * - bank ``bc_*``, ``bank_id``
+     - hub register at the crossing, one branch buffer, up to 40 um; or hub at
+       the channel's west mouth, two more repeaters
+     - 137 ps at the crossing, 257 ps from the mouth
+     - 300 ps in
+     - 30 ps in
+   * - bank ``cov_*``
+     - one repeater, 105 um, then the cover's 400 ps share
+     - 65 ps
+     - 600 ps out
+     - 0 ps out
+   * - cover ``cov0_*`` to ``cov3_*``
+     - the bank's 400 ps share, one repeater, 105 um
+     - 65 ps
+     - 600 ps in
+     - 30 ps in
+   * - cover ``pnt_*``
+     - walker or config register, five repeaters, 300 um
+     - 377 ps
+     - 500 ps in
+     - 30 ps in
+   * - cover ``crd_*``
+     - five repeaters, 300 um, walker setup
+     - 337 ps
+     - 500 ps out
+     - 0 ps out
+   * - cover ``pix_*``
+     - one buffer to the die's east pins, then the 450 ps outside
+     - 505 ps
+     - 550 ps both ways
+     - 30 ps in, 0 ps out
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - top register or pin, tree over about 200 um with four repeaters
+     - 317 ps
+     - 400 ps in
+     - 30 ps in
+   * - ``scan_in``, ``scan_out``
+     - chain ends at the top's scan pins
+     -
+     - 400 ps both ways
+     - 30 ps in, 0 ps out
+
+The bank-to-cover path shows how the shares add up. The bank gets
+1000 - 600 = 400 ps for its S3 register and the route to its pin, the top
+gets 200 ps for a 65 ps estimate, and the cover gets 1000 - 600 = 400 ps from
+its pin to its input register. Both partitions lose the 30 ps setup
+uncertainty from their share.
+
+The minimum input delay is the fastest top path at FF (38 + 27 = 65 ps for
+the broadcast) less up to 35 ps of clock skew between the top's tree and the
+partition's. An output's minimum of 0 ps is safe, because the receiving
+register's hold time plus 8 ps of uncertainty is below the top's fastest
+repeater. Drivers are the BUFx4 repeater. Loads are 12 fF where a 60 um
+segment starts at the pin (``cov_*``, ``crd_*``) and 4 fF for a short stub
+and one buffer.
+
+``scan_en`` and ``test_mode`` are timed at 1.0 ns in the flow's constraints,
+which leave them free so that the layout sees and repairs shift paths. In the
+sign-off modes they are held by case analysis, and shift runs at 10 ns.
+
+Outlines
+--------
+
+The outlines follow from the synthesized area, the scan flops that replace
+the plain ones (SDFHx1 is 0.0875 um2 larger than DFFHQNx1), 15% growth to the
+routed layout, and the utilization target at the routed layout, counted as
+cells, taps and macros over the core. Both dies are multiples of 0.432 um
+wide and 2.16 um high, so that rows, M4 tracks and the macros' pins line up
+in every mirrored copy, and the core sits 1.08 um inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sutri_bank``
+     - ``sutri_cover``
+   * - synthesized cells
+     - 1320.6 um2, 1511 flops
+     - 3222.9 um2, 4640 flops
+   * - with scan flops
+     - 1452.8 um2
+     - 3628.9 um2
+   * - routed estimate, plus 15%
+     - 1670.7 um2
+     - 4173.2 um2
+   * - taps
+     - 32 um2
+     - 32 um2
+   * - macros
+     - 1123.6 um2 (four 128x64)
+     -
+   * - target utilization
+     - 54%
+     - 58%
+   * - core needed
+     - 5234 um2
+     - 7251 um2
+   * - die, core
+     - 92.88 x 60.48 um, 90.72 x 58.32 um (5290.8 um2)
+     - 83.376 x 92.88 um, 81.216 x 90.72 um (7367.9 um2)
+   * - estimated routed utilization
+     - 53.4%
+     - 57.1%
+
+The bank came out smaller than the first estimate of 104 x 70 um and the
+cover larger than its 62 x 70 um. The bank holds about 10,000 cells instead of
+20,000, and the cover's gradient multipliers make it half again the estimate,
+so the top's floorplan has to be redrawn from these outlines.
+
+In the bank, the four count macros stand against the north edge as two
+pairs. Macros 0 and 2 are mirrored so that their pins face east, toward
+macros 1 and 3, and each pair has 17.3 um of logic between its pin edges.
+Every macro has a 2.16 um halo that holds no rows and no cells.

@@ -1,0 +1,74 @@
+# Scan chains stitched by location after global placement
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    return $bterm
+}
+
+# The flops are taken in a serpentine over the rows, and the sequence is cut
+# into equal chains, so every chain covers a band of the block and each shift
+# step goes to a near neighbour.
+proc stitch_chains {count} {
+    set block [ord::get_db_block]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $row_height}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend flops [list $row $key $inst]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+    set total [llength $flops]
+    set length [expr {($total + $count - 1) / $count}]
+
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+        # chain input
+        set bterm [port_net $block "scan_in\[$chain\]"]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $bterm connect $net
+        }
+
+        foreach member $members {
+            set flop [lindex $member 2]
+            set scan_input [$flop findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $net
+            set output [$flop findITerm QN]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
+                $output connect $net
+            }
+        }
+
+        # chain output, in place of the RTL's tie
+        set bterm [port_net $block "scan_out\[$chain\]"]
+        set old [$bterm getNet]
+        $bterm disconnect
+        $bterm connect $net
+        if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+            foreach iterm [$old getITerms] {
+                set inst [$iterm getInst]
+                if {[string match TIE* [[$inst getMaster] getName]]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            if {![llength [$old getITerms]]} {
+                odb::dbNet_destroy $old
+            }
+        }
+        puts "scan chain $chain: [llength $members] flops"
+    }
+}

@@ -1,0 +1,95 @@
+# Shared set-up of every layout step: kit, libraries, level settings and stage files
+
+set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
+set build_dir build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+
+# kit views
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $lef_dir/fakeregfile_128x64.lef
+read_lef $lef_dir/fakeregfile_64x64.lef
+
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# The kit's thin cells crowd the pins, and flops without a scan twin, latches
+# and clock gates are never added by the layout.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# level settings
+source flow/$level/setup.tcl
+
+# A query in the constraints that finds nothing for one of its patterns
+# stops the step, so that a renamed port or cell can't drop its constraint
+# without notice.
+set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc check_query {query args} {
+    set patterns {}
+    set options {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word in {-filter -of_objects -hsc}} {
+            lappend options $word [lindex $args [incr i]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    if {"-of_objects" ni $options && "-quiet" ni $options} {
+        foreach pattern $patterns {
+            if {![llength [::loose_$query {*}$options -quiet $pattern]]} {
+                error "$query $pattern matches nothing"
+            }
+        }
+    }
+    return [::loose_$query {*}$args]
+}
+
+proc read_constraints {file} {
+    foreach query $::query_commands {
+        rename ::$query ::loose_$query
+        interp alias {} ::$query {} check_query $query
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $::query_commands {
+        interp alias {} ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} { error "$file: $message" }
+}
+
+proc load_stage {name} {
+    global build_dir
+    read_db $build_dir/$name.odb
+    read_constraints constraints/$::level.sdc
+    set_wire_values
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb.tmp
+    write_def $build_dir/$name.def
+    file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
+}
+
+# The kit's clock wire value is about 2.5 times the resistance of M5, where
+# the tree is routed, so clock nets take M5's own values.
+proc set_wire_values {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}

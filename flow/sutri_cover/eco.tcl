@@ -1,0 +1,3 @@
+# sutri_cover ECO edits, applied in order to the routed database
+
+set eco_edits {}

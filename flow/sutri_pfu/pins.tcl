@@ -1,0 +1,48 @@
+# sutri_pfu pins: fan and compositor in on the west, pixels and compositor
+# out on the east, AXI4-Lite, clocks, resets and scan on the north
+
+proc bits {name first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$name\[$bit\]" }
+    return $names
+}
+
+set north_span [list [expr {$die_height - $core_margin - $bus_pin_span}] [expr {$die_height - $core_margin}]]
+set south_span [list $core_margin [expr {$core_margin + $bus_pin_span}]]
+
+# compositor bus
+# Bits 0 to 271 run in the north strip and 272 to 543 in the south strip.
+set north_in [bits cmp_in_data 0 271]
+set south_in [concat [bits cmp_in_data 272 511] [bits cmp_in_side 0 31]]
+set north_out [bits cmp_out_data 0 271]
+set south_out [concat [bits cmp_out_data 272 511] [bits cmp_out_side 0 31]]
+set_io_pin_constraint -pin_names $north_in -region left:[join $north_span -]
+set_io_pin_constraint -pin_names $south_in -region left:[join $south_span -]
+set_io_pin_constraint -pin_names $north_out -region right:[join $north_span -]
+set_io_pin_constraint -pin_names $south_out -region right:[join $south_span -]
+
+# fan link, above the queue macros
+set_io_pin_constraint -pin_names [get_ports fan_*] \
+    -region left:[expr {$queue_top + $macro_halo}]-[expr {[lindex $north_span 0] - 1}]
+
+# pixel link, beside the cover
+lassign [box_um $cover] - - - cover_top
+set_io_pin_constraint -pin_names [get_ports pix_*] \
+    -region right:[expr {[lindex $south_span 1] + 1}]-$cover_top
+
+# AXI4-Lite and its clock and reset, over the config registers
+set_io_pin_constraint -pin_names [get_ports {s_axi_* cfg_clk cfg_rst_n}] \
+    -region top:$cover_x-[expr {$die_width - $core_margin}]
+
+# The clock enters above the channel between the bank columns, where its
+# trunk runs down to the crossing.
+set trunk_x [expr {($bank0_right + $east_column_x) / 2}]
+place_pin -pin_name clk -layer M7 -location [list $trunk_x $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports rst_n] \
+    -region top:[expr {$trunk_x - 6}]-[expr {$trunk_x + 6}]
+
+# scan, over the west band and bank 0
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
+    -region top:$core_margin-[expr {$west_column_x + $bank_width / 2}]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $core_margin

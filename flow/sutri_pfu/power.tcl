@@ -1,0 +1,42 @@
+# sutri_pfu power grid: rails and M5/M6 straps in the top's own regions, M7
+# to M9 over the whole die
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# core grid
+# The M9 straps are the unit's supply pins, where the chip's grid lands.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's rules want the V6 cuts and the V8 cuts further apart than the
+# grid's default arrays put them.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# A partition's supply pins are its own M6 straps, joined to the M7 straps
+# that cross it.
+define_pdn_grid -name partitions -macro -cells {sutri_bank sutri_cover} -halo $partition_halo
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# The queue macros' supply pins are M4 bars across their width, so M5 straps
+# cross them and climb to the core's M6 straps.
+define_pdn_grid -name queue -macro -cells $macro_masters -halo $macro_halo
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
+
+pdngen

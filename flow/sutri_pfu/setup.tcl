@@ -1,0 +1,69 @@
+# sutri_pfu settings
+
+# partition views
+# Each partition comes in as a block from its own run's abstract and SS
+# timing view. PARTITION_VIEWS points all of them at another folder.
+set partitions {sutri_bank sutri_cover}
+foreach partition $partitions {
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+        set view_dir $::env(PARTITION_VIEWS)
+    } else {
+        set view_dir build/$partition
+    }
+    foreach view [list $view_dir/$partition.lef $view_dir/$partition.lib] {
+        if {![file exists $view]} {
+            error "no view $view: run the partition $partition first"
+        }
+    }
+    read_lef $view_dir/$partition.lef
+    read_liberty $view_dir/$partition.lib
+}
+
+# The port budgets name an RVT buffer as the outside driver, so its library
+# is read, and its cells are kept out of the netlist.
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+set_dont_use [get_lib_cells *_ASAP7_75t_R]
+
+# The kit gives M8 and M9 no resistance, which stops power grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# partition outlines
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+lassign [master_size sutri_bank] bank_width bank_height
+lassign [master_size sutri_cover] cover_width cover_height
+
+# outline
+# Both channels are half an M4 pitch under 12 um, because a mirrored bank's
+# pins land on the tracks only when its origin sits half a pitch off the
+# unmirrored one's.
+set core_margin 1.08
+set strip_height 18.0
+set channel_width 11.976
+set cover_channel_width 11.952
+set east_band_width 8.64
+set die_height [expr {2 * $strip_height + 2 * $bank_height + $channel_width}]
+set die_width [expr {2 * $die_height}]
+set utilization_target 50.0
+set place_density 0.45
+
+# macros and halos
+set macro_masters {fakeregfile_64x64}
+set macro_halo 2.16
+set partition_halo 1.08
+
+# compositor pins: each half spreads over this much of its edge
+set bus_pin_span 40.0
+
+# routing
+set top_routing_layer M7
+
+# scan: the top's own chains, numbered after the partitions' 28
+set scan_first_chain 28
+set scan_chains {clk 18 cfg_clk 6}
+
+# Vt mix: the specification's cap is 35% SLVT; layout keeps 30 to leave room for the clock tree and routing repairs
+set slvt_limit 30.0
