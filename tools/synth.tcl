@@ -44,7 +44,7 @@ read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 file mkdir $out_dir
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage -flat > $out_dir/cells.txt

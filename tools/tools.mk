@@ -13,3 +13,6 @@ SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
 
 TOOL_VERSIONS = $(SYNTH_VERSION); $(LAYOUT_VERSION)
+
+# equivalence of a stage's netlist with the RTL
+EQUIVALENCE_CHECK = tools/equivalence.sh
