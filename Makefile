@@ -100,3 +100,11 @@ clean-level:
 	rm -rf $(B)/$(LEVEL)
 
 FORCE:
+
+# netlist of the placed level, and its equivalence with the RTL
+$(B)/%/detail.v: $(B)/%/detail.odb flow/lib/netlist.tcl
+	LEVEL=$* FROM=detail $(LAYOUT) flow/lib/netlist.tcl > $(B)/$*/logs/netlist.log 2>&1 \
+	  || { tail -20 $(B)/$*/logs/netlist.log; exit 1; }
+
+equivalence: $(B)/$(LEVEL)/detail.v
+	$(EQUIVALENCE_CHECK) $(LEVEL) detail $(RTL_$(LEVEL))
