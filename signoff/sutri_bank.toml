@@ -23,3 +23,40 @@ reason = "scan chains are stitched by location after the first global placement"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+# port budgets, derived from the floorplan in the budget notes
+[[timing.port]]
+name = "bc_*"
+input_ns = [0.03, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "bank_id*"
+input_ns = [0.03, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cov_*"
+output_ns = [0.0, 0.6]
+load_ff = 12
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.03, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"

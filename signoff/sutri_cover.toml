@@ -19,3 +19,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# port budgets, derived from the floorplan in the budget notes
+[[timing.port]]
+name = "cov*"
+input_ns = [0.03, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pnt_*"
+input_ns = [0.03, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "crd_*"
+output_ns = [0.0, 0.5]
+load_ff = 12
+
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.03, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.03, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
