@@ -255,7 +255,7 @@ module sutri_cover (
     .in_valid      (beat_valid),
     .in_beat       (beat_pixel),
     .in_last       (beat_last),
-    .in_x          (beat_x),
+    .in_x          ({beat_x, 3'b000}),
     .in_y          (beat_y),
     .in_mask       (beat_mask),
     .in_data       (beat_data),

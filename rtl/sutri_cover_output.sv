@@ -12,7 +12,7 @@ module sutri_cover_output (
   input  logic         in_valid,
   input  logic         in_beat,
   input  logic         in_last,
-  input  logic [8:0]   in_x,
+  input  logic [11:0]  in_x,
   input  logic [11:0]  in_y,
   input  logic [7:0]   in_mask,
   input  logic [255:0] in_data,
@@ -32,13 +32,13 @@ module sutri_cover_output (
 
   logic         skid_valid;
   logic         skid_last;
-  logic [8:0]   skid_x;
+  logic [11:0]  skid_x;
   logic [11:0]  skid_y;
   logic [7:0]   skid_mask;
   logic [255:0] skid_data;
   logic [7:0]   skid_tag;
   logic         out_last;
-  logic [8:0]   out_x;
+  logic [11:0]  out_x;
   logic [7:0]   out_tag;
 
   logic         marker_done;
@@ -113,7 +113,7 @@ module sutri_cover_output (
     end
   end
 
-  assign pix_x = {out_x, 3'b000};
+  assign pix_x = out_x;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
