@@ -72,10 +72,15 @@ set_input_delay {*}$config_outside -min 0 $config_scan_in
 set_output_delay {*}$config_outside -max 400 $config_scan_out
 set_output_delay {*}$config_outside -min 0 $config_scan_out
 
+# resets
 # Both reset pins are asynchronous and each goes straight into a two-stage
 # synchronizer, so their hold check is removed and setup is replaced by a
 # bound on the wire from the pin to the first stage, a quarter of the clk
-# period, which keeps the synchronizers near the north pins.
+# period, which keeps the synchronizers near the north pins. Their input
+# delay names no reference pin, so that the bound starts at the pin and not
+# at the clock tree's mean arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 250 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -1,7 +1,8 @@
-# sutri_pfu floorplan: outline, partitions, queue macros, pins, keep-outs, taps and grid
+# sutri_pfu floorplan
 
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
+source flow/sutri_pfu/query.tcl
 
 read_verilog $build_dir/synth/$level.v
 link_design $level
@@ -16,14 +17,6 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 set block [ord::get_db_block]
-
-proc instances_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
-    }
-    lmap name [lsort -dictionary $found] { [ord::get_db_block] findInst $name }
-}
 
 # The offset of a macro's signal pins from the nearest track of their layer,
 # in database units, for the pins across the layer's direction.
@@ -57,13 +50,9 @@ proc place_on_tracks {inst x y orientation} {
     lassign [$inst getLocation] left bottom
     set left [expr {$left - [track_offset $inst VERTICAL]}]
     set bottom [expr {$bottom - [track_offset $inst HORIZONTAL]}]
+    $inst setPlacementStatus PLACED
     $inst setLocation $left $bottom
     $inst setPlacementStatus FIRM
-}
-
-proc box_um {inst} {
-    set box [$inst getBBox]
-    lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $dbu }
 }
 
 # partitions

@@ -1,5 +1,4 @@
-# sutri_pfu pins: fan and compositor in on the west, pixels and compositor
-# out on the east, AXI4-Lite, clocks, resets and scan on the north
+# sutri_pfu pins
 
 proc bits {name first last} {
     set names {}

@@ -1,5 +1,4 @@
-# sutri_pfu power grid: rails and M5/M6 straps in the top's own regions, M7
-# to M9 over the whole die
+# sutri_pfu power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

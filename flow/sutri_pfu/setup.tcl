@@ -1,27 +1,38 @@
 # sutri_pfu settings
 
 # partition views
-# Each partition comes in as a block from its own run's abstract and SS
-# timing view. PARTITION_VIEWS points all of them at another folder.
+# Each partition comes in as a block, from its own run's abstract and one
+# timing view for each corner of the step. PARTITION_VIEWS points all of them
+# at another folder.
 set partitions {sutri_bank sutri_cover}
 foreach partition $partitions {
-    if {[info exists ::env(PARTITION_VIEWS)]} {
+    if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
         set view_dir $::env(PARTITION_VIEWS)
     } else {
-        set view_dir build/$partition
+        set view_dir build/$partition/views
     }
-    foreach view [list $view_dir/$partition.lef $view_dir/$partition.lib] {
+    set views [list $view_dir/$partition.lef]
+    foreach corner $corners {
+        lappend views $view_dir/${partition}_$corner.lib
+    }
+    foreach view $views {
         if {![file exists $view]} {
             error "no view $view: run the partition $partition first"
         }
     }
     read_lef $view_dir/$partition.lef
-    read_liberty $view_dir/$partition.lib
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$scene $view_dir/${partition}_$corner.lib
+    }
 }
 
 # The port budgets name an RVT buffer as the outside driver, so its library
 # is read, and its cells are kept out of the netlist.
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_R]
 
 # The kit gives M8 and M9 no resistance, which stops power grid analysis.
@@ -37,13 +48,12 @@ lassign [master_size sutri_bank] bank_width bank_height
 lassign [master_size sutri_cover] cover_width cover_height
 
 # outline
-# Both channels are half an M4 pitch under 12 um, because a mirrored bank's
+# The channels are half an M4 pitch under 12 um, because a mirrored bank's
 # pins land on the tracks only when its origin sits half a pitch off the
 # unmirrored one's.
 set core_margin 1.08
 set strip_height 18.0
 set channel_width 11.976
-set cover_channel_width 11.952
 set east_band_width 8.64
 set die_height [expr {2 * $strip_height + 2 * $bank_height + $channel_width}]
 set die_width [expr {2 * $die_height}]
@@ -51,12 +61,18 @@ set utilization_target 50.0
 set place_density 0.45
 
 # macros and halos
+# The queue macros' halo matches the partitions', because tapcell cuts every
+# row at one halo and a wider keep-out would cover the row end caps.
 set macro_masters {fakeregfile_64x64}
-set macro_halo 2.16
+set macro_halo 1.08
 set partition_halo 1.08
 
 # compositor pins: each half spreads over this much of its edge
 set bus_pin_span 40.0
+
+# fill of the fences for the layer pipe stages and the hub
+set pipe_fill 0.6
+set hub_fill 0.6
 
 # routing
 set top_routing_layer M7

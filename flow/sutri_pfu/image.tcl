@@ -1,0 +1,31 @@
+# Picture of a saved sutri_pfu step, drawn from its DEF
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "detail"}]
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
+    set views [list $::env(PARTITION_VIEWS)/sutri_bank.lef $::env(PARTITION_VIEWS)/sutri_cover.lef]
+} else {
+    set views [list build/sutri_bank/views/sutri_bank.lef build/sutri_cover/views/sutri_cover.lef]
+}
+
+foreach lef [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+        $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+        $lef_dir/fakeregfile_64x64.lef {*}$views] {
+    read_lef $lef
+}
+read_def build/sutri_pfu/$stage.def
+
+# blocks, cells and the M7 and M9 straps, without rails, M5, M6 and M8
+set hidden {M1 M2 M3 M4 M5 M6 M8 V1 V2 V3 V4 V5 V6 V7 V8}
+set options {}
+foreach layer $hidden {
+    lappend options "Layers/$layer" false
+}
+set arguments {}
+foreach {control value} $options {
+    lappend arguments -display_option [list $control $value]
+}
+save_image -resolution 0.25 {*}$arguments build/sutri_pfu/$stage.png
+if {$stage eq "detail"} {
+    file copy -force build/sutri_pfu/$stage.png build/sutri_pfu/placed.png
+}

@@ -1,0 +1,190 @@
+# sutri_pfu global placement and scan chains
+
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/chains.tcl
+source flow/lib/report.tcl
+source flow/sutri_pfu/query.tcl
+load_stage scan
+
+set block [ord::get_db_block]
+set geometry [partition_geometry]
+
+proc instances_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc cell_area {instances} {
+    set area 0.0
+    foreach inst $instances {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Keeps a group of cells inside one box and every other cell out of it.
+proc fence {name instances left bottom right top} {
+    if {![llength $instances]} {
+        error "fence $name: no cells"
+    }
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $instances {
+        $group addInst $inst
+    }
+    set fill [expr {100.0 * [cell_area $instances] / (($right - $left) * ($top - $bottom))}]
+    puts [format "fence %s: %d cells in %.2f x %.2f um at (%.2f, %.2f), %.0f%% full" \
+        $name [llength $instances] [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom $fill]
+}
+
+# layer pipe
+# Each half's stage 1 stands at the west pins, stage 2 at the middle of the
+# strip and stage 3 at the east pins, so each of its two long hops is about
+# half the die.
+set site_width 0.054
+foreach half {north south} {
+    lassign [dict get $geometry ${half}_strip] bottom top
+    set bottom [expr {max($bottom + $partition_halo, $core_margin)}]
+    set top [expr {min($top - $partition_halo, $die_height - $core_margin)}]
+    foreach stage {1 2 3} {
+        set flops [instances_named "u_layer_pipe.${half}_stage${stage}*"]
+        set width [expr {[cell_area $flops] / ($top - $bottom) / $pipe_fill}]
+        set width [expr {ceil($width / $site_width) * $site_width}]
+        switch $stage {
+            1 { set left $core_margin }
+            2 { set left [expr {($die_width - $width) / 2}] }
+            3 { set left [expr {$die_width - $core_margin - $width}] }
+        }
+        fence layer_pipe_${half}_$stage $flops $left $bottom [expr {$left + $width}] $top
+    }
+}
+
+# broadcast hub
+# Placed at the crossing, the hub's flops and their 232 nets in and out
+# overflowed the row channel there. The hub stands in the west band instead,
+# in line with the channel's mouth, and the word forks at the crossing.
+lassign [dict get $geometry crossing] - crossing_bottom - crossing_top
+lassign [dict get $geometry west_band] - west_band_right
+set bottom [expr {$crossing_bottom + $partition_halo}]
+set top [expr {$crossing_top - $partition_halo}]
+set right [expr {$west_band_right - $partition_halo}]
+set hub_cells [instances_named u_hub.*]
+set width [expr {[cell_area $hub_cells] / ($top - $bottom) / $hub_fill}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+fence hub $hub_cells [expr {$right - $width}] $bottom $right $top
+
+global_placement -timing_driven -density $place_density
+
+# scan chains
+# The clock port behind a flop, through clock gates and buffers
+proc clock_source {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set clock_pin $iterm }
+            }
+        }
+        set net [$clock_pin getNet]
+    }
+    error "no clock port behind [$flop getName]"
+}
+
+# Links the flops into one chain from scan_in to scan_out of that number,
+# where the scan output takes the place of the RTL's tie.
+proc stitch_chain {index flops} {
+    set block [ord::get_db_block]
+    set bterm [port_net $block "scan_in\[$index\]"]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $bterm connect $net
+    }
+    foreach flop $flops {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
+            $output connect $net
+        }
+    }
+    set bterm [port_net $block "scan_out\[$index\]"]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match TIE* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {![llength [$old getITerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+# The flops of each clock domain are taken in a serpentine over bands of
+# 10.8 um and cut into equal chains, so that each shift step goes to a near
+# neighbour even across the wide die. A synchronizer's first stage is never
+# the last flop of a chain, so that no chain ends on a flop that samples a
+# reset pin.
+set band_height [ord::microns_to_dbu 10.8]
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    dict lappend domains [clock_source $inst] [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+}
+set index $scan_first_chain
+foreach {clock count} $scan_chains {
+    if {![dict exists $domains $clock]} {
+        error "no scan flops on $clock"
+    }
+    set flops [lsort -integer -index 1 [dict get $domains $clock]]
+    set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 2 }]
+    set length [expr {([llength $flops] + $count - 1) / $count}]
+    if {$length > 400} {
+        error "$clock: [llength $flops] flops need chains of $length, over 400"
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        if {[string match *_sync.stage1* [[lindex $members end] getName]]} {
+            set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+        }
+        stitch_chain $index $members
+        puts "scan chain $index ($clock): [llength $members] flops"
+        incr index
+    }
+    dict unset domains $clock
+}
+if {[dict size $domains]} {
+    error "scan flops on clocks without chains: [dict keys $domains]"
+}
+
+check_constrained $build_dir/reports/check_setup.txt
+
+save_stage place
+report_stage place

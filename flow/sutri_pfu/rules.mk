@@ -1,0 +1,62 @@
+# sutri_pfu: the top level, with the partitions read as blocks
+
+TOP_UNITS := sutri_pfu sutri_fan_queue sutri_edge_setup sutri_walker sutri_hub \
+             sutri_config sutri_counters sutri_layer_pipe sutri_top_reset sutri_top_box_range
+RTL_sutri_pfu := $(RTL_COMMON) $(TOP_UNITS:%=rtl/%.sv)
+TOP_BOXES := $(B)/sutri_pfu/boxes/sutri_bank.sv $(B)/sutri_pfu/boxes/sutri_cover.sv
+PARTITION_VIEWS ?=
+TOP_VIEWS := $(if $(PARTITION_VIEWS), \
+    $(wildcard $(PARTITION_VIEWS)/sutri_bank*.lef $(PARTITION_VIEWS)/sutri_bank_*.lib \
+               $(PARTITION_VIEWS)/sutri_cover*.lef $(PARTITION_VIEWS)/sutri_cover_*.lib), \
+    $(foreach level,sutri_bank sutri_cover,$(B)/$(level)/views/$(level).lef $(B)/$(level)/views/$(level)_SS.lib))
+export PARTITION_VIEWS
+
+# The partitions are built in their own runs, so the top reads their RTL
+# marked as black boxes and keeps only their ports.
+$(B)/sutri_pfu/boxes/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	sed 's/^module $*\b/(* blackbox *)\nmodule $*/' $< > $@
+
+$(B)/sutri_pfu/stamp/synth.sha: FORCE
+	$(call stamp,cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc; $(TOOL_VERSIONS))
+
+$(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
+	@mkdir -p $(B)/sutri_pfu/logs
+	THREADS=$(THREADS) $(SYNTHESIZE) sutri_pfu constraints/sutri_pfu.sdc $(B)/sutri_pfu/synth.tmp \
+	  $(RTL_sutri_pfu) $(TOP_BOXES) > $(B)/sutri_pfu/logs/synth.log 2>&1 \
+	  || { tail -30 $(B)/sutri_pfu/logs/synth.log; exit 1; }
+	rm -rf $(B)/sutri_pfu/synth && mv $(B)/sutri_pfu/synth.tmp $(B)/sutri_pfu/synth
+	@grep -i "^ *total\|cells" $(B)/sutri_pfu/synth/results.txt | head -5
+
+# layout stages: the top's own scripts where it differs from a partition
+TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/sutri_pfu/setup.tcl flow/sutri_pfu/query.tcl \
+              constraints/sutri_pfu*.sdc tools/tools.mk
+define top_stage
+$(B)/sutri_pfu/stamp/$(1).sha: $(B)/sutri_pfu/stamp/$(2).sha FORCE
+	$$(call stamp,cat $$< $(3) $$(TOP_COMMON) $$(TOP_VIEWS))
+
+$(B)/sutri_pfu/$(1).odb: $(B)/sutri_pfu/stamp/$(1).sha | $(4)
+	@mkdir -p $(B)/sutri_pfu/logs $(B)/sutri_pfu/reports
+	@echo "sutri_pfu $(1)"
+	@start=$$$$(date +%s); \
+	LEVEL=sutri_pfu STAGE=$(1) $$(LAYOUT) $(firstword $(3)) > $(B)/sutri_pfu/logs/$(1).log 2>&1 \
+	  || { tail -40 $(B)/sutri_pfu/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(B)/sutri_pfu/logs/times.txt
+endef
+$(eval $(call top_stage,floorplan,synth,flow/sutri_pfu/floorplan.tcl flow/sutri_pfu/pins.tcl flow/sutri_pfu/power.tcl,$(B)/sutri_pfu/synth/sutri_pfu.v $(TOP_VIEWS)))
+$(eval $(call top_stage,scan,floorplan,flow/lib/scan.tcl,$(B)/sutri_pfu/floorplan.odb))
+$(eval $(call top_stage,place,scan,flow/sutri_pfu/place.tcl flow/lib/chains.tcl flow/lib/report.tcl,$(B)/sutri_pfu/scan.odb))
+$(eval $(call top_stage,resize,place,flow/lib/resize.tcl flow/lib/report.tcl,$(B)/sutri_pfu/place.odb))
+$(eval $(call top_stage,detail,resize,flow/lib/detail.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/resize.odb))
+$(eval $(call top_stage,clock,detail,flow/sutri_pfu/clock.tcl flow/lib/report.tcl,$(B)/sutri_pfu/detail.odb))
+$(eval $(call top_stage,route,detail,flow/sutri_pfu/route.tcl,$(B)/sutri_pfu/detail.odb))
+
+doc/images/sutri_pfu_placed.png: $(B)/sutri_pfu/stamp/detail.sha flow/sutri_pfu/image.tcl | $(B)/sutri_pfu/detail.odb
+	LEVEL=sutri_pfu QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  flow/sutri_pfu/image.tcl > $(B)/sutri_pfu/logs/image.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/image.log; exit 1; }
+	cp $(B)/sutri_pfu/placed.png $@
+
+.PHONY: top top-clock top-route
+top: $(B)/sutri_pfu/detail.odb doc/images/sutri_pfu_placed.png
+top-clock: $(B)/sutri_pfu/clock.odb
+top-route: $(B)/sutri_pfu/route.odb
