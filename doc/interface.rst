@@ -613,4 +613,7 @@ The coverage FIFO holds 8 blocks, and the walker starts with 8 credits after
 a core reset. It sends a cover block only while it holds a credit, and gets a
 credit back on each ``crd_return``. The cover moves the next-pass register to
 its current paint when it takes the FIFO entry with ``pass_start``, and
-``crd_next_free`` rises in the next cycle.
+``crd_next_free`` rises in the next cycle. Every row carries the paint and
+tile of its own pass through the paint pipeline, so a row of the previous
+pass that is still waiting for ``pix_ready`` keeps its paint when the next
+pass starts.
