@@ -8,6 +8,7 @@ SYNTH_VERSION = gatesyn --version
 # OpenROAD's command set; the flow scripts use nothing else
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION = laypnr -version
+LAYOUT_OPTIONS = tools/layout_options.tcl
 
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
