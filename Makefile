@@ -5,16 +5,16 @@ include tools/tools.mk
 LEVELS := sutri_bank sutri_cover
 LEVEL ?= sutri_bank
 B := build
-STAGES := floorplan scan place resize detail
+STAGES := floorplan scan place resize detail cts groute droute final
 
 RTL_COMMON := rtl/sutri_pkg.sv rtl/sutri_sram_128x64.sv rtl/sutri_sram_64x64.sv \
               rtl/sutri_clock_gate.sv rtl/sutri_sync.sv
 RTL_sutri_bank ?= $(RTL_COMMON) $(wildcard rtl/sutri_bank*.sv)
 RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
-export FLOW_HOME PDK_ROOT THREADS
+export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS
 
-.PHONY: all synth floorplan scan place resize detail image ci-flow check-floorplan clean-level FORCE
+.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: detail image
@@ -58,6 +58,22 @@ $(B)/$(1)/stamp/detail.sha: $(B)/$(1)/stamp/resize.sha FORCE
 	$$(call stamp,cat $$< flow/lib/detail.tcl flow/lib/vt.tcl flow/lib/report.tcl)
 $(B)/$(1)/detail.odb: $(B)/$(1)/stamp/detail.sha | $(B)/$(1)/resize.odb
 
+$(B)/$(1)/stamp/cts.sha: $(B)/$(1)/stamp/detail.sha FORCE
+	$$(call stamp,cat $$< flow/lib/cts.tcl flow/lib/clocks.tcl $$(LAYOUT_OPTIONS))
+$(B)/$(1)/cts.odb: $(B)/$(1)/stamp/cts.sha | $(B)/$(1)/detail.odb
+
+$(B)/$(1)/stamp/groute.sha: $(B)/$(1)/stamp/cts.sha FORCE
+	$$(call stamp,cat $$< flow/lib/groute.tcl flow/lib/ports.tcl)
+$(B)/$(1)/groute.odb: $(B)/$(1)/stamp/groute.sha | $(B)/$(1)/cts.odb
+
+$(B)/$(1)/stamp/droute.sha: $(B)/$(1)/stamp/groute.sha FORCE
+	$$(call stamp,cat $$< flow/lib/droute.tcl)
+$(B)/$(1)/droute.odb: $(B)/$(1)/stamp/droute.sha | $(B)/$(1)/groute.odb
+
+$(B)/$(1)/stamp/final.sha: $(B)/$(1)/stamp/droute.sha FORCE
+	$$(call stamp,cat $$< flow/lib/final.tcl)
+$(B)/$(1)/final.odb: $(B)/$(1)/stamp/final.sha | $(B)/$(1)/droute.odb
+
 $(B)/$(1)/stamp/image.sha: $(B)/$(1)/stamp/detail.sha FORCE
 	$$(call stamp,cat $$< flow/lib/image.tcl)
 doc/images/$(1)_placed.png: $(B)/$(1)/stamp/image.sha | $(B)/$(1)/detail.odb
@@ -66,6 +82,43 @@ doc/images/$(1)_placed.png: $(B)/$(1)/stamp/image.sha | $(B)/$(1)/detail.odb
 	cp $(B)/$(1)/placed.png $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Views for the top, each corner in a run of its own. They come from the
+# routed database, or from an earlier stage named in VIEW_STAGE while the
+# partition is not yet routed.
+VIEW_STAGE ?= final
+VIEW_CORNERS := SS TT FF
+
+define view_rules
+$(B)/$(1)/stamp/views.sha: $(B)/$(1)/stamp/$(VIEW_STAGE).sha FORCE
+	$$(call stamp,echo $(VIEW_STAGE); cat $$< flow/lib/views.tcl)
+
+$(B)/$(1)/views/$(1)_%.lib: $(B)/$(1)/stamp/views.sha | $(B)/$(1)/$(VIEW_STAGE).odb
+	@mkdir -p $(B)/$(1)/views $(B)/$(1)/logs
+	LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) $$(LAYOUT) flow/lib/views.tcl \
+	  > $(B)/$(1)/logs/views_$$*.log 2>&1 || { tail -30 $(B)/$(1)/logs/views_$$*.log; exit 1; }
+
+$(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/$(1)_SS.lib
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# GDS from the final DEF. The register files have no layout and stay black
+# boxes.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+           asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+           fakeregfile_128x64.lef fakeregfile_64x64.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+             asap7sc7p5t_28_R_220121a.gds)
+
+$(B)/%/final.def: $(B)/%/final.odb ;
+
+$(B)/%/final.gds: $(B)/%/final.def flow/lib/gds.py
+	klayout -zz -rd design=$* -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEF)" \
+	  -rd cell_gds="$(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
+	  -r flow/lib/gds.py > $(B)/$*/logs/gds.log 2>&1 || { tail -20 $(B)/$*/logs/gds.log; exit 1; }
+	@grep "^gds:" $(B)/$*/logs/gds.log
 
 # every layout step reads the previous step's database and writes its own
 define stage_rule
@@ -80,7 +133,10 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 
 synth: $(B)/$(LEVEL)/synth/$(LEVEL).v
-floorplan scan place resize detail: %: $(B)/$(LEVEL)/%.odb
+floorplan scan place resize detail cts groute droute: %: $(B)/$(LEVEL)/%.odb
+final: $(B)/$(LEVEL)/final.odb $(B)/$(LEVEL)/final.gds
+gds: $(B)/$(LEVEL)/final.gds
+views: $(VIEW_CORNERS:%=$(B)/$(LEVEL)/views/$(LEVEL)_%.lib) $(B)/$(LEVEL)/views/$(LEVEL).lef
 image: doc/images/$(LEVEL)_placed.png
 
 check-floorplan: $(B)/$(LEVEL)/detail.odb
@@ -108,3 +164,7 @@ $(B)/%/detail.v: $(B)/%/detail.odb flow/lib/netlist.tcl
 
 equivalence: $(B)/$(LEVEL)/detail.v
 	$(EQUIVALENCE_CHECK) $(LEVEL) detail $(RTL_$(LEVEL))
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh

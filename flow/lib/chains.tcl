@@ -8,6 +8,32 @@ proc port_net {block name} {
     return $bterm
 }
 
+# The tie that held a scan output low reaches the port through a buffer
+# from synthesis, so the whole unloaded cone of ties and buffers goes.
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        set driver [$iterm getInst]
+    }
+    set inputs {}
+    if {$driver ne "" && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
 # The flops are taken in a serpentine over the rows, and the sequence is cut
 # into equal chains, so every chain covers a band of the block and each shift
 # step goes to a near neighbour.
@@ -58,16 +84,8 @@ proc stitch_chains {count} {
         set old [$bterm getNet]
         $bterm disconnect
         $bterm connect $net
-        if {$old ne "NULL" && ![llength [$old getBTerms]]} {
-            foreach iterm [$old getITerms] {
-                set inst [$iterm getInst]
-                if {[string match TIE* [[$inst getMaster] getName]]} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {![llength [$old getITerms]]} {
-                odb::dbNet_destroy $old
-            }
+        if {$old ne "NULL"} {
+            remove_unloaded $old
         }
         puts "scan chain $chain: [llength $members] flops"
     }

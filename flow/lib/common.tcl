@@ -15,15 +15,27 @@ read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef_dir/fakeregfile_128x64.lef
 read_lef $lef_dir/fakeregfile_64x64.lef
 
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Liberty of each corner that the step names in corners, SS by default.
+# The register files have one typical view, which serves every corner
+# under the derates of the constraints.
+if {![info exists corners]} {
+    set corners SS
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$scene $lib_dir/fakeregfile_128x64.lib
+    read_liberty {*}$scene $lib_dir/fakeregfile_64x64.lib
+}
 
 # The kit's thin cells crowd the pins, and flops without a scan twin, latches
 # and clock gates are never added by the layout.
@@ -31,6 +43,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # level settings
 source flow/$level/setup.tcl
+
+# Options that only the installed layout tool knows come from the file that
+# LAYOUT_OPTIONS names, and are empty elsewhere.
+proc tool_options {step} {
+    return {}
+}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+    source $::env(LAYOUT_OPTIONS)
+}
 
 # A query in the constraints that finds nothing for one of its patterns
 # stops the step, so that a renamed port or cell can't drop its constraint
@@ -73,11 +94,16 @@ proc read_constraints {file} {
     if {$failed} { error "$file: $message" }
 }
 
+# Behind the clock tree the constraints count port delays from the mean
+# arrival at the registers, so the wires are estimated before they are read.
 proc load_stage {name} {
     global build_dir
     read_db $build_dir/$name.odb
-    read_constraints constraints/$::level.sdc
     set_wire_values
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        estimate_parasitics -placement
+    }
+    read_constraints constraints/$::level.sdc
 }
 
 proc save_stage {name} {

@@ -1,14 +1,29 @@
-# Figures of a saved step: slack at SS, utilization, cells and Vt mix
+# Figures of a saved step: slack at each corner, utilization, cells and Vt mix
 
-proc report_stage {name} {
+# Wires are estimated from the placement unless the step names its own
+# parasitics (global_routing, or none where extracted ones are loaded).
+proc report_stage {name {parasitics placement}} {
     global build_dir utilization_target
     set block [ord::get_db_block]
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+    }
 
     # timing
     set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set corner_figures {}
+    if {[llength [sta::scenes]] > 1} {
+        foreach scene [sta::scenes] {
+            set corner [$scene name]
+            foreach {key side} {setup max hold min} {
+                lappend corner_figures \
+                    ${key}_wns_ps_$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]] \
+                    ${key}_tns_ps_$corner [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+            }
+        }
+    }
     report_checks -path_delay max -group_path_count 20 -format end \
         > $build_dir/reports/${name}_setup_ends.txt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
@@ -18,7 +33,7 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > $build_dir/reports/${name}_electrical.txt
 
-    # cells, taps and macros
+    # cells, taps and macros, without fill
     set cells 0
     set cell_area 0.0
     set slvt 0
@@ -33,6 +48,8 @@ proc report_stage {name} {
         if {[$master isBlock]} {
             incr macros
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            continue
         } elseif {[string match TAPCELL* [$master getName]]} {
             incr taps
             set tap_area [expr {$tap_area + $area}]
@@ -52,6 +69,7 @@ proc report_stage {name} {
         setup_wns_ps [format %.1f $setup_wns] \
         setup_tns_ps [format %.1f $setup_tns] \
         hold_wns_ps [format %.1f $hold_wns] \
+        {*}$corner_figures \
         cells $cells \
         flops $flops \
         slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \

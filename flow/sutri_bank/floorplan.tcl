@@ -31,9 +31,25 @@ set places [list \
     [list [expr {$core_right - 2 * $macro_width - $pair_gap}] MY] \
     [list [expr {$core_right - $macro_width}] R0]]
 
+# The pins are 24 nm wide on the macro's edge and the M4 keep-out starts
+# 100 nm inside it. The router reaches them with a via on an M3 track, so the
+# edge is set 1 nm inside a track: a track just inside the pin puts the via's
+# metal within spacing of the keep-out.
+set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_step
+set m3_origin [microns $m3_origin]
+set m3_step [microns $m3_step]
+
 foreach inst $macros place $places {
     lassign $place x orientation
-    set x [expr {$core_left + floor(($x - $core_left) / 0.054 + 1e-6) * 0.054}]
+    if {$orientation eq "MY"} {
+        set edge [expr {$x + $macro_width}]
+        set edge [expr {$m3_origin - 0.001 + floor(($edge - $m3_origin + 0.001) / $m3_step + 1e-6) * $m3_step}]
+        set x [expr {$edge - $macro_width}]
+    } else {
+        set x [expr {$m3_origin + 0.001 + floor(($x - $m3_origin - 0.001) / $m3_step + 1e-6) * $m3_step}]
+    }
+    set x [expr {round($x * 1000) / 1000.0}]
     place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }

@@ -32,3 +32,17 @@ set inner_corner {east north}
 set corner_reach 48.0
 set clock_side west
 set macro_edge north
+
+# timing repair behind the tree: the hold margin covers the few ps that flat
+# timing of the assembled top reads worse inside a partition
+set setup_margin 10
+set hold_margin 10
+
+# routing: detailed routing starts within route_slack_floor ps of closure,
+# and stops after route_time_limit seconds
+set routing_adjustment 0.25
+set route_slack_floor -15.0
+set route_iterations 64
+set route_time_limit 1800
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set port_buffer BUFx4_ASAP7_75t_L

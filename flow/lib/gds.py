@@ -1,0 +1,50 @@
+# GDS of a level: its DEF with the kit's cell layouts merged in
+
+import re
+import sys
+
+import pya
+
+# The LEF files are named in full here, because the technology file's own
+# path counts from the DEF's folder, and a GDS streamed without them loses
+# its vias with only a warning.
+tech = pya.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+
+# cells from the LEF are emptied and take their drawn layout from the GDS
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in cell_gds.split():
+    layout.read(gds)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(design).copy_tree(top)
+
+errors = 0
+allowed = re.compile(allow_empty) if allow_empty else None
+for cell in merged.each_cell():
+    if not cell.is_empty():
+        continue
+    if allowed and allowed.match(cell.name):
+        print(f"gds: {cell.name} has no layout and stays a black box")
+    else:
+        print(f"gds: error: {cell.name} has no layout")
+        errors += 1
+for cell in merged.top_cells():
+    if cell.name != design:
+        print(f"gds: error: {cell.name} is placed nowhere")
+        errors += 1
+
+if errors:
+    sys.exit(1)
+merged.write(out_file)
+print(f"gds: wrote {out_file}")

@@ -1,0 +1,61 @@
+# A buffer at every signal port
+
+# Repair takes out buffers that it finds useless, port buffers among them,
+# and sign-off wants a cell between each switching port and the logic. A
+# port left bare gets a buffer placed at its pin, and the next legalization
+# moves it into the rows.
+proc buffer_bare_ports {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} continue
+        set loads {}
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {![llength $loads] || [is_clock_port [$bterm getName]]} continue
+            if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+        } else {
+            if {[llength $drivers] == 1 && ![llength $loads] && [llength [$net getBTerms]] == 1
+                && [string match BUF* [[[lindex $drivers 0] getMaster] getName]]} continue
+        }
+
+        set label [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        set outer [odb::dbNet_create $block port_$label]
+        set buffer [odb::dbInst_create $block $master port_buffer_$label]
+        $bterm disconnect
+        $bterm connect $outer
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $outer
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    global_connect
+    puts "ports: $added buffers added"
+}
+
+proc is_clock_port {name} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $name} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
