@@ -173,6 +173,27 @@ module sutri_pfu
   logic        crd_next_free;
   logic        crd_pass_done;
   logic [7:0]  crd_done_tag;
+  logic        cover_return;
+  logic        cover_next_free;
+  logic        cover_pass_done;
+  logic [7:0]  cover_done_tag;
+
+  // credit return register
+  // The credit wires cross the die from the cover to the walker, so they are
+  // registered on arrival and the walker's logic starts from a flop.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      crd_return <= 1'b0;
+      crd_next_free <= 1'b0;
+      crd_pass_done <= 1'b0;
+      crd_done_tag <= '0;
+    end else begin
+      crd_return <= cover_return;
+      crd_next_free <= cover_next_free;
+      crd_pass_done <= cover_pass_done;
+      crd_done_tag <= cover_done_tag;
+    end
+  end
   logic        pnt_load;
   logic [1:0]  pnt_slot;
   logic [5:0]  pnt_tile_x;
@@ -424,10 +445,10 @@ module sutri_pfu
     .cov1_bits       (cov_bits[1]),
     .cov2_bits       (cov_bits[2]),
     .cov3_bits       (cov_bits[3]),
-    .crd_return      (crd_return),
-    .crd_next_free   (crd_next_free),
-    .crd_pass_done   (crd_pass_done),
-    .crd_done_tag    (crd_done_tag),
+    .crd_return      (cover_return),
+    .crd_next_free   (cover_next_free),
+    .crd_pass_done   (cover_pass_done),
+    .crd_done_tag    (cover_done_tag),
     .pnt_load        (pnt_load),
     .pnt_gradient    (paint_gradient),
     .pnt_color0      (paint_color0),
