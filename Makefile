@@ -132,6 +132,9 @@ $(B)/%/$(1).odb:
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 
+# the top level, with the partitions read as blocks
+include flow/sutri_pfu/rules.mk
+
 synth: $(B)/$(LEVEL)/synth/$(LEVEL).v
 floorplan scan place resize detail cts groute droute: %: $(B)/$(LEVEL)/%.odb
 final: $(B)/$(LEVEL)/final.odb $(B)/$(LEVEL)/final.gds

@@ -29,9 +29,9 @@ set_input_delay {*}$outside -max 400 $control_ports
 set_input_delay {*}$outside -min 30 $control_ports
 
 # scan chains
-set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
+set_input_delay {*}$outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 30 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 400 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # on-chip variation

@@ -63,13 +63,13 @@ set_output_delay {*}$config_outside -min 0 $axi_outputs
 # scan and test controls
 set_input_delay {*}$core_outside -max 400 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -max 200 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -max 200 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$config_outside -max 400 $config_scan_in
+set_input_delay {*}$config_outside -max 200 $config_scan_in
 set_input_delay {*}$config_outside -min 0 $config_scan_in
-set_output_delay {*}$config_outside -max 400 $config_scan_out
+set_output_delay {*}$config_outside -max 200 $config_scan_out
 set_output_delay {*}$config_outside -min 0 $config_scan_out
 
 # resets

@@ -98,9 +98,9 @@ estimate puts them.
      - 400 ps in
      - 30 ps in
    * - ``scan_in``, ``scan_out``
-     - chain ends at the top's scan pins
-     -
-     - 400 ps both ways
+     - chain ends at the top's scan pins, up to 170 um
+     - 300 ps
+     - 500 ps both ways
      - 30 ps in, 0 ps out
 
 The bank-to-cover path shows how the shares add up. The bank gets
@@ -116,6 +116,12 @@ register's hold time plus 8 ps of uncertainty is below the top's fastest
 repeater. Drivers are the BUFx4 repeater. Loads are 12 fF where a 60 um
 segment starts at the pin (``cov_*``, ``crd_*``) and 4 fF for a short stub
 and one buffer.
+
+The top's own scan pins have 200 ps outside, because the tester's chain
+registers are taken to sit at the pins. A chain end in the cover then has
+1000 - 500 = 500 ps inside the partition and 300 ps for the top's route to
+the north pins, where a 400 ps budget at both levels had left the top no
+time at all (the first top placement missed by 94 ps on the cover's chains).
 
 ``scan_en`` and ``test_mode`` are timed at 1.0 ns in the flow's constraints,
 which leave them free so that the layout sees and repairs shift paths. In the

@@ -47,8 +47,8 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.03, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.03, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
