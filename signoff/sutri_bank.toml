@@ -60,3 +60,12 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["bc_e0[0]", "bc_e1[0]", "bc_e2[0]"]
+reason = "every sample offset is even in 1/16 pixel, so E = e + A*x + B*y is nonnegative exactly when e >> 1 plus the halved terms is, and bit 0 of the origin value never decides a lane"

@@ -63,3 +63,11 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]

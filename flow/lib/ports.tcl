@@ -28,17 +28,21 @@ proc buffer_bare_ports {master_name} {
                 && [string match BUF* [[[lindex $drivers 0] getMaster] getName]]} continue
         }
 
+        # The port keeps its own net, whose name the netlist gives the port,
+        # and the cells inside move to a new net behind the buffer.
         set label [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-        set outer [odb::dbNet_create $block port_$label]
+        set inner [odb::dbNet_create $block port_inner_$label]
         set buffer [odb::dbInst_create $block $master port_buffer_$label]
-        $bterm disconnect
-        $bterm connect $outer
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
         if {[$bterm getIoType] eq "INPUT"} {
-            [$buffer findITerm A] connect $outer
-            [$buffer findITerm Y] connect $net
-        } else {
             [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $outer
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
         }
         lassign [$bterm getFirstPinLocation] found x y
         $buffer setLocation $x $y
