@@ -140,7 +140,8 @@ the specification in the same way.
      - ``PASS_STARTED`` and ``PASS_DONE`` count passes, empty ones included.
        A slot may be committed again once ``PASS_STARTED`` has reached the
        number of the last pass that uses it.
-     - ``test=commit``
+     - ``test=empty_path`` (one path sent for two tiles with one tag and
+       slot)
    * - S3
      - The top's IR-drop run has no stated load from the partitions, so the
        drops of the two levels cannot be added against 3%.
@@ -157,7 +158,7 @@ the specification in the same way.
      - Coordinates are unsigned 12.4, 0 to 4095.9375. The front end clips
        the path, not single vertices, to the canvas. Vertices at both limits
        are legal.
-     - ``test=random`` (seeds 1 and 2)
+     - ``test=shared_edge`` (full tiles with corners on 0 and 4095.9375)
 
 The readers also worked through the following and found them sound: the
 fan-to-first-write latency (10 to 12 cycles against 15), forwarding at 32

@@ -717,9 +717,10 @@ through the top's bench.
 
    * - What
      - Where
-   * - ports, registers, counters and pixels against the reference model,
-       vertices at 0 and at 4095.9375
+   * - ports, registers, counters and pixels against the reference model
      - bench runs ``test=workload`` and ``test=random`` (seeds 1 and 2)
+   * - vertices at 0 and at 4095.9375
+     - ``test=shared_edge``
    * - stencil throughput and the activity for power
      - ``test=workload``
    * - shared edges on the sample grid of each bank
@@ -733,7 +734,8 @@ through the top's bench.
      - ``test=commit``
    * - each reset alone in mid-traffic, and the first access after it
      - ``test=core_reset``, ``test=cfg_reset``
-   * - empty paths between non-empty ones
+   * - empty paths alone and between non-empty ones, one path sent for two
+       tiles, slot release by ``PASS_STARTED``
      - ``test=empty_path``
    * - gradient paint
      - ``test=gradient``
