@@ -44,3 +44,66 @@ lib = { slow = "build/sutri_cover/views/sutri_cover_SS.lib", typical = "build/su
 scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer on its own clock"
+
+# port budgets of the project's own: clocks, resets, scan and test controls
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# the specification's port budgets hold in shift mode too
+[[timing.port]]
+name = "fan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
