@@ -181,7 +181,6 @@ module sutri_cover (
     .head_valid    (head_valid),
     .head_data     (head_data),
     .pop           (fifo_pop),
-    .next_full     (~crd_next_free),
     .pass_switch   (pass_switch),
     .next_gradient (next_gradient),
     .next_color0   (next_color0),

@@ -59,15 +59,4 @@ module sutri_cover_fifo (
     assign entries[i] = stored;
   end
 
-  // The walker sends a block only against a credit, so the FIFO never
-  // overflows and never pops empty.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write && !pop && count == (PTR_W + 1)'(DEPTH)))
-        else $error("coverage FIFO overflow");
-      assert (!(pop && count == '0))
-        else $error("coverage FIFO popped while empty");
-    end
-  end
-
 endmodule

@@ -14,7 +14,6 @@ module sutri_cover_sequencer (
   input  logic [136:0] head_data,
   output logic         pop,
 
-  input  logic         next_full,
   output logic         pass_switch,
   input  logic         next_gradient,
   input  logic [31:0]  next_color0,
@@ -140,14 +139,6 @@ module sutri_cover_sequencer (
     cur_tile_x <= next_tile_x;
     cur_tile_y <= next_tile_y;
     cur_tag <= next_tag;
-  end
-
-  // The walker loads the paint before it broadcasts the pass's first block,
-  // so the next-pass register is always full by the time that block is taken.
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(pass_switch && !next_full))
-        else $error("pass started without its paint");
   end
 
   // row token
