@@ -17,3 +17,7 @@ TOOL_VERSIONS = $(SYNTH_VERSION); $(LAYOUT_VERSION)
 
 # equivalence of a stage's netlist with the RTL
 EQUIVALENCE_CHECK = tools/equivalence.sh
+
+# gate-level runs: the kit's cell models bring their own time unit and
+# specify blocks, which the zero-delay runs leave out
+SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps
