@@ -1,6 +1,7 @@
 # Sutri-PFU: synthesis and layout of the hardened partitions
 
 include tools/tools.mk
+include scripts/checks.mk
 
 LEVELS := sutri_bank sutri_cover
 LEVEL ?= sutri_bank

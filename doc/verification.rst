@@ -1,0 +1,316 @@
+Sutri-PFU verification
+======================
+
+Sutri-PFU is checked at three levels of abstraction. The ordering protocol
+of the bank pipeline and the pass flow was model-checked before the bank RTL
+existed. The RTL of the whole unit is run against a reference model by one
+self-checking testbench at the top, which also tests the partitions where
+they stand. The built layouts and netlists are then judged by the sign-off
+command, and a few scripts of our own cover what that command does not
+measure.
+
+Testbench
+---------
+
+``tb/sutri_tb.sv`` drives the fan link, the pixel link and AXI4-Lite of
+``sutri_pfu`` and checks everything it sees against the reference model in
+``model/sutri_model_pkg.sv``. The model computes the counts of every sample
+from the fans taken on the link, so each beat is checked for its position,
+mask and premultiplied pixels, in order. Monitors that run in every test
+check the outcome of both resets as *Sutri-PFU interface*, section "Resets",
+states it, that no control output is unknown once the unit is out of reset,
+and that the compositor bus leaves exactly three cycles after it enters.
+A test is chosen with ``+test=`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog ends a run that hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - a stencil burst of 320 fans (220 at 16 lanes) kept queued, whose
+       accepted fans give ``FIGURE stencil_blocks_per_kcycle``, then its
+       cover pass and six ordinary paths. Its activity gives the power.
+   * - ``test=random``, seeds 1 and 2
+     - random paths, paints, gaps on the fan link and ``pix_ready`` stalls,
+       with slot commits and register reads between rounds
+   * - ``test=shared_edge``
+     - quads split along edges through each bank's samples, in both fill
+       rules and both vertex orders, and vertices at 0 and 4095.9375
+   * - ``test=forward``
+     - fans on one block again and again, then at distances 2 and 3, which
+       exercise the forward register between stencil and cover blocks
+   * - ``test=backpressure``
+     - back-to-back passes with long ``pix_ready`` stalls at pass boundaries,
+       each path on its own tile and paint slot
+   * - ``test=commit``
+     - staging and commit against queued and running passes, and the whole
+       register map with its error responses
+   * - ``test=core_reset``
+     - a core reset with fans, blocks and beats in flight, AXI4-Lite traffic
+       through it, and a fan offered in the first cycle of ``fan_ready``
+   * - ``test=cfg_reset``
+     - configuration resets in mid-traffic, a lost write response, and a
+       request in the first cycle after the reset ends
+   * - ``test=empty_path``
+     - paths that walk no block, alone and between others, a path sent for
+       two tiles, and slot release by ``PASS_STARTED``
+   * - ``test=gradient``
+     - gradients that clamp at both ends, and colour corners
+
+``tests/run_bench.sh`` runs all eleven with Verilator (the sign-off command
+uses it too) or with the simulator, and ``tests/run_lanes16.sh`` runs them
+again on a copy of the RTL with ``BANK_LANES`` at 16. Both pass on the
+current RTL.
+
+=====  =====  =============================  ===============
+Lanes  Runs   ``stencil_blocks_per_kcycle``  Workload cycles
+=====  =====  =============================  ===============
+32     11/11  1000                           9,404
+16     11/11  500                            13,544
+=====  =====  =============================  ===============
+
+At 16 lanes the figure scales to 1000 at 32 lanes, against the
+specification's 950.
+
+Model checks
+------------
+
+The bank pipeline, at both lane counts, and the message flow from the walker
+to the pixel link were checked with Rumur before the bank RTL was written.
+*Model checking of the ordering protocol* gives the models, their checks,
+the runs and what was found. ``make model`` runs them outside CI, in about
+four minutes. Each counterexample became a bench run: the half compare at 16
+lanes is covered by ``test=forward`` in the 16-lane run, and the paint switch
+at the pass start by ``test=backpressure``.
+
+Own checks
+----------
+
+``scripts/checks.mk`` holds our own checks, which the root Makefile includes.
+``make checks`` runs them all, and each has a target of its own. A check that
+cannot read its input (a missing netlist, database or report, a report
+without its section, or a simulation that does not finish) fails like a miss.
+Logs are kept in ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 30
+
+   * - Target
+     - Reads
+     - Limit
+     - Current build
+   * - ``check-utilization``
+     - each partition's ``final.odb``, fill left out
+     - bank 54%, cover 58%, within 2 points
+     - bank 52.1%, cover **54.6% (miss)**
+   * - ``check-channels``
+     - the top's ``final.odb``, or ``detail.odb`` until it is routed
+     - 12 um
+     - all six channels 11.976 um (placed top)
+   * - ``check-vt``
+     - the three ``final.v`` netlists
+     - 35% SLVT at every level and over all
+     - bank 15.5%, cover 2.3%, **top not routed**
+   * - ``check-ir``
+     - each level's ``report.json`` in ``build/signoff/``
+     - 3% per rail, partition plus top
+     - bank 0.79% (VDD), 0.58% (VSS), **cover and top not run**
+   * - ``check-pipe``
+     - the top's RTL and its ``final.v``
+     - exactly three cycles
+     - RTL passes, **top not routed**
+   * - ``check-latency``
+     - the top's RTL at 32 and 16 lanes
+     - 15 cycles
+     - 11 cycles, 12 at 16 lanes
+   * - ``check-scan``
+     - each level's ``final.v``, the top with the partitions' netlists
+     - 400 flops a chain
+     - bank and cover pass, **top not routed**
+   * - ``check-reset``
+     - the top's RTL, the RTL with the partitions' ``final.v``, the top's
+       ``final.v``
+     - no unknown control output
+     - RTL and partitions pass, **top not routed**
+
+The top is still being routed, so every check that needs its final netlist
+or its sign-off report fails for now. The same checks were run on a netlist
+written from the top's placed database (``detail.odb``), with
+``TOP_NETLIST`` pointing to it. The top's own cells are then 12.0% SLVT and
+all levels together 11.1% (10,859 of 98,046 cells), the layer pipe passes,
+all 52 chains shift as their structure says, and the reset check passes.
+These figures stand until the routed top replaces them.
+
+Utilization
+~~~~~~~~~~~
+
+``scripts/check_utilization.tcl`` runs in the layout tool on the partition's
+routed database and adds up the cells, taps included, and the macros, and
+divides by the core. Fill and decap cells are left out. The bank comes to
+52.1% (1,633.7 um2 of cells and 1,123.6 um2 of macros in a 5,290.8 um2
+core), the same figure as the sign-off placement check. The cover comes to
+54.6% (4,020.8 um2 in 7,367.9 um2), under the 56% floor. The cover's outline
+was sized for a routed estimate of 4,173.2 um2 of cells in *Partition
+budgets*, section "Outlines", and the routed cover came out 4% smaller, so
+its outline must shrink by about 4% of its area to reach 58%.
+
+Channels
+~~~~~~~~
+
+``scripts/check_channels.tcl`` finds the four banks and the cover by their
+masters and measures the gap between every two of them that face each other
+with no third between them. It requires exactly six such channels: two
+between the bank columns, two between the bank rows and two from the eastern
+banks to the cover. Each must be at most 12 um. All six are 11.976 um, as
+*Sutri-PFU top floorplan*, section "Track alignment", derives.
+
+Vt mix
+~~~~~~
+
+``scripts/check_targets.py vt`` counts the logic cells of each final netlist
+(fill, taps and decaps left out) and those of them that are SLVT. Over all
+levels, each partition counts once for every instance of it in the top's
+netlist, so the bank counts four times.
+
+IR drop
+~~~~~~~
+
+``scripts/check_targets.py ir`` reads the drop of each supply net from the
+``ir`` check of each level's sign-off report and adds each partition's drop
+to the top's, rail by rail. The top's figure is its worst drop anywhere on
+the die, which can only overstate the drop at the partition. A report that
+is missing, is of another level, or has no drop figures fails the check.
+The bank's full sign-off run gave 0.79% on VDD and 0.58% on VSS. The
+cover's report was from a run without the ``ir`` check, and the top has none
+yet.
+
+Layer pipe
+~~~~~~~~~~
+
+``tests/targets/layer_pipe_tb.sv`` drives a new random word onto
+``cmp_in_data`` and ``cmp_in_side`` in every cycle and compares the output
+with the input of exactly three cycles before, and with the inputs of two,
+one and four cycles before, which it must not equal. ``rst_n`` is asserted
+from cycle 20 to 60 and ``cfg_rst_n`` from 40 to 90, so the traffic passes
+through both resets. The same bench runs on the RTL and on the top's final
+netlist with the partitions' netlists.
+
+Latency
+~~~~~~~
+
+``tests/targets/latency_tb.sv`` sends twelve random fans, each into an empty
+unit (banks cleared, no bank writing for 20 cycles), and watches the write
+enables of the four count macros in every bank. A fan's first block is
+written when all four of its rows have been written, which at 16 lanes takes
+the bank two cycles. The count runs from the clock edge that takes the fan
+to the edge that writes its first block in the last bank, and all four banks
+must write in the same cycle. At 32 lanes every fan takes 11 cycles, as the
+specification's step count predicts, and at 16 lanes 12.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/scan/run_scan.py`` first follows each chain through the netlist from
+its ``scan_in`` bit, through buffers, inverters, scan flops and partition
+instances, to its ``scan_out`` bit, which gives the chain's length and
+whether it inverts. It fails on a fork, a loop, a chain that stops, or a scan
+flop on no chain. It then simulates the netlist with the kit's cell models in
+shift mode (``scan_en`` and ``test_mode`` at 1, 10 ns period, every other
+input at 0) and shifts 640 random bits into every chain at once.
+``tests/scan/scan_tb.sv`` finds, for each chain, the one delay and polarity
+at which ``scan_out`` repeats ``scan_in`` over at least 128 bits, and the
+script holds that to the structure and to 400 flops. The kit ships models for
+its R cells only, so ``tests/scan/cell_models.py`` copies them under the L
+and SL names into ``build/checks/cells/``.
+
+==========  ======  =====================================  ======
+Level       Chains  Flops per chain                        Result
+==========  ======  =====================================  ======
+bank        4       378, 378, 378, 377 (inverts)           pass
+cover       12      388 (eleven chains), 378               pass
+top         52      the above, 196 (17), 184, 222 (5),     pass on the placed
+                    221 (inverts)                          netlist
+==========  ======  =====================================  ======
+
+Every chain of an odd length inverts, since the scan flop has only QN and no
+inverter was found on a chain.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``tests/reset/reset_tb.sv`` runs in four states from an unknown start, with
+every input known. It holds both resets for 24 cycles, releases them, writes
+and commits a paint slot, sends a fan that ends its path so that pixels
+leave, then asserts the core reset alone during that pass and the
+configuration reset alone while a write response waits. From the twelfth
+``clk`` edge on, when both domains have acted on their resets, it checks at
+every edge that ``fan_ready``, ``pix_valid``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+are 0 or 1, and so are the banks' ``cov_valid``, ``cov_pass_start``,
+``cov_pass_end`` and ``cov_clearing`` and the cover's ``crd_return``,
+``crd_next_free``, ``crd_pass_done`` and ``pix_valid``. It also fails when
+no pixel beat was sent. On the RTL and on the RTL with the partitions' final
+netlists, 506 edges pass with 40 beats sent.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each check was run once on a bad input, a copy in a scratch folder, and
+failed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Check
+     - Bad input
+     - Result
+   * - utilization
+     - the current cover, and a database that does not exist
+     - 54.57% is outside 56.0 to 60.0%, and not found
+   * - channels
+     - the placed top with ``u_bank1`` moved 1 um east, and with
+       ``u_bank3`` deleted
+     - the channel from ``u_bank0`` is 12.976 um, over 12.0 um, and the
+       database does not hold four banks and one cover
+   * - Vt mix
+     - the bank's netlist with every LVT cell renamed to its SLVT twin
+     - bank 100.0% and all levels 49.8%, over 35%
+   * - IR drop
+     - the bank's VDD drop raised to 1.5% beside a top of 1.8%; a report
+       whose ``ir`` check ended in an error; no top report
+     - 3.300% over 3.0%; the ir check gave no drop; the top's drop is not
+       known
+   * - layer pipe
+     - the RTL with the output taken from the second stage
+     - every cycle after the third fails
+   * - latency
+     - the RTL with the banks' write enables five cycles late
+     - 16 cycles against 15, in all twelve trials
+   * - scan shift
+     - the bank's netlist with one flop's ``SI`` tied to 0, and with one
+       flop's ``SE`` tied to 0
+     - chain 2 stops after 111 flops; the structure is intact but chain 2
+       shows no shift in simulation
+   * - reset
+     - the RTL without the reset of the fan queue's occupancy count
+     - ``fan_ready`` is X after the power-up reset, and no beat is sent
+
+What is not checked
+-------------------
+
+* The top's final netlist and sign-off report do not exist yet, so the Vt
+  mix over all levels, the summed IR drop, the layer pipe and the reset
+  check on the top's netlist, and the scan shift of the top's chains on it
+  have been run only on the placed top.
+* The cover's IR drop is not known until its full sign-off run gives it.
+* The latency is measured on the RTL only. The netlist's macro instances
+  are not named as in the RTL, and the pipeline depth does not change in
+  layout.
+* The scan check proves shift only. Capture, and the ATPG patterns that
+  would use it, are not simulated.
+* Flat timing across the levels is not part of these checks.

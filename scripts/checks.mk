@@ -1,0 +1,116 @@
+# Own checks: the targets that sign-off does not measure, the scan shift
+# through every chain and the four-state reset check, with logs in build/checks/
+
+CHECKS := build/checks
+CHECK_LEVELS := sutri_bank sutri_cover sutri_pfu
+PARTITION_NETLISTS := build/sutri_bank/final.v build/sutri_cover/final.v
+TOP_NETLIST ?= build/sutri_pfu/final.v
+CHANNEL_STAGE ?= $(if $(wildcard build/sutri_pfu/final.odb),final,detail)
+SIGNOFF_REPORTS ?= $(foreach level,$(CHECK_LEVELS),$(level)=build/signoff/$(level)/report.json)
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+MACRO_MODELS := rtl/macro_models/fakeregfile_128x64.v rtl/macro_models/fakeregfile_64x64.v
+
+UTILIZATION_sutri_bank := 54
+UTILIZATION_sutri_cover := 58
+
+.PHONY: checks check-utilization check-channels check-vt check-ir check-pipe check-pipe-rtl \
+        check-pipe-netlist check-latency check-scan check-reset check-reset-rtl \
+        check-reset-partitions check-reset-netlist
+
+# The per-level targets are pattern rules, which make never tries for a
+# phony target, so they are left off the list above.
+
+checks: check-utilization check-channels check-vt check-ir check-pipe check-latency check-scan check-reset
+
+# file lists: the RTL as the bench reads it, without the bench; the partitions
+# as final netlists under the top's RTL; the whole top as netlists
+$(CHECKS)/rtl.f: tb/sutri_tb.f
+	@mkdir -p $(@D)
+	grep -E '^(rtl|tests/models)/' $< | sed 's#^#$(CURDIR)/#' > $@
+
+$(CHECKS)/partitions.f: $(CHECKS)/rtl.f $(CELL_MODELS) FORCE
+	@for file in $(PARTITION_NETLISTS); do \
+	  test -f $$file || { echo "FAIL $$file not found"; exit 1; }; done
+	grep -v -E '/(sutri_bank|sutri_cover)[a-z_]*\.sv$$|/icg_cell\.sv$$' $< > $@
+	printf '%s\n' $(abspath $(CELL_MODELS) $(PARTITION_NETLISTS)) >> $@
+
+$(CHECKS)/netlist.f: $(CELL_MODELS) FORCE
+	@for file in $(TOP_NETLIST) $(PARTITION_NETLISTS); do \
+	  test -f $$file || { echo "FAIL $$file not found"; exit 1; }; done
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(TOP_NETLIST) $(PARTITION_NETLISTS)) > $@
+
+$(CELL_MODELS): tests/scan/cell_models.py
+	python3 tests/scan/cell_models.py $@
+
+# A run passes on exit 0 with its own pass line in the log.
+# $(1) name, $(2) simulator, $(3) file list, $(4) bench, $(5) top, $(6) pass line
+define simulate
+	@mkdir -p $(CHECKS)/$(1)
+	cd $(CHECKS)/$(1) && timeout 1200 $(2) -f $(CURDIR)/$(3) +incdir+$(CURDIR)/tests/targets \
+	  $(CURDIR)/$(4) --top $(5) > run.log 2>&1 \
+	  || { grep -v warning $(CHECKS)/$(1)/run.log | tail -20; echo "FAIL $(1), see $(CHECKS)/$(1)/run.log"; exit 1; }
+	@grep -q '^$(6)$$' $(CHECKS)/$(1)/run.log || { echo "FAIL $(1): no '$(6)' in $(CHECKS)/$(1)/run.log"; exit 1; }
+	@grep -E '^(trial 0|layer pipe|reset check|FIGURE|$(6))' $(CHECKS)/$(1)/run.log
+endef
+
+# utilization of each partition, final layout without fill
+check-utilization: $(addprefix check-utilization-,sutri_bank sutri_cover)
+check-utilization-%:
+	@mkdir -p $(CHECKS)
+	LEVEL=$* TARGET=$(UTILIZATION_$*) $(LAYOUT) scripts/check_utilization.tcl > $(CHECKS)/utilization_$*.log 2>&1 \
+	  || { grep -E "utilization|Error" $(CHECKS)/utilization_$*.log; exit 1; }
+	@grep "^utilization" $(CHECKS)/utilization_$*.log
+
+# plain channels at the top
+check-channels:
+	@mkdir -p $(CHECKS)
+	STAGE=$(CHANNEL_STAGE) $(LAYOUT) scripts/check_channels.tcl > $(CHECKS)/channels.log 2>&1 \
+	  || { grep -E "^channel|FAIL|Error" $(CHECKS)/channels.log; exit 1; }
+	@grep -E "^channel" $(CHECKS)/channels.log
+
+# SLVT share of each level and of all levels
+check-vt:
+	python3 scripts/check_targets.py vt sutri_bank=build/sutri_bank/final.v \
+	  sutri_cover=build/sutri_cover/final.v sutri_pfu=$(TOP_NETLIST)
+
+# IR drop of each partition plus the top's, per rail
+check-ir:
+	python3 scripts/check_targets.py ir $(SIGNOFF_REPORTS)
+
+# layer pipe: three cycles on the RTL and on the top's final netlist
+check-pipe: check-pipe-rtl check-pipe-netlist
+check-pipe-rtl: $(CHECKS)/rtl.f
+	$(call simulate,pipe_rtl,$(SIMULATE),$(CHECKS)/rtl.f,tests/targets/layer_pipe_tb.sv,layer_pipe_tb,PIPE PASS)
+check-pipe-netlist: $(CHECKS)/netlist.f
+	$(call simulate,pipe_netlist,$(SIMULATE_NETLIST),$(CHECKS)/netlist.f,tests/targets/layer_pipe_tb.sv,layer_pipe_tb,PIPE PASS)
+
+# fan to first write latency, at both lane counts
+$(CHECKS)/lanes16.f: $(CHECKS)/rtl.f $(wildcard rtl/*.sv rtl/macro_models/*.v)
+	rm -rf $(CHECKS)/lanes16 && mkdir -p $(CHECKS)/lanes16
+	cp -r rtl $(CHECKS)/lanes16/rtl
+	sed -i 's/\(localparam int BANK_LANES *= *\)32;/\116;/' $(CHECKS)/lanes16/rtl/sutri_pkg.sv
+	grep -q 'BANK_LANES *= *16;' $(CHECKS)/lanes16/rtl/sutri_pkg.sv
+	sed 's#$(CURDIR)/rtl/#$(abspath $(CHECKS))/lanes16/rtl/#' $< > $@
+
+check-latency: $(CHECKS)/rtl.f $(CHECKS)/lanes16.f
+	$(call simulate,latency,$(SIMULATE),$(CHECKS)/rtl.f,tests/targets/latency_tb.sv,latency_tb,LATENCY PASS)
+	$(call simulate,latency_lanes16,$(SIMULATE),$(CHECKS)/lanes16.f,tests/targets/latency_tb.sv,latency_tb,LATENCY PASS)
+
+# scan shift through every chain of every level
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+SCAN_NETLISTS_sutri_bank := build/sutri_bank/final.v
+SCAN_NETLISTS_sutri_cover := build/sutri_cover/final.v
+SCAN_NETLISTS_sutri_pfu = $(TOP_NETLIST) $(PARTITION_NETLISTS)
+check-scan-%: $(CELL_MODELS)
+	python3 tests/scan/run_scan.py $* $(SCAN_NETLISTS_$*) --cells $(CELL_MODELS) \
+	  --macros $(MACRO_MODELS) --simulator "$(SIMULATE_NETLIST)" --work $(CHECKS)/scan_$*
+
+# four-state reset: the RTL, the RTL with the partitions' netlists, and the
+# top's netlist
+check-reset: check-reset-rtl check-reset-partitions check-reset-netlist
+check-reset-rtl: $(CHECKS)/rtl.f
+	$(call simulate,reset_rtl,$(SIMULATE),$(CHECKS)/rtl.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
+check-reset-partitions: $(CHECKS)/partitions.f
+	$(call simulate,reset_partitions,$(SIMULATE_NETLIST),$(CHECKS)/partitions.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
+check-reset-netlist: $(CHECKS)/netlist.f
+	$(call simulate,reset_netlist,$(SIMULATE_NETLIST),$(CHECKS)/netlist.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
