@@ -172,3 +172,8 @@ equivalence: $(B)/$(LEVEL)/detail.v
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
+
+# the bench on the simulator and on Verilator
+bench:
+	SIMULATE="$(SIMULATE)" bash tests/run_bench.sh sim
+	bash tests/run_bench.sh verilator

@@ -39,7 +39,8 @@ case $simulator in
     fi
     ;;
   sim)
-    command -v poppy > /dev/null || { echo "simulator not found"; exit 1; }
+    # the simulator's command comes from the tool include, through make
+    [ -n "${SIMULATE:-}" ] || { echo "SIMULATE is not set: run through make bench"; exit 1; }
     ;;
   *)
     echo "unknown simulator $simulator"
@@ -58,10 +59,10 @@ for run in "${runs[@]}"; do
     timeout 120 "$build/obj/sutri_tb" $run +period_ns=1 > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    timeout 300 poppy sim -f "$build/files.f" --top sutri_tb --seed 1 $run +period_ns=1 > "$log" 2>&1
+    timeout 300 $SIMULATE -f "$build/files.f" --top sutri_tb --seed 1 $run +period_ns=1 > "$log" 2>&1
   fi
   status=$?
-  last=$(grep -v '^- \|^poppy: \|warning' "$log" | tail -1)
+  last=$(grep -v '^- \|^[a-z]*: \|warning' "$log" | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|ERROR" "$log"; then
     passed=$((passed + 1))
     echo "pass  $name"
