@@ -153,14 +153,20 @@ Layer pipe
 ~~~~~~~~~~
 
 Each half of the compositor bus keeps its three stages in its own strip, each
-stage fenced in a block of 272 flops at 60% fill (10.42 x 15.86 um).
+stage fenced in a block of 272 flops at 45% fill (13.93 x 15.86 um). The
+fences keep their flops in, but let other cells share the box. With the
+fences closed to other cells, the stage's output inverters, repeaters and
+hold cells piled up along the fence edge, and their pins took the tracks
+that the stage's nets enter by. The 45% fill leaves room inside stage 1 for
+the hold delay of every bus input. The hub fence is open to other cells in
+the same way.
 
 =======  ==========================  ==========================
 Stage    North strip, x (um)         South strip, x (um)
 =======  ==========================  ==========================
-1        1.08 to 11.50 (west pins)   1.08 to 11.56 (west pins)
-2        163.72 to 174.14 (middle)   163.70 to 174.18 (middle)
-3        326.37 to 336.79 (east)     326.32 to 336.80 (east)
+1        1.08 to 15.01 (west pins)   1.08 to 15.01 (west pins)
+2        161.97 to 175.90 (middle)   161.97 to 175.90 (middle)
+3        322.86 to 336.79 (east)     322.86 to 336.79 (east)
 =======  ==========================  ==========================
 
 Each of the two hops is about 152 um long, which the repair step buffers
@@ -261,6 +267,39 @@ because the kit's spacing rules fail with the grid generator's default
 arrays. The technology files give M8 and M9 no resistance, so the flow sets
 8.4 and 8.9 mOhm per um for them before any power analysis.
 
+Clock tree
+----------
+
+The ``clk`` tree is built over the top's registers, the queue macros and
+the clock pins of the five partitions. The tree builder reads each
+partition's insertion delay from the clock tree path arcs of its timing
+view, so it drives a bank's ``clk`` pin about 157 ps (SS) ahead of the top's
+registers. The clock step checks this for every partition. The pin arrival
+plus the view's insertion delay must lie within 30 ps of the mean arrival
+at the top's registers, and it came out within 12 ps at SS and FF.
+
+``cfg_clk`` has a tree of its own, which is much smaller and reached its
+registers about 200 ps before ``clk`` did. A chain of buffers right behind
+the ``cfg_clk`` pin delays the whole tree until its mean meets ``clk``'s at
+SS. Eight buffers left ``cfg_clk`` 8 ps early at SS and 11 ps early at FF,
+so the crossing registers see the two clocks aligned as at the pins.
+
+Every register on a port path lies within 12.3 ps of its clock's mean, well
+inside the 30 ps that the port budgets allow. The constraints are read
+again after the tree, so the port delays count from that mean.
+
+=======================  =========  =========
+Mean arrival             SS (ps)    FF (ps)
+=======================  =========  =========
+``clk`` registers        372.1      222.9
+``cfg_clk`` registers    364.1      211.6
+=======================  =========  =========
+
+Every input port has a minimum delay of 0 against a mean arrival of over
+300 ps, and 5% OCV on that latency leaves about 60 ps of hold to add on
+each of some 2,000 input paths. The clock step frees the kit's delay cells
+for hold repair, which needed about 2,500 of them.
+
 Results
 -------
 
@@ -342,5 +381,39 @@ west band, twice the channel's height        327               -34.5 ps
 west band, in line with the channel          111               -31.3 ps
 ===========================================  ================  ================
 
-The remaining overflow is 0.1% of the die. Detailed routing has not been
-run, so whether it clears is still open.
+With the hold cells in place, the 25% reserve of the plan left about 100
+gcell edges over the reduced capacity, all at the west edge of the stage 3
+fences and at the hub's channel mouth, and every one with free tracks. The
+global route now holds back 10% of each layer. The power straps are
+already obstructions to the router, so the reserve covers only vias and pin
+access. A trial at 15% left 23 edges over and routed in detail without a
+violation.
+
+The routed top, with the partitions' routed views:
+
+==================  =========  =========  =========  =========  ========
+Step                Setup SS   Hold SS    Setup FF   Hold FF    Time (s)
+==================  =========  =========  =========  =========  ========
+clock tree          +55.9      +21.1      +220.7     +10.0      50
+global route        +40.2      +30.6      +210.6     +9.0       19
+final, extracted    +46.7      +25.7      +212.0     +6.9       10
+==================  =========  =========  =========  =========  ========
+
+Global routing ends with no overflow, and detailed routing (13 s) with no
+violation. The final layout has 40,987 cells without fill, 9.2% of them
+SLVT. All slacks are in ps. They rest on the queue macros' typical view,
+so they are estimates.
+
+Flat timing reads every level's routed netlist and extracted parasitics
+and times the top's modes at SS and FF, one corner a session. No path
+fails, and no boundary path that passes in its partition's own run fails
+flat.
+
+=========  =========  =========  ==============
+Mode, SS   Setup      Hold       Boundary paths
+=========  =========  =========  ==============
+func       +34.2      +19.3      3,424
+shift      +180.2     +19.3      3,424
+=========  =========  =========  ==============
+
+At FF both modes read +212.0 ps setup and +6.9 ps hold.

@@ -18,12 +18,17 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# cells from the LEF are emptied and take their drawn layout from the GDS
+# Cells from the LEF are emptied and take their drawn layout from the GDS.
+# The first file that holds a cell fills it, because a partition's GDS
+# carries its own copies of the kit's cells.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+reading = pya.LoadLayoutOptions()
+reading.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds in cell_gds.split():
-    layout.read(gds)
+    layout.read(gds, reading)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

@@ -27,13 +27,16 @@ proc cell_area {instances} {
     return $area
 }
 
-# Keeps a group of cells inside one box and every other cell out of it.
+# Keeps a group of cells inside one box. Other cells may share the box,
+# because repeaters, the flops' output inverters and hold buffers otherwise
+# pile up along its edge, and their pins there used up the tracks that the
+# stage's own nets enter by.
 proc fence {name instances left bottom right top} {
     if {![llength $instances]} {
         error "fence $name: no cells"
     }
     set region [odb::dbRegion_create [ord::get_db_block] $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType INCLUSIVE
     odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
         [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
     set group [odb::dbGroup_create $region $name]

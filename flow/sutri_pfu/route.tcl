@@ -1,70 +1,108 @@
-# sutri_pfu global route, to judge the strips and channels
+# sutri_pfu global route and timing repair on the routed estimates
 
+set corners {SS FF}
+set ::clock_tree_built 1
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
+source flow/lib/vt.tcl
+source flow/lib/report.tcl
+source flow/lib/ports.tcl
 source flow/sutri_pfu/query.tcl
-load_stage detail
+load_stage cts
 
 # A quarter of every layer is held back for the straps' vias and the cells'
-# own pin access, as in the specification's track count.
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-
-set congestion_report $build_dir/reports/congestion.rpt
-file delete $congestion_report
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+# own pin access, as in the floorplan's track count.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 
 # overflow by area of the floorplan
-set geometry [partition_geometry]
-lassign [dict get $geometry crossing] crossing_left crossing_bottom crossing_right crossing_top
-lassign [dict get $geometry west_band] - west_band_right
-lassign [dict get $geometry cover] cover_left
-set areas [list \
-    "north strip" [list 0 [lindex [dict get $geometry north_strip] 0] $die_width $die_height] \
-    "south strip" [list 0 0 $die_width [lindex [dict get $geometry south_strip] 1]] \
-    "west band" [list 0 0 $west_band_right $die_height] \
-    "east band" [list $cover_left 0 $die_width $die_height] \
-    "crossing" [list $crossing_left $crossing_bottom $crossing_right $crossing_top] \
-    "row channel" [list $west_band_right $crossing_bottom $cover_left $crossing_top] \
-    "column channel" [list $crossing_left 0 $crossing_right $die_height] \
-    "cover channel" [list [expr {$cover_left - $channel_width}] 0 $cover_left $die_height] \
-    "elsewhere" [list 0 0 $die_width $die_height]]
-set overflow [dict create]
-set edges [dict create]
-foreach {name box} $areas {
-    dict set overflow $name 0
-    dict set edges $name 0
-}
-if {[file exists $congestion_report]} {
-    set channel [open $congestion_report]
-    set text [read $channel]
-    close $channel
-    foreach {- excess x0 y0 x1 y1} [regexp -all -inline \
-            {congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
-        foreach {name box} $areas {
-            lassign $box left bottom right top
-            if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
-                dict incr overflow $name $excess
-                dict incr edges $name
-                break
+proc report_overflow {report file} {
+    global die_width die_height channel_width
+    set geometry [partition_geometry]
+    lassign [dict get $geometry crossing] crossing_left crossing_bottom crossing_right crossing_top
+    lassign [dict get $geometry west_band] - west_band_right
+    lassign [dict get $geometry cover] cover_left
+    set areas [list \
+        "north strip" [list 0 [lindex [dict get $geometry north_strip] 0] $die_width $die_height] \
+        "south strip" [list 0 0 $die_width [lindex [dict get $geometry south_strip] 1]] \
+        "west band" [list 0 0 $west_band_right $die_height] \
+        "east band" [list $cover_left 0 $die_width $die_height] \
+        "crossing" [list $crossing_left $crossing_bottom $crossing_right $crossing_top] \
+        "row channel" [list $west_band_right $crossing_bottom $cover_left $crossing_top] \
+        "column channel" [list $crossing_left 0 $crossing_right $die_height] \
+        "cover channel" [list [expr {$cover_left - $channel_width}] 0 $cover_left $die_height] \
+        "elsewhere" [list 0 0 $die_width $die_height]]
+    set overflow [dict create]
+    set edges [dict create]
+    foreach {name box} $areas {
+        dict set overflow $name 0
+        dict set edges $name 0
+    }
+    if {[file exists $report]} {
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        foreach {- excess x0 y0 x1 y1} [regexp -all -inline \
+                {congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            foreach {name box} $areas {
+                lassign $box left bottom right top
+                if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                    dict incr overflow $name $excess
+                    dict incr edges $name
+                    break
+                }
             }
         }
     }
+    set channel [open $file w]
+    set total 0
+    foreach {name box} $areas {
+        set line [format "%-16s %5d tracks over on %4d gcell edges" $name [dict get $overflow $name] [dict get $edges $name]]
+        incr total [dict get $overflow $name]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+    return $total
 }
-set channel [open $build_dir/reports/route_overflow.txt w]
-foreach {name box} $areas {
-    set line [format "%-16s %5d tracks over on %4d gcell edges" $name [dict get $overflow $name] [dict get $edges $name]]
-    puts $line
-    puts $channel $line
-}
-close $channel
 
-# timing on the global routes
+set congestion_report $build_dir/reports/groute_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion
+set overflow [report_overflow $congestion_report $build_dir/reports/groute_overflow.txt]
+if {$overflow} {
+    error "global route: $overflow tracks over capacity, see $build_dir/reports/groute_overflow.txt"
+}
+
+# repair on the routes
+# The delay cells stay free for hold, as at the clock step.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 estimate_parasitics -global_routing
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-puts [format "global route: setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
-report_checks -path_delay max -group_path_count 20 -format end > $build_dir/reports/route_setup_ends.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+limit_slvt $slvt_limit 40 -20
+buffer_bare_ports $port_buffer
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report
+set overflow [report_overflow $congestion_report $build_dir/reports/groute_overflow.txt]
+puts "congestion: $overflow tracks over the adjusted capacity after repair"
+if {$overflow} {
+    error "global route: $overflow tracks over capacity after repair"
+}
 
-save_stage route
+save_stage groute
+report_stage groute global_routing
+
+# Detailed routing starts only near closure.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$worst_setup < $route_slack_floor || $worst_hold < $route_slack_floor} {
+    error [format "global route: setup %.1f ps, hold %.1f ps, below the %.1f ps that detailed routing needs" \
+        $worst_setup $worst_hold $route_slack_floor]
+}

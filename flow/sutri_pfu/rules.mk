@@ -48,15 +48,50 @@ $(eval $(call top_stage,scan,floorplan,flow/lib/scan.tcl,$(B)/sutri_pfu/floorpla
 $(eval $(call top_stage,place,scan,flow/sutri_pfu/place.tcl flow/lib/chains.tcl flow/lib/report.tcl,$(B)/sutri_pfu/scan.odb))
 $(eval $(call top_stage,resize,place,flow/lib/resize.tcl flow/lib/report.tcl,$(B)/sutri_pfu/place.odb))
 $(eval $(call top_stage,detail,resize,flow/lib/detail.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/resize.odb))
-$(eval $(call top_stage,clock,detail,flow/sutri_pfu/clock.tcl flow/lib/report.tcl,$(B)/sutri_pfu/detail.odb))
-$(eval $(call top_stage,route,detail,flow/sutri_pfu/route.tcl,$(B)/sutri_pfu/detail.odb))
+$(eval $(call top_stage,cts,detail,flow/sutri_pfu/clock.tcl flow/lib/clocks.tcl flow/lib/vt.tcl flow/lib/report.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/detail.odb))
+$(eval $(call top_stage,groute,cts,flow/sutri_pfu/route.tcl flow/lib/ports.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/cts.odb))
+$(eval $(call top_stage,droute,groute,flow/lib/droute.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/groute.odb))
+$(eval $(call top_stage,final,droute,flow/lib/final.tcl flow/lib/clocks.tcl flow/lib/report.tcl,$(B)/sutri_pfu/droute.odb))
 
 doc/images/sutri_pfu_placed.png: $(B)/sutri_pfu/stamp/detail.sha flow/sutri_pfu/image.tcl | $(B)/sutri_pfu/detail.odb
 	LEVEL=sutri_pfu QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	  flow/sutri_pfu/image.tcl > $(B)/sutri_pfu/logs/image.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/image.log; exit 1; }
 	cp $(B)/sutri_pfu/placed.png $@
 
-.PHONY: top top-clock top-route
+.PHONY: top top-cts top-groute top-droute top-final
 top: $(B)/sutri_pfu/detail.odb doc/images/sutri_pfu_placed.png
-top-clock: $(B)/sutri_pfu/clock.odb
-top-route: $(B)/sutri_pfu/route.odb
+top-cts: $(B)/sutri_pfu/cts.odb
+top-groute: $(B)/sutri_pfu/groute.odb
+top-droute: $(B)/sutri_pfu/droute.odb
+top-final: $(B)/sutri_pfu/final.odb $(B)/sutri_pfu/final.gds
+
+# The top's GDS takes the partitions' own GDS ahead of the kit's cells.
+$(B)/sutri_pfu/final.gds: $(B)/sutri_pfu/final.def flow/lib/gds.py $(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds
+	klayout -zz -rd design=sutri_pfu -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEF) $(B)/sutri_bank/views/sutri_bank.lef $(B)/sutri_cover/views/sutri_cover.lef" \
+	  -rd cell_gds="$(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds $(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
+	  -r flow/lib/gds.py > $(B)/sutri_pfu/logs/gds.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/gds.log; exit 1; }
+	@grep "^gds:" $(B)/sutri_pfu/logs/gds.log
+
+# flat timing of the assembled top, one mode and corner a session
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_FINALS := $(foreach level,sutri_pfu sutri_bank sutri_cover,$(B)/$(level)/final.v $(B)/$(level)/final.spef)
+
+$(B)/flat/%.ports: scripts/flat_timing.tcl $(FLAT_FINALS)
+	@mkdir -p $(@D)
+	level=$$(echo $* | cut -d_ -f1-2); mode=$$(echo $* | cut -d_ -f3); corner=$$(echo $* | cut -d_ -f4); \
+	ROLE=partition LEVEL=$$level MODE=$$mode CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl > $(B)/flat/$*.log 2>&1 \
+	  || { tail -20 $(B)/flat/$*.log; exit 1; }
+
+FLAT_PORTS := $(foreach level,sutri_bank sutri_cover,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(B)/flat/$(level)_$(mode)_$(corner).ports)))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_PORTS)
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl > $(B)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  cat $(B)/flat/$${mode}_$${corner}.summary 2>/dev/null || { tail -5 $(B)/flat/$${mode}_$${corner}.log; status=1; }; \
+	done; done; \
+	cat $(B)/flat/*.summary > $(B)/flat/summary.txt; exit $$status

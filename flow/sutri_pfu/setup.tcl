@@ -20,6 +20,7 @@ foreach partition $partitions {
             error "no view $view: run the partition $partition first"
         }
     }
+    dict set view_dirs $partition $view_dir
     read_lef $view_dir/$partition.lef
     foreach corner $corners {
         set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
@@ -70,8 +71,9 @@ set partition_halo 1.08
 # compositor pins: each half spreads over this much of its edge
 set bus_pin_span 40.0
 
-# fill of the fences for the layer pipe stages and the hub
-set pipe_fill 0.6
+# Fill of the fences for the layer pipe stages and the hub. The stage
+# fences leave room for the hold delay that every bus input needs.
+set pipe_fill 0.45
 set hub_fill 0.6
 
 # routing
@@ -83,3 +85,36 @@ set scan_chains {clk 18 cfg_clk 6}
 
 # Vt mix: the specification's cap is 35% SLVT; layout keeps 30 to leave room for the clock tree and routing repairs
 set slvt_limit 30.0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 25
+set macro_clock_offset 30
+
+# cfg_clk gets a chain of these at its root until its registers' mean
+# arrival meets clk's, because the two trees are built apart and cfg_clk's
+# is much the smaller.
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 5.0
+
+# registers on port paths must sit this close to their clock's mean arrival
+set port_register_window 30.0
+
+# timing repair behind the tree, as in the partitions
+set setup_margin 10
+set hold_margin 10
+
+# routing
+# The global route holds back 10% of each layer, against the partitions'
+# 25%. The power straps are already obstructions to the router, so the
+# reserve covers only vias and pin access. At 25% the some 2,400 hold cells
+# on the bus and fan inputs left about 100 gcell edges over the reduced
+# capacity at the stage and hub fences, every one with free tracks.
+set routing_adjustment 0.10
+set route_slack_floor -15.0
+set route_iterations 64
+set route_time_limit 1800
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set port_buffer BUFx4_ASAP7_75t_L
