@@ -166,7 +166,7 @@ in every mirrored copy, and the core sits 1.08 um inside the die.
      - 7251 um2
    * - die, core
      - 92.88 x 60.48 um, 90.72 x 58.32 um (5290.8 um2)
-     - 83.376 x 92.88 um, 81.216 x 90.72 um (7367.9 um2)
+     - 83.376 x 86.4 um, 81.216 x 84.24 um (6841.6 um2)
    * - estimated routed utilization
      - 53.4%
      - 57.1%
@@ -180,3 +180,10 @@ In the bank, the four count macros stand against the north edge as two
 pairs. Macros 0 and 2 are mirrored so that their pins face east, toward
 macros 1 and 3, and each pair has 17.3 um of logic between its pin edges.
 Every macro has a 2.16 um halo that holds no rows and no cells.
+
+The cover's first outline (83.376 x 92.88 um) routed at 54.6%, below its
+58% target, because the paint pipeline's cells came out smaller than the
+synthesized area plus 15% suggested. The routed cells, taps and fill-free
+area (4,022 um2) over 58% give a core of 6,935 um2, so the core was cut to
+39 rows (84.24 um) and the cover now routes at 58.9%. The bank routes at
+52.1%, inside its 54% +-2 band, and keeps its outline.

@@ -2,7 +2,7 @@
 
 # outline and rows
 set die_width 83.376
-set die_height 92.88
+set die_height 86.4
 set core_margin 1.08
 set utilization_target 58.0
 set place_density 0.66
