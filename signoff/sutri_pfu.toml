@@ -1,6 +1,9 @@
 include = "signoff/sutri_pfu.limits.toml"
 design = "design.json"
 
+# cfg_clk is clk divided by two with rising edges aligned, timed together
+related_clocks = [["clk", "cfg_clk"]]
+
 [files]
 synth = "build/sutri_pfu/synth/sutri_pfu.v"
 def = "build/sutri_pfu/final.def"
@@ -107,3 +110,8 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the slave gives every access the same treatment, so the AXI4-Lite protection bits are ignored, as the interface page says"

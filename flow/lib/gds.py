@@ -18,6 +18,35 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
+# A hardened partition comes in as an empty foreign cell, so the reader
+# places a flipped copy about its DEF corner as if it had no size. Its
+# origin is moved by the abstract's size for each orientation, as DEF means.
+sizes = {}
+for lef in lef_files.split():
+    text = open(lef).read()
+    for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+        sizes[name] = (float(width), float(height))
+blocks = globals().get("blocks", "").split()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name not in blocks:
+        continue
+    if name not in sizes:
+        raise SystemExit(f"gds: no abstract size for the block {name}")
+    width = round(sizes[name][0] / layout.dbu)
+    height = round(sizes[name][1] / layout.dbu)
+    trans = instance.trans
+    shift = {
+        pya.Trans.R0.rot: (0, 0),
+        pya.Trans.M90.rot: (width, 0),
+        pya.Trans.R180.rot: (width, height),
+        pya.Trans.M0.rot: (0, height),
+    }
+    if trans.rot not in shift:
+        raise SystemExit(f"gds: {name} in an orientation that blocks never take: {trans}")
+    dx, dy = shift[trans.rot]
+    instance.trans = pya.Trans(dx, dy) * trans
+
 # Cells from the LEF are emptied and take their drawn layout from the GDS.
 # The first file that holds a cell fills it, because a partition's GDS
 # carries its own copies of the kit's cells.

@@ -135,16 +135,11 @@ proc stitch_chain {index flops} {
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
-    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {![llength [$old getITerms]]} {
-            odb::dbNet_destroy $old
-        }
+    # The RTL's tie reaches the port through synthesis buffers, and the
+    # whole unloaded cone goes, or its last buffer would keep the port's
+    # name and fight the chain in the netlist.
+    if {$old ne "NULL"} {
+        remove_unloaded $old
     }
 }
 

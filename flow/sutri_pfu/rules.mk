@@ -71,7 +71,7 @@ $(B)/sutri_pfu/final.gds: $(B)/sutri_pfu/final.def flow/lib/gds.py $(B)/sutri_ba
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files="$(GDS_LEF) $(B)/sutri_bank/views/sutri_bank.lef $(B)/sutri_cover/views/sutri_cover.lef" \
 	  -rd cell_gds="$(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds $(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
-	  -r flow/lib/gds.py > $(B)/sutri_pfu/logs/gds.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/gds.log; exit 1; }
+	  -rd blocks="sutri_bank sutri_cover" -r flow/lib/gds.py > $(B)/sutri_pfu/logs/gds.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/gds.log; exit 1; }
 	@grep "^gds:" $(B)/sutri_pfu/logs/gds.log
 
 # flat timing of the assembled top, one mode and corner a session
