@@ -15,7 +15,7 @@ RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
 export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS
 
-.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE
+.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff signoff
 .DELETE_ON_ERROR:
 
 all: detail image
@@ -177,3 +177,35 @@ model:
 bench:
 	SIMULATE="$(SIMULATE)" bash tests/run_bench.sh sim
 	bash tests/run_bench.sh verilator
+
+# every level from RTL to GDS, partitions first
+layouts:
+	$(MAKE) LEVEL=sutri_bank final views
+	$(MAKE) LEVEL=sutri_cover final views
+	$(MAKE) LEVEL=sutri_pfu final
+
+# hand-off views for chip integration
+HANDOFF := $(B)/handoff
+handoff: layouts
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
+	cp $(B)/sutri_pfu/final.gds $(B)/sutri_pfu/final.v $(B)/sutri_pfu/final.spef $(B)/sutri_pfu/final.def $(HANDOFF)/
+	for level in sutri_bank sutri_cover; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(B)/$$level/views/$$level.lef $(B)/$$level/views/$${level}_*.lib \
+	     $(B)/$$level/final.v $(B)/$$level/final.spef $(B)/$$level/final.gds $(HANDOFF)/$$level/; \
+	done
+	cp constraints/sutri_pfu_func.sdc constraints/sutri_pfu_shift.sdc constraints/sutri_pfu_ports.sdc $(HANDOFF)/sdc/
+	@ls -R $(HANDOFF) | head -40
+
+# sign-off of every level, partitions first, then the project's own checks;
+# each level's run must end in PASS, or in OPEN with every miss listed
+SIGNOFF_JOBS ?= 6
+signoff: layouts
+	for level in sutri_bank sutri_cover sutri_pfu; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/$$level \
+	    > $(B)/signoff_$$level.log 2>&1; \
+	  tail -1 $(B)/signoff_$$level.log; \
+	  tail -1 $(B)/signoff_$$level.log | grep -qE "^SIGNOFF (PASS|OPEN)" || exit 1; \
+	done
+	$(MAKE) flat-timing
+	$(MAKE) checks

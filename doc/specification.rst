@@ -583,6 +583,47 @@ remaining 82 um form the west band. The die is 70,688 um2, so the top's
 logic has room to spare, and the strips and channels are set by wiring, not
 by area.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass replaced these estimates with the routed areas, and the
+outlines below are fixed from RTL freeze on. Each partition's core is the
+routed cells, taps and macros (fill left out) over its utilization target,
+rounded to whole rows and to widths that keep M4 tracks and pins aligned in
+every mirrored copy. The derivation is in *Partition budgets*, section Outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 22 18 16
+
+   * - Level
+     - Routed cells, taps and macros (um2)
+     - Core (um)
+     - Die (um)
+     - Utilization
+   * - bank
+     - 2,757 (1,123.6 of macros)
+     - 90.72 x 58.32
+     - 92.88 x 60.48
+     - 52.1%
+   * - cover
+     - 4,031
+     - 81.216 x 84.24
+     - 83.376 x 86.4
+     - 58.9%
+   * - top
+     - partitions as blocks
+     - 1.08 um margin
+     - 337.872 x 168.936
+     - 63%
+
+The top is exactly 2:1. Its height is ``18 + 60.48 + 11.976 + 60.48 + 18 =
+168.936`` um, with channels of 12 um less half an M4 pitch so that a
+mirrored bank's pins stay on the top's tracks, and the west band takes what
+the width leaves after the east band, the cover, three channels and two
+bank columns (36.144 um). *Sutri-PFU top floorplan* gives the placement of
+each unit.
+
 Tracks
 ~~~~~~
 

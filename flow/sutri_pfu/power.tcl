@@ -12,11 +12,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# The M7 offset keeps a strap and its M6 via arrays out of the row
-# channel's west mouth (x about 35.5 um), where the hub's outputs turn east.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 6.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Every partition draws its whole current through the M7 straps that cross
+# its M6 straps, so M7 stands at 5.4 um and M8 and M9 at 6.4 um (the
+# closest those widths allow): at 10.8 and 21.6 um the
+# static drop at the banks read 5.2% against the top's 2%. The M7 offset
+# keeps a strap and its M6 via arrays out of the row channel's west mouth
+# (x about 35.5 um), where the hub's outputs turn east.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 3.8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

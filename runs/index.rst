@@ -1,0 +1,133 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS for setup
+and at FF for hold, from the flow's own extracted timing unless the stage
+says sign-off; overflow is global-route tracks over capacity before detailed
+routing; DRC is the router's violation count (and the sign-off deck where it
+ran); area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 8 8 8 9 8 12 13
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - all
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,421 / 3,227 / 3,173 cells and macros
+     - ``r01_synthesis.rst``
+   * - r02
+     - bank
+     - detailed placement
+     - +46.6
+     - 0
+     - +22
+     - 
+     - 
+     - 5,617
+     - ``r02_partition_placement.rst``
+   * - r02
+     - cover
+     - detailed placement
+     - +0.2
+     - 0
+     - +22
+     - 
+     - 
+     - 7,744
+     - ``r02_partition_placement.rst``
+   * - r03
+     - bank
+     - detailed route, first
+     - 
+     - 
+     - 
+     - 0
+     - 532
+     - 5,617
+     - ``r03_partition_route.rst``
+   * - r03
+     - bank
+     - GDS and views
+     - +34.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,617
+     - ``r03_partition_route.rst``
+   * - r03
+     - cover
+     - GDS, 42 rows
+     - +43.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,744
+     - ``r03_partition_route.rst``
+   * - r03
+     - cover
+     - GDS, 39 rows
+     - +50.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 7,204
+     - ``r03_partition_route.rst``
+   * - r04
+     - top
+     - detailed placement, first
+     - -93.8
+     - -543
+     - -7.3
+     - 
+     - 
+     - 57,079
+     - ``r04_top_placement.rst``
+   * - r04
+     - top
+     - detailed placement
+     - +2.9
+     - 0
+     - -7.3
+     - 
+     - 
+     - 57,079
+     - ``r04_top_placement.rst``
+   * - r05
+     - bank
+     - sign-off, PASS
+     - +41.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,617
+     - ``r05_partition_signoff.rst``
+   * - r05
+     - cover
+     - sign-off, PASS, 39 rows
+     - +63.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 7,204
+     - ``r05_partition_signoff.rst``
