@@ -12,5 +12,6 @@ engine, built in ASAP7 at 1.0 GHz.
    design_review
    integration
    budgets
+   floorplan
    model_check
    verification

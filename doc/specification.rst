@@ -586,8 +586,11 @@ by area.
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The first full pass replaced these estimates with the routed areas, and the
-outlines below are fixed from RTL freeze on. Each partition's core is the
+The RTL is frozen as of the first full pass, which took every level to GDS
+and through sign-off. From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit, and line and branch
+coverage of the bench is held in CI. The first full pass also replaced the
+estimates above with the routed areas, and the outlines below are fixed. Each partition's core is the
 routed cells, taps and macros (fill left out) over its utilization target,
 rounded to whole rows and to widths that keep M4 tracks and pins aligned in
 every mirrored copy. The derivation is in *Partition budgets*, section Outlines.

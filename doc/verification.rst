@@ -300,6 +300,37 @@ failed as shown.
      - the RTL without the reset of the fan queue's occupancy count
      - ``fan_ready`` is X after the power-up reset, and no beat is sent
 
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants at each level and reruns the bench on
+them, and it measures line and branch coverage of all runs together. Both
+pass at every level. The survivors of the last runs are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Survivor
+     - Why no output shows it
+   * - ``sutri_clock_gate``: ``~rst_n`` stuck at 0, stuck at 1 or inverted,
+       in the gates of the bank's S1 edge sums and coverage bits and of the
+       cover's paint copies
+     - the registers behind these gates hold data without a reset, and a
+       valid bit with its own reset says when they are read, so opening or
+       not opening them in reset changes only power
+   * - bank ``s1_valid`` stuck at 1 in the S1 forward compare
+     - a hit on an empty S1 slot only turns off a macro read whose data
+       nothing uses
+   * - cover ``first[3]``, ``first[4]`` stuck at 1 in the paint copy enable
+     - each paint stage then reloads its copy on every row from the stage
+       before, which holds the same pass's paint, so only power changes
+   * - cover sequencer ``block_valid`` without its reset
+     - a real miss of the bench, which had no core reset while the cover
+       held a block; ``test=core_reset`` now asserts the reset with rows
+       still waiting behind ``pix_ready`` and checks that no stale beat
+       leaves afterwards
+
 What is not checked
 -------------------
 
