@@ -326,10 +326,13 @@ pass at every level. The survivors of the last runs are these:
      - each paint stage then reloads its copy on every row from the stage
        before, which holds the same pass's paint, so only power changes
    * - cover sequencer ``block_valid`` without its reset
-     - a real miss of the bench, which had no core reset while the cover
-       held a block; ``test=core_reset`` now asserts the reset with rows
-       still waiting behind ``pix_ready`` and checks that no stale beat
-       leaves afterwards
+     - ``test=core_reset`` now asserts the reset while the cover holds
+       blocks with rows waiting behind ``pix_ready`` and checks that only
+       the model's beats leave afterwards, and the mutant still passes: in
+       the second cycle of any reset the rest of the cover is already clear,
+       so the register's own next-state logic empties it. It differs only
+       under a one-edge reset, which the interface rules out (at least 8
+       edges), and a one-edge reset run shows it (``PASS_DONE`` reads 1)
 
 What is not checked
 -------------------

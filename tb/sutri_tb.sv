@@ -1153,6 +1153,53 @@ module sutri_tb;
       send_random_path(random.range(0, 3));
     drain();
     check_counters();
+
+    // Every path covers all rows of one block. After a dozen of them, every
+    // block that the cover holds or has queued ends a pass, and none of those
+    // passes may be reported done after the reset.
+    for (int i = 0; i < 12; i++)
+      send_block_path(i % 4);
+    drain();
+    u_pix.force_low = 1;
+    for (int i = 0; i < 10; i++)
+      send_block_path(i % 4);
+    wait_fans_taken();
+    wait_cycles(200);
+    if (pix_valid !== 1'b1)
+      fail("no beat waiting on the stalled link before the core reset");
+
+    @(posedge clk);
+    rst_n <= 0;
+    wait_cycles(random.range(10, 20));
+    @(posedge clk);
+    rst_n <= 1;
+    while (!core_ready_seen)
+      @(posedge clk);
+
+    // nothing of the lost passes shows after the reset
+    wait_cycles(random.range(0, 30));
+    foreach (counters[i])
+      reg_expect(counters[i], 0, "counter after core reset");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after core reset");
+    if (pix_valid !== 1'b0)
+      fail("pix_valid up after core reset with no fan sent");
+
+    // fresh paths, with the link still stalled at first
+    for (int i = 0; i < 3; i++)
+      send_block_path(random.range(0, 3));
+    send_random_path(random.range(0, 3));
+    wait_cycles(random.range(20, 120));
+    u_pix.force_low = 0;
+    drain();
+    check_counters();
+  endtask
+
+  task automatic send_block_path(input int slot);
+    int tile_x = random.range(0, 63);
+    int tile_y = random.range(0, 63);
+    longint left = 1024 * tile_x + 128 * random.range(0, 7) + 1;
+    longint top = 1024 * tile_y + 64 * random.range(0, 15) + 1;
+    full_tile(tile_x, tile_y, left, top, left + 126, top + 62, slot, random.chance(50));
   endtask
 
   // Configuration reset in mid-traffic
