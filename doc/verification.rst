@@ -325,6 +325,16 @@ pass at every level. The survivors of the last runs are these:
    * - cover ``first[3]``, ``first[4]`` stuck at 1 in the paint copy enable
      - each paint stage then reloads its copy on every row from the stage
        before, which holds the same pass's paint, so only power changes
+   * - edge setup ``s2_area < 0`` read as ``s2_area < 1``
+     - a triangle of zero area walks no block, so whether its vertices are
+       swapped never shows
+   * - a cover lane's colour sum, bit 17 stuck at 0
+     - ``color0 * (255 - f) + color1 * f`` is at most 65,025, so the bit is
+       never 1
+   * - bank lane 18's row index as ``lane / 9``
+     - 18 / 9 and 18 / 8 are both 2
+   * - bank ``~s0_cover`` stuck at 1 in the S1 edge-sum gate
+     - the sums are then also loaded for cover blocks, which never read them
    * - cover sequencer ``block_valid`` without its reset
      - ``test=core_reset`` now asserts the reset while the cover holds
        blocks with rows waiting behind ``pix_ready`` and checks that only

@@ -131,3 +131,33 @@ ran); area is the die.
      - 0
      - 7,204
      - ``r05_partition_signoff.rst``
+   * - r06
+     - top
+     - GDS
+     - +37.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 57,079
+     - ``r06_top_route.rst``
+   * - r07
+     - top
+     - sign-off, first
+     - +35.2
+     - 0
+     - +9.2
+     - 0
+     - many (banks misplaced in the GDS)
+     - 57,079
+     - ``r07_top_signoff.rst``
+   * - r07
+     - top
+     - sign-off, PASS
+     - +43.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 57,079
+     - ``r07_top_signoff.rst``

@@ -29,3 +29,20 @@ sutri_cover,setup_slack_ns,0.063668
 sutri_cover,synth_cells,20944
 sutri_cover,timed_endpoints,19258
 sutri_cover,wire_length_um,109898
+sutri_pfu,bench_bank_lanes,32
+sutri_pfu,bench_cycles,9404
+sutri_pfu,bench_stencil_blocks_per_kcycle,1000
+sutri_pfu,cell_area_um2,4943.2
+sutri_pfu,core_area_um2,55918.3
+sutri_pfu,die_area_um2,57078.7
+sutri_pfu,excepted_endpoints,8
+sutri_pfu,exceptions,6
+sutri_pfu,hold_slack_ns,0.009524
+sutri_pfu,max_delays_ns,0.25
+sutri_pfu,period_ns,1
+sutri_pfu,power_mw,220.382
+sutri_pfu,setup_slack_ns,0.043178
+sutri_pfu,stencil_rate_at_32_lanes,1000
+sutri_pfu,synth_cells,17278
+sutri_pfu,timed_endpoints,24266
+sutri_pfu,wire_length_um,458425
