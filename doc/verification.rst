@@ -106,23 +106,24 @@ Logs are kept in ``build/checks/``.
    * - ``check-utilization``
      - each partition's ``final.odb``, fill left out
      - bank 54%, cover 58%, within 2 points
-     - bank 52.1%, cover **54.6% (miss)**
+     - bank 52.1%, cover 58.9%
    * - ``check-channels``
-     - the top's ``final.odb``, or ``detail.odb`` until it is routed
+     - the top's ``final.odb``, or ``detail.odb`` before it is routed
      - 12 um
-     - all six channels 11.976 um (placed top)
+     - all six channels 11.976 um
    * - ``check-vt``
      - the three ``final.v`` netlists
      - 35% SLVT at every level and over all
-     - bank 15.5%, cover 2.3%, **top not routed**
+     - bank 15.5%, cover 2.3%, top 9.1%, all levels 10.1%
    * - ``check-ir``
      - each level's ``report.json`` in ``build/signoff/``
      - 3% per rail, partition plus top
-     - bank 0.79% (VDD), 0.58% (VSS), **cover and top not run**
+     - bank plus top 2.69% (VDD) and 2.46% (VSS), cover plus top 2.01%
+       and 1.99%
    * - ``check-pipe``
      - the top's RTL and its ``final.v``
      - exactly three cycles
-     - RTL passes, **top not routed**
+     - RTL and routed netlists pass
    * - ``check-latency``
      - the top's RTL at 32 and 16 lanes
      - 15 cycles
@@ -130,20 +131,16 @@ Logs are kept in ``build/checks/``.
    * - ``check-scan``
      - each level's ``final.v``, the top with the partitions' netlists
      - 400 flops a chain
-     - bank and cover pass, **top not routed**
+     - all 52 chains shift, longest 388 flops
    * - ``check-reset``
      - the top's RTL, the RTL with the partitions' ``final.v``, the top's
        ``final.v``
      - no unknown control output
-     - RTL and partitions pass, **top not routed**
+     - all three pass
 
-The top is still being routed, so every check that needs its final netlist
-or its sign-off report fails for now. The same checks were run on a netlist
-written from the top's placed database (``detail.odb``), with
-``TOP_NETLIST`` pointing to it. The top's own cells are then 12.0% SLVT and
-all levels together 11.1% (10,859 of 98,046 cells), the layer pipe passes,
-all 52 chains shift as their structure says, and the reset check passes.
-These figures stand until the routed top replaces them.
+The figures are from ``make checks`` on the build that gave SIGNOFF PASS
+at every level (run r07). The summed drop takes each partition's own run and
+the top's, which counts every partition at its own run's power.
 
 Utilization
 ~~~~~~~~~~~
@@ -152,11 +149,11 @@ Utilization
 routed database and adds up the cells, taps included, and the macros, and
 divides by the core. Fill and decap cells are left out. The bank comes to
 52.1% (1,633.7 um2 of cells and 1,123.6 um2 of macros in a 5,290.8 um2
-core), the same figure as the sign-off placement check. The cover comes to
-54.6% (4,020.8 um2 in 7,367.9 um2), under the 56% floor. The cover's outline
-was sized for a routed estimate of 4,173.2 um2 of cells in *Partition
-budgets*, section "Outlines", and the routed cover came out 4% smaller, so
-its outline must shrink by about 4% of its area to reach 58%.
+core), the same figure as the sign-off placement check. The cover's first
+outline came to 54.6% (4,020.8 um2 in 7,367.9 um2), under the 56% floor,
+and the check failed on it. Its core was then cut to 39 rows (*Partition
+budgets*, section "Outlines"), and it now comes to 58.9% (4,032.8 um2 in
+6,841.6 um2).
 
 Channels
 ~~~~~~~~
@@ -184,9 +181,9 @@ IR drop
 to the top's, rail by rail. The top's figure is its worst drop anywhere on
 the die, which can only overstate the drop at the partition. A report that
 is missing, is of another level, or has no drop figures fails the check.
-The bank's full sign-off run gave 0.79% on VDD and 0.58% on VSS. The
-cover's report was from a run without the ``ir`` check, and the top has none
-yet.
+On the build of run r07 the bank gave 0.79% (VDD) and 0.58% (VSS), the
+cover 0.11% and 0.11%, and the top 1.90% and 1.88%, so the worst sum is
+2.69% on VDD.
 
 Layer pipe
 ~~~~~~~~~~
@@ -347,14 +344,10 @@ pass at every level. The survivors of the last runs are these:
 What is not checked
 -------------------
 
-* The top's final netlist and sign-off report do not exist yet, so the Vt
-  mix over all levels, the summed IR drop, the layer pipe and the reset
-  check on the top's netlist, and the scan shift of the top's chains on it
-  have been run only on the placed top.
-* The cover's IR drop is not known until its full sign-off run gives it.
 * The latency is measured on the RTL only. The netlist's macro instances
   are not named as in the RTL, and the pipeline depth does not change in
   layout.
 * The scan check proves shift only. Capture, and the ATPG patterns that
   would use it, are not simulated.
-* Flat timing across the levels is not part of these checks.
+* Flat timing across the levels is a check of its own (``make
+  flat-timing``), outside ``make checks``.
