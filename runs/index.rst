@@ -161,3 +161,13 @@ ran); area is the die.
      - 0
      - 57,079
      - ``r07_top_signoff.rst``
+   * - r08
+     - all
+     - clean ``make signoff``, PASS
+     - +43.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 57,079
+     - ``r08_clean_signoff.rst``

@@ -25,23 +25,22 @@ rest on their typical-only model, derated by 10%, and are estimates.
 |---|---|---|---|
 | `clk` setup at SS, 5% OCV, extracted | slack >= 0 | bank +41.0 ps, cover +63.7 ps, top +43.2 ps (sign-off) | r05, r07 |
 | hold at FF | slack >= 0 | bank +9.9 ps, cover +7.7 ps, top +9.5 ps (sign-off) | r05, r07 |
-| flat timing across the levels, SS and FF | no failing path | setup +26.9 ps, hold +7.4 ps, no boundary path passes alone and fails flat | r06 |
+| flat timing across the levels, SS and FF | no failing path | setup +34.2 ps, hold +7.4 ps, no boundary path passes alone and fails flat | r08 |
 | stencil rate at 32 lanes | >= 950 blocks/kcycle | 1000 (`test=workload`) | r05 |
 | fan accepted to first block written | <= 15 cycles | 11 (12 at 16 lanes) | r01 |
-| compositor bus | exactly 3 cycles | 3, RTL and routed netlists | r07 |
+| compositor bus | exactly 3 cycles | 3, RTL and routed netlists | r08 |
 | cells, bank / cover / top | 20,000 / 18,000 / 17,000 planned | 9,181 / 20,944 / 17,285 synthesized | r01 |
 | utilization at the routed layout | bank 54%, cover 58% (+-2) | 52.1%, 58.9% | r03 |
 | plain channels | <= 12 um | 11.976 um | r06 |
 | SLVT share | <= 35% | bank 15.5%, cover 2.3%, top 9.1%, all 10.1% | r07 |
 | layers | partitions M1-M6, top M1-M7 | as limited | r05, r07 |
 | static IR drop | 1% partition, 2% top, 3% summed | bank 0.79%, cover 0.11%, top 1.90%, summed 2.69% (VDD) | r05, r07 |
-| scan | chains <= 400 flops, in one level and domain | 52 chains, longest 388, all shift | r07 |
+| scan | chains <= 400 flops, in one level and domain | 52 chains, longest 388, all shift | r08 |
 
-Sign-off status: each level has given SIGNOFF PASS (`runs/signoff/`), and
-flat timing and the project's own checks pass. These runs were made level by
-level on the current build; one uninterrupted `make signoff` from a clean
-checkout is the sign-off run, and its result is in
-`runs/r08_clean_signoff.rst` once it has run.
+**Signed off.** One `make signoff` from a clean checkout gave SIGNOFF PASS
+at all three levels, and flat timing and the project's own checks passed
+(`runs/r08_clean_signoff.rst`, excerpts in `runs/signoff/`). The register
+files have typical-only views, so figures that touch them are estimates.
 
 ## Building and testing
 
