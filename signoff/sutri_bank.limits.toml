@@ -34,3 +34,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 92.88 x 60.48 um
+[[goal]]
+figure = "die_area_um2"
+min = 5610
+max = 5625

@@ -20,6 +20,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+
+# power at the stencil burst of the workload, where the banks and the
+# front end work hardest
+[power]
+workload = "test=workload"
+from_ns = "stencil_start_ns"
+to_ns = "stencil_end_ns"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro_models/fakeregfile_128x64.v"]

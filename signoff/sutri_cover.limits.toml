@@ -31,3 +31,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 83.376 x 86.4 um
+[[goal]]
+figure = "die_area_um2"
+min = 7195
+max = 7210

@@ -64,6 +64,14 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
 
+
+# power at the cover section of the workload, where the cover sends a
+# pixel beat in most cycles
+[power]
+workload = "test=workload"
+from_ns = "cover_start_ns"
+to_ns = "cover_end_ns"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.v"]

@@ -81,3 +81,9 @@ load_ff = 10
 figure = "stencil_rate_at_32_lanes"
 value = "bench_stencil_blocks_per_kcycle * 32 / bench_bank_lanes"
 min = 950
+
+# outline fixed at RTL freeze: 337.872 x 168.936 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 57000
+max = 57160

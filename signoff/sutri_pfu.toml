@@ -23,6 +23,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+
+# The top's own logic works hardest in the stencil burst, where fans
+# arrive back to back and the walker issues a block every cycle. Each
+# partition counts at its own run's window.
+[power]
+workload = "test=workload"
+from_ns = "stencil_start_ns"
+to_ns = "stencil_end_ns"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.v"]

@@ -178,6 +178,8 @@ module sutri_tb;
   longint beats_taken = 0;
   longint stalls = 0;
   longint accept_cycle [$];
+  realtime accept_time [$];
+  realtime last_beat_time = 0;
   longint last_progress = 0;
   int stall_after_pass = 0;
 
@@ -231,6 +233,7 @@ module sutri_tb;
         beats_taken = 0;
         stalls = 0;
         accept_cycle.delete();
+        accept_time.delete();
       end
       core_quiet = 1;
       core_low_edges++;
@@ -264,6 +267,7 @@ module sutri_tb;
         model.push_word(fan_data);
         fans_taken++;
         accept_cycle.push_back(cycle);
+        accept_time.push_back($realtime);
         last_progress = cycle;
         while (model.passes.size() > 0)
           board.add_pass(model.passes.pop_front());
@@ -277,6 +281,7 @@ module sutri_tb;
         if (message != "")
           fail(message);
         beats_taken++;
+        last_beat_time = $realtime;
         last_progress = cycle;
         if (finished && stall_after_pass > 0)
           u_pix.stall(random.range(stall_after_pass / 4, stall_after_pass));
@@ -612,6 +617,11 @@ module sutri_tb;
     longint figure;
     longint expected;
     fan_list fans;
+    int cover_paths = 12;
+    longint cover_first_beat;
+    longint cover_beats;
+    realtime cover_start;
+    realtime cover_end;
 
     program_slot(0, make_paint(0, 32'hFF20_80C0));
     program_slot(1, make_paint(1, 32'hFF00_00FF, 32'h80FF_0000, 32'sd1100, 32'sd900, -32'sd65536 * 20));
@@ -652,7 +662,38 @@ module sutri_tb;
     for (int i = 0; i < 6; i++)
       send_random_path(i % 4);
     drain();
+
+    // Cover section: each path is one fan whose triangle holds its whole
+    // tile, so a pass of 512 beats follows 128 stencil blocks, and the cover
+    // works at its full rate for most of the section.
+    cover_first_beat = beats_taken;
+    for (int i = 0; i < cover_paths; i++) begin
+      int tile_x = 8 + 3 * (i % 10);
+      int tile_y = 12 + 2 * (i / 10);
+      longint x = 1024 * tile_x;
+      longint y = 1024 * tile_y;
+      fans.delete();
+      fans.push_back(make_fan(x - 16, y - 16, x + 2100, y - 16, x - 16, y + 2100, random.chance(50)));
+      send_path(fans, tile_x, tile_y, random.chance(50), i % 2 == 0 ? 1 : 3, next_tag);
+      next_tag++;
+    end
+    while (beats_taken == cover_first_beat)
+      @(posedge clk);
+    cover_start = $realtime;
+    drain();
+    cover_end = last_beat_time;
+    cover_beats = beats_taken - cover_first_beat;
+    $display("cover section: %0d beats in %0d ns", cover_beats, $rtoi(cover_end - cover_start));
+    if (cover_beats != 512 * cover_paths)
+      fail($sformatf("cover section sent %0d beats, want %0d", cover_beats, 512 * cover_paths));
+
     check_counters();
+    $display("FIGURE stencil_start_ns %0d", $rtoi(accept_time[window_start]));
+    $display("FIGURE stencil_end_ns %0d", $rtoi(accept_time[window_end]));
+    $display("FIGURE cover_start_ns %0d", $rtoi(cover_start));
+    $display("FIGURE cover_end_ns %0d", $rtoi(cover_end));
+    $display("FIGURE cover_beats_per_kcycle %0d",
+             $rtoi(1000.0 * cover_beats * half_period * 2.0 / (cover_end - cover_start)));
     $display("FIGURE stencil_blocks_per_kcycle %0d", figure);
     $display("FIGURE bank_lanes %0d", sutri_pkg::BANK_LANES);
     $display("FIGURE cycles %0d", cycle);
