@@ -663,18 +663,21 @@ module sutri_tb;
       send_random_path(i % 4);
     drain();
 
-    // Cover section: each path is one fan whose triangle holds its whole
+    // Cover section: each path is one fan whose triangle holds the whole
     // tile, so a pass of 512 beats follows 128 stencil blocks, and the cover
-    // works at its full rate for most of the section.
+    // works at its full rate for most of the section. The two gradients run
+    // across the tile in opposite directions, from a faint colour to an
+    // opaque one, so every pixel of a beat differs from its neighbour.
+    program_slot(1, make_paint(1, 32'h1000_FF00, 32'hFFFF_00FF, 3 * 65536, 65536,
+                               -(3 * 640 + 768) * 65536));
+    program_slot(3, make_paint(1, 32'hFF55_AA33, 32'h08AA_55CC, -3 * 65536, -65536,
+                               (3 * 703 + 831) * 65536));
     cover_first_beat = beats_taken;
     for (int i = 0; i < cover_paths; i++) begin
-      int tile_x = 8 + 3 * (i % 10);
-      int tile_y = 12 + 2 * (i / 10);
-      longint x = 1024 * tile_x;
-      longint y = 1024 * tile_y;
       fans.delete();
-      fans.push_back(make_fan(x - 16, y - 16, x + 2100, y - 16, x - 16, y + 2100, random.chance(50)));
-      send_path(fans, tile_x, tile_y, random.chance(50), i % 2 == 0 ? 1 : 3, next_tag);
+      fans.push_back(make_fan(10 * 1024 - 16, 12 * 1024 - 16, 10 * 1024 + 2100, 12 * 1024 - 16,
+                              10 * 1024 - 16, 12 * 1024 + 2100, random.chance(50)));
+      send_path(fans, 10, 12, random.chance(50), i % 2 == 0 ? 1 : 3, next_tag);
       next_tag++;
     end
     while (beats_taken == cover_first_beat)
