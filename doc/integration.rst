@@ -3,10 +3,10 @@ Sutri-PFU integration notes
 
 Sutri-PFU is delivered as one hard block, the top ``sutri_pfu`` with its four
 bank partitions and its cover partition assembled inside it. The outline is
-2:1 with the long side east to west, about 376 x 188 um. That size is the
-plan's first estimate and is fixed at RTL freeze from the routed areas of the
-first full pass. Ports, registers and their behaviour are defined in
-*Sutri-PFU interface*.
+337.872 x 168.936 um, exactly 2:1 with the long side east to west. It was
+fixed at RTL freeze from the routed areas of the first full pass, as
+*Sutri-PFU specification*, section "Outlines at RTL freeze", derives. Ports,
+registers and their behaviour are defined in *Sutri-PFU interface*.
 
 Hand-off
 --------
@@ -40,39 +40,126 @@ estimate.
 Pins
 ----
 
-==================================  ====================================
-Edge                                Ports
-==================================  ====================================
-west                                fan link, compositor bus in
-east                                pixel link, compositor bus out
-north                               AXI4-Lite, clocks, resets, scan
-==================================  ====================================
+Every signal pin stands on the die edge of its interface, on M4 and M6 on
+the west and east edges and on M5 and M7 on the north edge. The south edge
+has no pins. Positions are pin centres in um from the die's lower left
+corner, measured along y on the west and east edges and along x on the north
+edge.
+
+===========================================================  =====  ======  =========  =======  ====
+Interface                                                    Edge   Layers  From (um)  To (um)  Pins
+===========================================================  =====  ======  =========  =======  ====
+compositor in, ``cmp_in_data[271:0]``                        west   M4, M6  148.332    167.724  272
+fan link, ``fan_*``                                          west   M4, M6  101.484    108.560  130
+compositor in, ``cmp_in_data[511:272]``, ``cmp_in_side``     west   M4, M6  1.260      18.832   272
+scan, ``scan_*``, ``test_mode``                              north  M5, M7  1.164      82.576   106
+``clk``                                                      north  M7      134.992    134.992  1
+``rst_n``                                                    north  M7      140.944    140.944  1
+AXI4-Lite, ``s_axi_*``                                       north  M5, M7  245.868    336.684  112
+``cfg_rst_n``                                                north  M5      291.084    291.084  1
+``cfg_clk``                                                  north  M7      293.392    293.392  1
+compositor out, ``cmp_out_data[271:0]``                      east   M4, M6  148.240    167.724  272
+pixel link, ``pix_*``                                        east   M4, M6  42.128     96.272   290
+compositor out, ``cmp_out_data[511:272]``, ``cmp_out_side``  east   M4, M6  1.260      18.320   272
+===========================================================  =====  ======  =========  =======  ====
 
 The compositor bus is split in two halves of 272 bits. Bits 0 to 271
-(``cmp_in_data[271:0]``) pass through the north strip. Bits 272 to 543
-(``cmp_in_data[511:272]`` and ``cmp_in_side[31:0]``) pass through the south
-strip. Each half's pins spread over about 40 um of the west and east edges
-beside its strip.
+(``cmp_in_data[271:0]``) pass through the north strip and bits 272 to 543
+(``cmp_in_data[511:272]`` and ``cmp_in_side[31:0]``) through the south
+strip, and each half's pins stand on the west and east edges beside its
+strip. The unit's supply pins are its M9 stripes, which run north to south
+over the whole die:
 
-Clocks and resets
------------------
+===  =====  ===========  =====  ==========  ==========  ==========  =========
+Net  Layer  Stripes      Count  Width (um)  Pitch (um)  First (um)  Last (um)
+===  =====  ===========  =====  ==========  ==========  ==========  =========
+VDD  M9     vertical, x  52     1.600       6.400       5.280       331.680
+VSS  M9     vertical, x  53     1.600       6.400       2.080       334.880
+===  =====  ===========  =====  ==========  ==========  ==========  =========
+
+Both tables were printed by ``scripts/pin_table.py`` from
+``build/sutri_pfu/final.def`` of run r07, the layout that passed sign-off in
+that run. The script fails on a pin that belongs to no interface or stands
+off the die edge, and it can be run again on any later layout.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Insertion delay of the unit's tree, SS / TT / FF
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 339.7 / 253.7 / 204.6 ps
+   * - ``cfg_clk``
+     - 2.0 ns
+     - 10 ns
+     - 357.5 / 263.0 / 207.5 ps
 
 ``cfg_clk`` must be ``clk`` divided by two in the chip's clock controller,
-with its rising edges aligned to rising edges of ``clk``. The two clocks are
-timed together and the unit has no synchronizer between them, so they must
-not drift apart. Our constraints take the two pins as aligned. Any skew that
-the chip's clock tree adds between them must be given to us to add to the
-constraints. In shift both clocks run at 10 ns.
+with every rising edge of ``cfg_clk`` on a rising edge of ``clk``. The
+constraints declare both clocks on one time origin and time every path
+between them over one ``clk`` period in either direction. The unit has no
+synchronizer between the two, so they must not drift apart. In shift both
+clocks run at 10 ns, still with rising edges aligned.
 
-``rst_n`` (core) and ``cfg_rst_n`` (configuration) are asynchronous and
-active low. Each passes a two-stage synchronizer on its clock, and
-everything behind the synchronizers resets synchronously. The clocks must
-therefore run while a reset is asserted. A reset reaches the partitions
-about five edges after the pin falls (two or three in the synchronizer, one
-at the top's register and one at the partition's input), so each reset must
-be held for at least 8 rising edges of its clock. Either reset may be
-asserted alone. After a core reset the banks clear their counts before
-``fan_ready`` rises.
+The constraints carry a clock uncertainty of 30 ps for setup and 8 ps for
+hold on both clocks, and 5% OCV on cells and wires. The uncertainty is all
+the margin the unit keeps for the jitter of the chip's clocks and for skew
+between the ``clk`` and ``cfg_clk`` pins. Anything beyond it must be given
+to us to add to the constraints.
+
+The insertion delay in the table runs from the clock pin to the mean
+arrival at the unit's registers, read from the extracted sign-off timing of
+run r07 in mode func. The partitions' clock pins are driven early by their
+own trees' delay, so that their registers sit at the same mean. The port
+budgets below count from that mean and not from the pin. The chip's tree
+should therefore reach our clock pins earlier than the chip's registers that
+talk to the unit, by the insertion delay of the corner. Any shortfall comes
+out of the outside's share of the cycle.
+
+Resets
+------
+
+``rst_n`` (core, on ``clk``) and ``cfg_rst_n`` (configuration, on
+``cfg_clk``) are active low, and either pin may be asserted and released at
+any time, with no timing relation to its clock. Each pin goes straight into
+a two-stage synchronizer on its own clock, and everything behind the
+synchronizer resets synchronously. The unit has no asynchronous reset path,
+so a reset takes effect only while its clock runs. The synchronizer passes
+a change of the pin on two or three rising edges later, and a core reset
+reaches the partitions one edge after the top's own logic, through a
+register at the top. Each pin must be held low for at least 8 rising edges
+of its own clock, with both clocks running.
+
+Either reset may be asserted alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - The fan queue, edge setup, walker, banks, cover, counters and status
+       return to reset, and beats in flight are lost. ``fan_ready`` and
+       ``pix_valid`` stay 0 until the banks have cleared their counts, 128
+       to 136 cycles after the reset ends. The paint slots and the AXI4-Lite
+       port keep working.
+   * - ``cfg_rst_n``
+     - The paint slots return to 0 and the AXI4-Lite port answers nothing
+       while the reset is asserted. A pass that has started keeps its
+       paint, and fan and pixel traffic go on.
+
+The layer pipe has neither reset. The full outcome of each reset, and of an
+access in the first cycle after it, is given in *Sutri-PFU interface*,
+section "Resets".
 
 Compositor bus
 --------------
@@ -85,9 +172,9 @@ stall, so its traffic passes through both resets.
 Port budgets
 ------------
 
-Every top port is registered inside the unit. The logic outside may use the
-following part of the cycle, measured from the clock pin, on inputs and on
-outputs alike.
+Every data port is registered inside the unit. The logic outside may use the
+following part of the cycle, on inputs and on outputs alike, measured from
+the clock edge at the unit's registers (see `Clocks`_).
 
 ==================  ==================================  ===========  ==========
 Interface           Ports                               Clock        Delay
@@ -96,30 +183,103 @@ fan link            ``fan_*``                           ``clk``      400 ps
 pixel link          ``pix_*``                           ``clk``      450 ps
 compositor bus      ``cmp_*``                           ``clk``      350 ps
 AXI4-Lite           ``s_axi_*``                         ``cfg_clk``  1.0 ns
+scan chains 0-45    ``scan_in``, ``scan_out``           ``clk``      200 ps
+scan chains 46-51   ``scan_in``, ``scan_out``           ``cfg_clk``  200 ps
+test controls       ``scan_en``, ``test_mode``          ``clk``      400 ps
 ==================  ==================================  ===========  ==========
 
 Hold is checked with zero external delay. The ports are timed with a
 ``BUFx4_ASAP7_75t_R`` driver on inputs and a 10 fF load on outputs.
+``scan_en`` and ``test_mode`` change only between modes, and the build
+checks their setup over ten ``clk`` periods. The reset pins have no budget.
 
 Power grid
 ----------
 
-The unit's grid is M8 and M9 over the whole die, and the chip's grid connects
-to our M9 stripes. Our signals use M1 to M7 and our grid fills M8 and M9,
-so no signal of the chip can cross the block. Our static IR-drop limit is 3% per rail, shared as 1%
-in each partition and 2% at the top, measured from the M9 stripes. Drop in
-the chip's grid above M9 is outside that limit.
+The unit's grid runs from the cell rails up to the M9 stripes of the supply
+table above, and the chip's grid connects to those stripes. Our signals use
+M1 to M7 and our grid fills M8 and M9, so no signal of the chip can cross the
+block.
+
+Our static IR-drop limit is 3% per rail in all, shared as 1% in each
+partition and 2% at the top, and a partition's drop is summed with the
+top's. The unit's drop is measured from its M9 supply pins, which the
+analysis holds at the ideal supply, so the whole 3% lies below those pins.
+Drop in the chip's grid above M9 is outside that limit and must be budgeted
+by the chip separately. In run r07 the top's worst drop was 1.90% on VDD,
+and 2.69% with a bank's own drop added.
+
+Power
+~~~~~
+
+Power is the sign-off figure for the bench's workload run in mode func at
+TT, with each partition counted at its own run's power, so the top's figure
+includes the four banks and the cover. The power figures are the sign-off
+figures that the clean build of run r08 reproduced. The drops are from the
+sign-off reports of run r07, and r08 gave the same sum for the bank's VDD.
+The register files' power is the specification's figure per macro, so every
+number here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 20 18
+
+   * - Level
+     - Rail
+     - Power (mW)
+     - Static drop
+     - Limit
+   * - ``sutri_bank``, each of four
+     - VDD
+     - 46.69
+     - 0.79%
+     - 1%
+   * -
+     - VSS
+     -
+     - 0.58%
+     - 1%
+   * - ``sutri_cover``
+     - VDD
+     - 0.71
+     - 0.11%
+     - 1%
+   * -
+     - VSS
+     -
+     - 0.11%
+     - 1%
+   * - ``sutri_pfu``, partitions included
+     - VDD
+     - 220.38
+     - 1.90%
+     - 2%
+   * -
+     - VSS
+     -
+     - 1.88%
+     - 2%
+   * - bank plus top
+     - VDD
+     -
+     - 2.69%
+     - 3%
+   * -
+     - VSS
+     -
+     - 2.46%
+     - 3%
 
 Scan
 ----
 
 The unit has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, each
-kept to one level and one clock domain and at most 400 flops long. The chain
-map is in *Sutri-PFU interface*, section "Scan". ``scan_en`` at 1 selects
-shift. ``test_mode`` at 1 holds every clock gate open, and it must be 1
-throughout shift. Shift runs at 100 MHz on both clocks. The scan flops have
-only an inverting output, so a chain inverts the bits shifted through an odd
-number of flops.
+kept to one level and one clock domain and at most 400 flops long. The
+longest holds 388 flops. The chain map is in *Sutri-PFU interface*, section
+"Scan". ``scan_en`` at 1 selects shift. ``test_mode`` at 1 holds every clock
+gate open, and it must be 1 throughout shift. Shift runs at 100 MHz on both
+clocks. The scan flops have only an inverting output, so a chain inverts the
+bits shifted through an odd number of flops.
 
 Software rules
 --------------
