@@ -7,8 +7,11 @@ own: the fan input and queue control, edge setup, the walker, the broadcast
 hub, the configuration registers, the counters and the compositor layer pipe.
 Data enters on the west edge and leaves on the east edge, so the floorplan is
 laid out in that order. This page derives the sizes that the floorplan
-scripts use and says where each unit ends up. The picture is the placed
-layout, with the partitions in light blue and the M7 and M9 straps drawn.
+scripts use and says where each unit ends up. The picture is a placed
+layout with the partitions in light blue and the M7 and M9 straps drawn. It
+was taken before the cover was cut to 39 rows (run r06) and the straps were
+made denser (run r07), so it shows the cover 6.48 um taller and the straps
+at their first pitches.
 
 .. image:: images/sutri_pfu_placed.png
    :width: 100%
@@ -35,7 +38,7 @@ that the chip fixed at RTL freeze.
      - 92.88 x 60.48
      - the bank's abstract
    * - cover partition
-     - 83.376 x 92.88
+     - 83.376 x 86.4
      - the cover's abstract
    * - compositor strip
      - 18.0
@@ -56,12 +59,12 @@ that the chip fixed at RTL freeze.
 From east to west the die holds an east band of 8.64 um for the pixel and
 compositor output pins, the cover (83.376 um), a channel, two bank columns
 with a channel between them, and the west band, which takes what is left:
-``337.872 - 8.64 - 83.376 - 3 x 11.976 - 2 x 92.88 = 36.144`` um. The
-specification's first estimate was 376 x 188 um for banks of 104 x 70 um. The bank closed at
-92.88 x 60.48 um, so the die shrank by 10% in each direction. The cover came
-out larger than planned (83.376 x 92.88 against 62 x 70 um) and now stands
-taller than a bank row, which is why it reaches from the south strip up to
-y = 110.88 um.
+``337.872 - 8.64 - 83.376 - 2 x 11.976 - 2 x 92.88 = 36.144`` um. The
+specification's first estimate was 376 x 188 um for banks of 104 x 70 um.
+The bank closed at 92.88 x 60.48 um, so the die shrank by 10% in each
+direction. The cover came out larger than planned (83.376 x 86.4 against
+62 x 70 um) and stands taller than a bank row, which is why it reaches from
+the south strip up to y = 104.4 um.
 
 Track alignment
 ~~~~~~~~~~~~~~~
@@ -96,7 +99,7 @@ u_cover   east      R0           (245.856, 18.000)      west edge
 
 The crossing spans x = 129.024 to 141.000 um and y = 78.456 to 90.432 um.
 The cover's coverage pins face west across the cover channel, its pixel pins
-face east, and its paint and credit pins sit at the east end of its north
+face east, and its paint and credit pins sit in the east half of its north
 edge, under the configuration registers.
 
 Channels and strips
@@ -117,7 +120,7 @@ column channel         11.976     M5 and M7         M3 too  the broadcast fork, 
 cover channel          11.976     M5 and M7         M3 too  about 140 coverage nets
 =====================  =========  ================  ======  ===================================
 
-M2 in the row channel (about 300 tracks) is the reserve. The global route
+M2 in the row channel (about 330 tracks) is the reserve. The global route
 confirms these counts, see `Results`_.
 
 Placement of the top's logic
@@ -127,7 +130,7 @@ West band
 ~~~~~~~~~
 
 The two fan queue macros stand against the west edge of the core at
-y = 42.16 and 72.32 um, mirrored so that their pins face east into the band.
+y = 42.144 and 72.336 um, mirrored so that their pins face east into the band.
 They fill the edge between the south compositor pins and the fan pins. The
 fan input register, queue control, edge setup and walker are placed freely
 in the band by timing.
@@ -144,9 +147,10 @@ at the crossing, and the scripts now put it there.
 East band
 ~~~~~~~~~
 
-The configuration registers and the AXI4-Lite slave are placed in the band
-above the cover (y = 110.88 to 150.9 um, 83 um wide), under their north pins
-and beside the cover's paint pins, so the paint words never cross the die.
+The configuration registers and the AXI4-Lite slave are not fenced. The
+placer puts them in the band above the cover (from y = 104.4 um up to the
+north strip, 83 um wide), under their north pins and beside the cover's
+paint pins, so the paint words never cross the die.
 The counters run on ``clk`` and are left to the placer.
 
 Layer pipe
@@ -169,15 +173,18 @@ Stage    North strip, x (um)         South strip, x (um)
 3        322.86 to 336.79 (east)     322.86 to 336.79 (east)
 =======  ==========================  ==========================
 
-Each of the two hops is about 152 um long, which the repair step buffers
-within the cycle. The input and output hops from the pins are under 40 um.
+Each of the two hops is about 147 um long between the fences, which the
+repair step buffers within the cycle. The input and output hops from the pins are under 40 um.
 
 Pins
 ----
 
 Every pin sits on the die edge of its interface, on M4 and M6 on the west and
 east edges and on M5 and M7 on the north edge, with one free track between
-pins on each layer.
+pins on each layer. The pin script gives each interface a region of its
+edge, and the pin placer chooses the places inside it. Where the pins
+landed in the final layout is tabled in *Sutri-PFU integration notes*,
+section "Pins".
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +192,7 @@ pins on each layer.
 
    * - Ports
      - Edge
-     - Span (um)
+     - Region (um)
      - Pins
    * - ``cmp_in_data[271:0]``
      - west
@@ -205,7 +212,7 @@ pins on each layer.
      - 272
    * - ``pix_*``
      - east
-     - 42.08 to 110.88
+     - 42.08 to 104.40
      - 290
    * - ``cmp_out_data[511:272]``, ``cmp_out_side``
      - east
@@ -228,11 +235,12 @@ pins on each layer.
      - 1.08 to 82.58
      - 106
 
-Each half of the compositor bus needs its pins spread over 40 um of edge. At
+Each half of the compositor bus is given 40 um of edge beside its strip. At
 one free track between pins, 18 um of edge gives 187 places on M4, fewer than
-272 pins. The 40 um spans give 416 places on M4 and 312 on M6, and the bus
-takes 37% of them. The ``clk`` pin is placed over the column channel, where
-its trunk runs down to the crossing.
+272 pins, and the 40 um regions give 416 places on M4 and 312 on M6. The
+placer uses both layers and puts each half within about 19.5 um next to
+its strip. The ``clk`` pin is placed over the column channel, where
+its trunk runs down to the crossing, and ``rst_n`` within 6 um of it.
 
 Keep-outs and taps
 ------------------
@@ -257,10 +265,17 @@ M1/M2  cell rails              0.018        row          M5
 M5     straps, top's regions   0.12         5.4          M2, M6
 M5     straps over queue       0.12         2.7          queue M4 pins, M6
 M6     straps, top's regions   0.288        5.4          M7
-M7     straps, whole die       0.544        10.8         partitions' M6, M8
-M8     straps, whole die       1.6          21.6         M9
-M9     straps, whole die       1.6          21.6         the chip's grid (pins)
+M7     straps, whole die       0.544        5.4          partitions' M6, M8
+M8     straps, whole die       1.6          6.4          M9
+M9     straps, whole die       1.6          6.4          the chip's grid (pins)
 =====  ======================  ===========  ===========  =======================
+
+Every partition draws its whole current through the M7 straps that cross
+its M6 straps. At the first pitches (10.8 um on M7, 21.6 um on M8 and M9)
+the top failed its IR-drop limit at the banks, so M7 went to 5.4 um and M8
+and M9 to 6.4 um, the closest those widths allow (run r07). The M7 offset
+keeps a strap and its M6 via arrays out of the row channel's west mouth,
+where the hub's outputs turn east (run r06).
 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
 because the kit's spacing rules fail with the grid generator's default
@@ -273,147 +288,89 @@ Clock tree
 The ``clk`` tree is built over the top's registers, the queue macros and
 the clock pins of the five partitions. The tree builder reads each
 partition's insertion delay from the clock tree path arcs of its timing
-view, so it drives a bank's ``clk`` pin about 157 ps (SS) ahead of the top's
-registers. The clock step checks this for every partition. The pin arrival
-plus the view's insertion delay must lie within 30 ps of the mean arrival
-at the top's registers, and it came out within 12 ps at SS and FF.
+view, so it drives a bank's ``clk`` pin about 155 ps (SS) ahead of the top's
+registers, and the cover's about 184 ps. The clock step checks this for
+every partition and queue macro. The pin arrival plus the view's insertion
+delay must lie within 30 ps of the mean arrival at the top's registers. In
+run r07 the partitions came out within 3 ps and the queue macros within
+6 ps, at SS and FF.
 
-``cfg_clk`` has a tree of its own, which is much smaller and reached its
-registers about 200 ps before ``clk`` did. A chain of buffers right behind
-the ``cfg_clk`` pin delays the whole tree until its mean meets ``clk``'s at
-SS. Eight buffers left ``cfg_clk`` 8 ps early at SS and 11 ps early at FF,
-so the crossing registers see the two clocks aligned as at the pins.
+``cfg_clk`` has a tree of its own, which is much smaller and reaches its
+registers well before ``clk``'s does. A chain of buffers right behind the
+``cfg_clk`` pin delays the whole tree until its mean meets ``clk``'s at SS.
+Eight buffers left ``cfg_clk`` 9 ps late at SS and 3 ps early at FF, so the
+crossing registers see the two clocks about as aligned as at the pins.
 
-Every register on a port path lies within 12.3 ps of its clock's mean, well
-inside the 30 ps that the port budgets allow. The constraints are read
-again after the tree, so the port delays count from that mean.
+Every register on a port path lies within 11.0 ps of its clock's mean,
+inside the 30 ps that the clock step allows. The constraints are read
+again after the tree, so the port delays count from that mean. The table
+gives the means at the clock step, on estimated wires. The extracted
+figures of sign-off are in *Sutri-PFU integration notes*, section "Clocks".
 
 =======================  =========  =========
-Mean arrival             SS (ps)    FF (ps)
+Mean arrival, r07        SS (ps)    FF (ps)
 =======================  =========  =========
-``clk`` registers        372.1      222.9
-``cfg_clk`` registers    364.1      211.6
+``clk`` registers        349.9      211.0
+``cfg_clk`` registers    359.1      208.3
 =======================  =========  =========
 
 Every input port has a minimum delay of 0 against a mean arrival of over
 300 ps, and 5% OCV on that latency leaves about 60 ps of hold to add on
 each of some 2,000 input paths. The clock step frees the kit's delay cells
-for hold repair, which needed about 2,500 of them.
+for hold repair, which put 2,427 hold cells on 1,883 endpoints in run r07.
 
 Results
 -------
 
-The top was run through synthesis, floorplan, scan insertion, timing-driven
-global placement, electrical repair, detailed placement and global routing,
-with the partitions read from the abstracts and SS timing views of their
-routed runs. No clock tree was built, so every slack below uses ideal clocks.
-The queue macros have only a typical timing view, so all timing figures are
-estimates.
+The figures are those of the frozen build (run r07), from the flow's own
+reports. The partitions are read from the abstracts and timing views of
+their routed runs. The queue macros have only a typical timing view, so all
+timing figures are estimates.
 
-The cover's timing views give ``pix_x[2:0]``, which are always 0, no timing
-arc. The top's constraint check then finds three unconstrained outputs and
-stops the placement step. The figures below were taken with those three pins
-marked as constant 0 in a copy of the views.
+==================  ========  =========  =========  =========  =========  ========
+Step                Cells     Setup SS   Hold SS    Setup FF   Hold FF    Time (s)
+==================  ========  =========  =========  =========  =========  ========
+synthesis           17,285
+global placement    27,054                                                5
+detailed placement  27,560                                                1
+clock tree          32,407    +32.3      +20.9      +221.7     +10.0      19
+global route        40,901    +31.6      +29.7      +210.5     +9.7       10
+detailed route                                                            14
+final, extracted    40,901    +37.6      +27.9      +211.6     +9.8       8
+==================  ========  =========  =========  =========  =========  ========
 
-=======================  =======  ===========  =========  ========
-Step                     Cells    WNS (ps)     TNS (ps)   Time (s)
-=======================  =======  ===========  =========  ========
-synthesis                17,270   (estimate)              3
-global placement         27,073   -301.0       -2,892     12
-electrical repair        27,560   -99.4        -463       4
-detailed placement       27,560   -33.0        -118       4
-global route             27,560   -4.7         -5         8
-=======================  =======  ===========  =========  ========
+Slacks are in ps. Up to detailed placement the top is timed at SS with
+ideal clocks, and those slacks are no guide. The worst one, -200.1 ps at
+detailed placement on the walker's count of open passes, closes in the
+repair behind the clock tree.
+At the final step the worst setup path at SS ends in edge setup
+(``u_edge_setup.s1_by_min[0]``), and the worst hold path at FF is a scan
+input of the south strip's second pipe stage. Sign-off's own extraction of
+the same layout gave +43.2 ps setup at SS and +9.5 ps hold at FF.
 
-At detailed placement the top's own cells cover 4,041 um2, 16% of the core
-outside the blocks, and 8% of the cells are SLVT. Every failing endpoint
-there is on a scan path:
+Global routing holds back 10% of each layer, and both the route before
+repair and the route after it end with no overflow in any area of the
+floorplan. Detailed routing ends with no violation. The final layout has
+40,901 cells without fill, 9.1% of them SLVT.
 
-* ``u_layer_pipe.south_stage3[*]/SI`` (-29 to -33 ps): the scan hop from the
-  stage 2 fence to the stage 3 fence, 152 um. It is timed at 1 ns only in the
-  flow's constraints, since shift runs at 10 ns.
-* ``scan_out[18]`` to ``scan_out[30]`` and ``u_cover/scan_in[9]`` (-3 to
-  -21 ps): chain ends and starts far from the north pins. Chains 16 to 27 are
-  the cover's, whose scan pins are on its south edge.
-
-At global route only ``scan_out[29]`` fails, by 4.7 ps. The walker's step of
-the origin edge value (``u_walker.edge_block``, a 37-bit add of ``128 A`` or
-``64 B`` behind a three-way select) is the closest functional path, and failed
-by 9 ps in an earlier run against abstracts of the partitions' placed
-databases.
-
-Global routing holds back 25% of M2 to M7. The overflow by area:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Area
-     - Overflow (tracks)
-     - Where
-   * - row channel
-     - 69
-     - all at its west mouth, x = 35 to 38 um
-   * - south strip
-     - 54
-     -
-   * - west band
-     - 7
-     - beside the hub fence
-   * - north strip
-     - 3
-     -
-   * - elsewhere
-     - 2
-     -
-   * - crossing, column and cover channels
-     - 0
-     -
-
-The hub's place decided the congestion in the row channel. These runs used
-the abstracts of the partitions' placed databases:
-
-===========================================  ================  ================
-Hub fence                                    Total overflow    WNS at detail
-===========================================  ================  ================
-at the crossing, 14.69 x 9.82 um             543               -39.5 ps
-west band, twice the channel's height        327               -34.5 ps
-west band, in line with the channel          111               -31.3 ps
-===========================================  ================  ================
-
-With the hold cells in place, the 25% reserve of the plan left about 100
-gcell edges over the reduced capacity, all at the west edge of the stage 3
-fences and at the hub's channel mouth, and every one with free tracks. The
-global route now holds back 10% of each layer. The power straps are
-already obstructions to the router, so the reserve covers only vias and pin
-access. A trial at 15% left 23 edges over and routed in detail without a
-violation.
-
-The routed top, with the partitions' routed views:
-
-==================  =========  =========  =========  =========  ========
-Step                Setup SS   Hold SS    Setup FF   Hold FF    Time (s)
-==================  =========  =========  =========  =========  ========
-clock tree          +55.9      +21.1      +220.7     +10.0      50
-global route        +40.2      +30.6      +210.6     +9.0       19
-final, extracted    +46.7      +25.7      +212.0     +6.9       10
-==================  =========  =========  =========  =========  ========
-
-Global routing ends with no overflow, and detailed routing (13 s) with no
-violation. The final layout has 40,987 cells without fill, 9.2% of them
-SLVT. All slacks are in ps. They rest on the queue macros' typical view,
-so they are estimates.
+The first global routes of run r06 overflowed at the row channel's west
+mouth, where the hub's outputs turn east, and in the south strip, where
+repeaters, output inverters and hold cells piled up along the closed fences
+of the layer pipe. The fences were opened to other cells and filled to 45%,
+and the routing reserve went from the plan's 25% to 10% of each layer,
+because the straps already stand as obstructions to the router.
 
 Flat timing reads every level's routed netlist and extracted parasitics
-and times the top's modes at SS and FF, one corner a session. No path
-fails, and no boundary path that passes in its partition's own run fails
-flat.
+and times the top's modes at SS and FF, one corner a session. In run r08 no
+path failed, and no boundary path that passes in its partition's own run
+failed flat.
 
 =========  =========  =========  ==============
-Mode, SS   Setup      Hold       Boundary paths
+Mode func  Setup      Hold       Boundary paths
 =========  =========  =========  ==============
-func       +34.2      +19.3      3,424
-shift      +180.2     +19.3      3,424
+SS         +34.2      +25.7      3,424
+FF         +211.6     +7.4       3,424
 =========  =========  =========  ==============
 
-At FF both modes read +212.0 ps setup and +6.9 ps hold.
+The record of r08 gives mode func only. Mode shift, at 10 ns, last passed
+flat in run r06 with +182.8 ps setup at SS and the same hold as func.
