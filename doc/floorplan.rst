@@ -139,10 +139,10 @@ The broadcast hub is fenced in the band at the mouth of the row channel, in
 line with the channel (14.69 x 9.82 um at x = 20.38, y = 79.54, 60% full).
 Its 232 outputs run east along the row channel for about 94 um and fork at
 the crossing into four branches of at most 28 um to the bank pins. We first
-fenced the hub at the crossing itself, but its flops and
-their nets in and out overflowed the row channel there (see `Results`_). The
-specification allows the hub at the channel's west mouth when it does not fit
-at the crossing, and the scripts now put it there.
+fenced the hub at the crossing itself, but its flops and their nets in and
+out overflowed the row channel there. The specification allows the hub at
+the channel's west mouth when it does not fit at the crossing, and the
+scripts now put it there.
 
 East band
 ~~~~~~~~~
