@@ -361,10 +361,10 @@ and the counters and status read over AXI.
 The counters run on ``clk`` and are read across. A counter on ``cfg_clk``
 that samples one-cycle core strobes would miss every second one.
 
-``clk`` enters at the middle of the north edge. Its trunk runs down the
-channel between the bank columns to the crossing and branches from there to
-the four banks, the cover and the top's regions. The branches are balanced
-against the partitions' insertion delays from its timing view.
+``clk`` enters on the north edge above the channel between the bank
+columns. Its trunk runs down that channel to the crossing and branches from
+there to the four banks, the cover and the top's regions. The branches are
+balanced against the partitions' insertion delays from its timing view.
 ``cfg_clk`` has a small separate tree, balanced to ``clk`` at the registers
 that cross between them. Partitions see only ``clk``.
 
@@ -454,7 +454,9 @@ Floorplan
 ---------
 
 The outline is 2:1 with the long side east to west, and data flows from west
-to east. The picture shows the plan's first estimate.
+to east. The picture shows the plan's first estimate. The sizes fixed at
+RTL freeze are in `Outlines at RTL freeze`_, and *Sutri-PFU top floorplan*
+places each unit in them.
 
 .. code-block:: text
 
@@ -506,7 +508,8 @@ bank3     SE        R180                 NW            south           3
 
 The broadcast therefore forks at the crossing into four equal short branches.
 The hub register sits at the crossing if its flops fit there, and otherwise
-at the channel's west mouth with the fork at the crossing. Coverage, about
+at the channel's west mouth with the fork at the crossing. They did not fit,
+so the hub stands at the west mouth. Coverage, about
 140 nets, leaves the crossing eastward to the cover, whose coverage pins face
 west and pixel pins east. The config registers sit in the east band above the
 cover, so the paint words do not cross the die. The fan queue macros stand at
@@ -518,15 +521,15 @@ Channels and strips
 Over a partition only M7 is free, and it runs north-south. Every east-west
 net of the top must therefore use a channel or a strip on M2, M4 and M6. The
 channels between the bank columns, between the bank rows and between the
-banks and the cover are plain, at most 12 um wide, and hold only repeaters
-and the hub register. West of the crossing the central channel carries the
-232 broadcast nets and a few control nets, such as the credits and the pass
+banks and the cover are plain, at most 12 um wide, and hold only repeaters.
+West of the crossing the central channel carries the 232 broadcast nets and a few control nets, such as the credits and the pass
 start.
 
 The compositor bus takes half its bits through each strip. Each half has its
 stage 1 at the west pins, stage 2 at the middle and stage 3 at the east pins,
-so it keeps exactly three cycles. Each half's 272 pins are spread over about
-40 um of edge on M4 and M6.
+so it keeps exactly three cycles. Each half's 272 pins are given 40 um of
+edge on M4 and M6, and in the frozen layout they take about 19.5 um of it
+beside their strip.
 
 Power grid
 ~~~~~~~~~~
@@ -540,10 +543,11 @@ allows for the straps and their vias.
 Sizes and margins
 -----------------
 
-Every size in this section is the plan's first estimate. It will be
-replaced at RTL freeze by the routed areas of the first full pass, and the
-outline is fixed then. We take 0.12 um2 per cell with scan, 15% growth from
-synthesis to the routed layout, and the utilization targets below.
+The areas and outlines in this section are the plan's first estimates,
+apart from `Outlines at RTL freeze`_. The routed areas of the first full
+pass replaced them at RTL freeze, and the outline was fixed then. We take
+0.12 um2 per cell with scan, 15% growth from synthesis to the routed layout,
+and the utilization targets below.
 
 Areas
 ~~~~~
@@ -610,7 +614,7 @@ every mirrored copy. The derivation is in *Partition budgets*, section Outlines.
      - 92.88 x 60.48
      - 52.1%
    * - cover
-     - 4,031
+     - 4,033
      - 81.216 x 84.24
      - 83.376 x 86.4
      - 58.9%
@@ -623,7 +627,7 @@ every mirrored copy. The derivation is in *Partition budgets*, section Outlines.
 The top is exactly 2:1. Its height is ``18 + 60.48 + 11.976 + 60.48 + 18 =
 168.936`` um, with channels of 12 um less half an M4 pitch so that a
 mirrored bank's pins stay on the top's tracks, and the west band takes what
-the width leaves after the east band, the cover, three channels and two
+the width leaves after the east band, the cover, two channels and two
 bank columns (36.144 um). *Sutri-PFU top floorplan* gives the placement of
 each unit.
 
@@ -712,8 +716,8 @@ partition and 14 mV to the top. A partition's drops and the top's drops add,
 so they are analysed together. The top's IR-drop analysis draws each
 partition's full power, cells and macros, at that partition's supply
 connections. The power comes from the partition's power run at the top's
-workload. Each partition's drop is then added to the top's drop at that
-instance, rail by rail, and the sum is held to 3%.
+workload. Each partition's drop is then added to the top's worst drop,
+rail by rail, and the sum is held to 3%.
 
 Throughput
 ~~~~~~~~~~
@@ -796,6 +800,8 @@ through the top's bench.
 
 The model checks, with what they found and what had to be decided for them,
 are described in *Sutri-PFU model check*, and the bench and its runs in
-*Sutri-PFU verification*. CI runs the bench, the early sign-off check of each
-level and the flow through global placement, followed by the equivalence
-check of that netlist. The model checks and the full sign-off run outside CI.
+*Sutri-PFU verification*. CI runs the bench with mutants and coverage at
+every level, the bench at 16 lanes, the bank's flow through detailed
+placement with its floorplan check, the equivalence check of that netlist,
+and the early sign-off check of each level. The model checks and the full
+sign-off run outside CI.
