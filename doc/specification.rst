@@ -522,8 +522,8 @@ Over a partition only M7 is free, and it runs north-south. Every east-west
 net of the top must therefore use a channel or a strip on M2, M4 and M6. The
 channels between the bank columns, between the bank rows and between the
 banks and the cover are plain, at most 12 um wide, and hold only repeaters.
-West of the crossing the central channel carries the 232 broadcast nets and a few control nets, such as the credits and the pass
-start.
+West of the crossing the central channel carries the 232 broadcast nets and
+a few control nets, such as the credits and the pass start.
 
 The compositor bus takes half its bits through each strip. Each half has its
 stage 1 at the west pins, stage 2 at the middle and stage 3 at the east pins,
