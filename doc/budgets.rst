@@ -130,9 +130,9 @@ sign-off modes they are held by case analysis, and shift runs at 10 ns.
 Outlines
 --------
 
-The outlines follow from the synthesized area, the scan flops that replace
-the plain ones (SDFHx1 is 0.0875 um2 larger than DFFHQNx1), 15% growth to the
-routed layout, and the utilization target at the routed layout, counted as
+The outlines follow from the synthesized area of run r01, the scan flops
+that replace the plain ones (SDFHx1 is 0.0875 um2 larger than DFFHQNx1), 15%
+growth to the routed layout, and the utilization target at the routed layout, counted as
 cells, taps and macros over the core. Both dies are multiples of 0.432 um
 wide and 2.16 um high, so that rows, M4 tracks and the macros' pins line up
 in every mirrored copy, and the core sits 1.08 um inside the die.
@@ -144,14 +144,14 @@ in every mirrored copy, and the core sits 1.08 um inside the die.
      - ``sutri_bank``
      - ``sutri_cover``
    * - synthesized cells
-     - 1320.6 um2, 1511 flops
-     - 3222.9 um2, 4640 flops
+     - 1297.9 um2, 1511 flops
+     - 3226.6 um2, 4646 flops
    * - with scan flops
-     - 1452.8 um2
-     - 3628.9 um2
+     - 1430.1 um2
+     - 3633.2 um2
    * - routed estimate, plus 15%
-     - 1670.7 um2
-     - 4173.2 um2
+     - 1644.6 um2
+     - 4178.1 um2
    * - taps
      - 32 um2
      - 32 um2
@@ -162,19 +162,19 @@ in every mirrored copy, and the core sits 1.08 um inside the die.
      - 54%
      - 58%
    * - core needed
-     - 5234 um2
-     - 7251 um2
-   * - die, core
+     - 5186 um2
+     - 7259 um2
+   * - first die, core
      - 92.88 x 60.48 um, 90.72 x 58.32 um (5290.8 um2)
-     - 83.376 x 86.4 um, 81.216 x 84.24 um (6841.6 um2)
+     - 83.376 x 92.88 um, 81.216 x 90.72 um (7367.9 um2)
    * - estimated routed utilization
-     - 53.4%
+     - 52.9%
      - 57.1%
 
 The bank came out smaller than the first estimate of 104 x 70 um and the
-cover larger than its 62 x 70 um. The bank holds about 10,000 cells instead of
-20,000, and the cover's gradient multipliers make it half again the estimate,
-so the top's floorplan has to be redrawn from these outlines.
+cover larger than its 62 x 70 um. The bank holds about 9,200 cells instead
+of 20,000, and the cover's gradient multipliers make it half again the
+estimate, so the top's floorplan was redrawn from these outlines.
 
 In the bank, the four count macros stand against the north edge as two
 pairs. Macros 0 and 2 are mirrored so that their pins face east, toward
@@ -184,6 +184,6 @@ Every macro has a 2.16 um halo that holds no rows and no cells.
 The cover's first outline (83.376 x 92.88 um) routed at 54.6%, below its
 58% target, because the paint pipeline's cells came out smaller than the
 synthesized area plus 15% suggested. The routed cells, taps and fill-free
-area (4,022 um2) over 58% give a core of 6,935 um2, so the core was cut to
+area (4,021 um2) over 58% give a core of 6,933 um2, so the core was cut to
 39 rows (84.24 um) and the cover now routes at 58.9%. The bank routes at
 52.1%, inside its 54% +-2 band, and keeps its outline.
