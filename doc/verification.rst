@@ -229,8 +229,8 @@ Level       Chains  Flops per chain                        Result
 ==========  ======  =====================================  ======
 bank        4       378, 378, 378, 377 (inverts)           pass
 cover       12      388 (eleven chains), 378               pass
-top         52      the above, 196 (17), 184, 222 (5),     pass on the placed
-                    221 (inverts)                          netlist
+top         52      the above, 196 (17), 184, 222 (5),     pass
+                    221 (inverts)
 ==========  ======  =====================================  ======
 
 Every chain of an odd length inverts, since the scan flop has only QN and no
@@ -250,8 +250,9 @@ every edge that ``fan_ready``, ``pix_valid``, ``s_axi_awready``,
 are 0 or 1, and so are the banks' ``cov_valid``, ``cov_pass_start``,
 ``cov_pass_end`` and ``cov_clearing`` and the cover's ``crd_return``,
 ``crd_next_free``, ``crd_pass_done`` and ``pix_valid``. It also fails when
-no pixel beat was sent. On the RTL and on the RTL with the partitions' final
-netlists, 506 edges pass with 40 beats sent.
+no pixel beat was sent. On the RTL, on the RTL with the partitions' final
+netlists and on the top's final netlist with them, 506 edges pass with 40
+beats sent.
 
 Seen to fail
 ~~~~~~~~~~~~
