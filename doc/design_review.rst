@@ -150,7 +150,7 @@ the specification in the same way.
      - The top's analysis draws each partition's full power (cells and
        macros, from the partition's power run at the top's workload) at
        its supply connections. Each partition's drop is added to the
-       top's drop at that instance, rail by rail.
+       top's worst drop, rail by rail.
      - summed IR check
    * - S4
      - The plan does not say whether fan coordinates are signed, so a front
