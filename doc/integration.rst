@@ -206,8 +206,8 @@ partition and 2% at the top, and a partition's drop is summed with the
 top's. The unit's drop is measured from its M9 supply pins, which the
 analysis holds at the ideal supply, so the whole 3% lies below those pins.
 Drop in the chip's grid above M9 is outside that limit and must be budgeted
-by the chip separately. In run r07 the top's worst drop was 1.90% on VDD,
-and 2.69% with a bank's own drop added.
+by the chip separately. The drops of the last sign-off are in the table
+below.
 
 Power
 ~~~~~
