@@ -183,8 +183,8 @@ fan link            ``fan_*``                           ``clk``      400 ps
 pixel link          ``pix_*``                           ``clk``      450 ps
 compositor bus      ``cmp_*``                           ``clk``      350 ps
 AXI4-Lite           ``s_axi_*``                         ``cfg_clk``  1.0 ns
-scan chains 0-45    ``scan_in``, ``scan_out``           ``clk``      200 ps
-scan chains 46-51   ``scan_in``, ``scan_out``           ``cfg_clk``  200 ps
+chains 0 to 45      ``scan_in``, ``scan_out``           ``clk``      200 ps
+chains 46 to 51     ``scan_in``, ``scan_out``           ``cfg_clk``  200 ps
 test controls       ``scan_en``, ``test_mode``          ``clk``      400 ps
 ==================  ==================================  ===========  ==========
 
