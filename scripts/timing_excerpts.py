@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+"""Worst paths of a sign-off run and of its flat timing, as a page for runs/."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+LEVELS = ("sutri_bank", "sutri_cover", "sutri_pfu")
+PARTITIONS = {
+    "u_bank0": "sutri_bank",
+    "u_bank1": "sutri_bank",
+    "u_bank2": "sutri_bank",
+    "u_bank3": "sutri_bank",
+    "u_cover": "sutri_cover",
+}
+SIGNOFF_CHECKS = (("setup", "SS"), ("hold", "FF"))
+FLAT_MODES = ("func", "shift")
+FLAT_CORNERS = ("SS", "FF")
+REQUIRED_FLAT = {("setup", "SS"), ("hold", "FF")}
+INCREMENTS = 4
+
+
+class ExcerptError(Exception):
+    pass
+
+
+def read_report(path):
+    if not path.is_file():
+        raise ExcerptError(f"{path} not found")
+    text = path.read_text()
+    if not text.strip():
+        raise ExcerptError(f"{path} is empty")
+    return text
+
+
+def number(token):
+    try:
+        float(token)
+        return True
+    except ValueError:
+        return False
+
+
+# sign-off reports
+
+def parse_path(lines):
+    path = {"start": [], "end": [], "group": "", "arrival": [], "slack": None, "head": []}
+    field = None
+    in_arrival = False
+    for line in lines:
+        stripped = line.strip()
+        if line.startswith("Startpoint:"):
+            field = "start"
+        elif line.startswith("Endpoint:"):
+            field = "end"
+        elif line.startswith("Path Group:"):
+            path["group"] = stripped.split(":", 1)[1].strip()
+            field = None
+        elif stripped.endswith("Description") and not path["head"]:
+            path["head"] = [line.rstrip()]
+            field = None
+            continue
+        elif field and not line[:1].isspace():
+            field = None
+        if field:
+            path[field].append(line.rstrip())
+            continue
+
+        if stripped.startswith("---") and len(path["head"]) == 1:
+            path["head"].append(line.rstrip())
+            in_arrival = True
+            continue
+        if in_arrival:
+            if stripped.endswith("data arrival time"):
+                in_arrival = False
+            elif stripped:
+                path["arrival"].append(line.rstrip())
+            continue
+        if stripped.endswith(("slack (MET)", "slack (VIOLATED)")):
+            path["slack"] = float(stripped.split()[0])
+            path["slack_line"] = line.rstrip()
+    return path
+
+
+def signoff_paths(path):
+    text = read_report(path)
+    blocks, current = [], None
+    for line in text.splitlines():
+        if line.startswith("Startpoint:"):
+            current = []
+            blocks.append(current)
+        if current is not None:
+            current.append(line)
+    paths = [parse_path(block) for block in blocks]
+    paths = [item for item in paths if item["slack"] is not None]
+    if not paths:
+        raise ExcerptError(f"{path} holds no timed path")
+    return paths
+
+
+def increment(line):
+    """Delay of an arrival line that ends at a pin, else None."""
+    tokens = line.split()
+    for index, token in enumerate(tokens):
+        if not number(token):
+            if token in ("^", "v") and index >= 2:
+                return float(tokens[index - 2])
+            return None
+    return None
+
+
+def path_excerpt(path):
+    lines = path["start"] + path["end"] + [f"Path Group: {path['group']}", ""] + path["head"]
+    steps = [(increment(line), position) for position, line in enumerate(path["arrival"])]
+    steps = [(delay, position) for delay, position in steps if delay is not None]
+    largest = sorted(position for _, position in sorted(steps, reverse=True)[:INCREMENTS])
+    previous = -1
+    for position in largest:
+        if position != previous + 1:
+            lines.append("   ...")
+        lines.append(path["arrival"][position])
+        previous = position
+    lines.append("   ...")
+    lines.append(path["slack_line"])
+    return lines
+
+
+def signoff_section(root):
+    rows, blocks = [], []
+    for level in LEVELS:
+        report = root / level / "report.json"
+        try:
+            verdict = json.loads(read_report(report)).get("verdict", "")
+        except json.JSONDecodeError as error:
+            raise ExcerptError(f"{report} is not JSON: {error}")
+        level_blocks = []
+        for check, corner in SIGNOFF_CHECKS:
+            paths = signoff_paths(root / level / "timing" / "func" / corner / f"{check}.rpt")
+            worst = min(paths, key=lambda item: item["slack"])
+            start = worst["start"][0].split()[1]
+            end = worst["end"][0].split()[1]
+            rows.append([level, verdict, check, corner, f"{1000 * worst['slack']:+.1f}",
+                         worst["group"], f"``{start}``", f"``{end}``"])
+            level_blocks.append((f"Setup at {corner}" if check == "setup" else f"Hold at {corner}",
+                                 path_excerpt(worst)))
+        blocks.append((level, level_blocks))
+    return rows, blocks
+
+
+# flat timing
+
+def parse_flat(path):
+    text = read_report(path)
+    checks = {}
+    for line in text.splitlines():
+        tokens = line.split()
+        if len(tokens) >= 4 and tokens[0] in ("setup:", "hold:") and tokens[1] == "worst":
+            check = tokens[0].rstrip(":")
+            entry = checks.setdefault(check, {"failing": [], "boundary": []})
+            entry["line"] = line.strip()
+            entry["worst"] = float(tokens[3])
+            entry["count"] = int(tokens[5]) if len(tokens) > 5 and tokens[5].isdigit() else None
+        elif len(tokens) == 5 and tokens[0] == "FAIL" and tokens[1] in checks and number(tokens[2]):
+            checks[tokens[1]]["failing"].append(
+                {"slack": float(tokens[2]), "start": tokens[3], "end": tokens[4], "line": line.strip()})
+        elif len(tokens) == 5 and tokens[0] in checks and number(tokens[1]):
+            checks[tokens[0]]["boundary"].append(
+                {"slack": float(tokens[1]), "start": tokens[2], "end": tokens[3], "pin": tokens[4],
+                 "line": line.strip()})
+    return checks
+
+
+def read_ports(folder, mode, corner):
+    slacks = {}
+    for level in sorted(set(PARTITIONS.values())):
+        path = folder / f"{level}_{mode}_{corner}.ports"
+        for line in read_report(path).splitlines():
+            tokens = line.split()
+            if len(tokens) == 3 and number(tokens[2]):
+                slacks[(level, tokens[0], tokens[1])] = float(tokens[2])
+        if not any(key[0] == level for key in slacks):
+            raise ExcerptError(f"{path} holds no port slack")
+    return slacks
+
+
+def alone_slack(slacks, check, pin):
+    instance, _, port = pin.partition("/")
+    value = slacks.get((PARTITIONS.get(instance), check, port))
+    return "" if value is None else f"{value:+.1f}"
+
+
+def flat_section(folder):
+    rows, blocks = [], []
+    for mode in FLAT_MODES:
+        for corner in FLAT_CORNERS:
+            report = folder / f"{mode}_{corner}.rpt"
+            checks = parse_flat(report)
+            slacks = read_ports(folder, mode, corner)
+            lines = [f"flat timing, mode {mode}, corner {corner}"]
+            for check in ("setup", "hold"):
+                entry = checks.get(check)
+                if entry is None:
+                    if (check, corner) in REQUIRED_FLAT:
+                        raise ExcerptError(f"{report} has no {check} section")
+                    continue
+                if not entry["boundary"] and not entry["failing"]:
+                    raise ExcerptError(f"{report} lists no {check} path")
+
+                # The report names a path only when it fails or crosses a
+                # partition pin. A worst slack below all of those belongs to
+                # a path that crosses no pin, and the report gives its slack only.
+                boundary = min(entry["boundary"], key=lambda item: item["slack"], default=None)
+                named = entry["failing"] + entry["boundary"]
+                worst = min(named, key=lambda item: item["slack"])
+                if abs(worst["slack"] - entry["worst"]) > 0.051:
+                    worst = None
+                crossed = "none"
+                if worst is not None:
+                    crossed = worst.get("pin") or next(
+                        (item["pin"] for item in entry["boundary"]
+                         if (item["start"], item["end"]) == (worst["start"], worst["end"])), "none")
+
+                lines += ["", entry["line"]]
+                if worst is not None and worst is not boundary:
+                    lines.append(worst["line"])
+                if boundary is not None:
+                    lines.append(boundary["line"])
+                rows.append([mode, corner, check, f"{entry['worst']:+.1f}",
+                             "" if entry["count"] is None else str(entry["count"]),
+                             f"``{crossed}``" if crossed != "none" else "none",
+                             "" if boundary is None else f"{boundary['slack']:+.1f}",
+                             "" if boundary is None else f"``{boundary['pin']}``",
+                             "" if boundary is None else alone_slack(slacks, check, boundary["pin"])])
+            blocks.append((f"{'Functional' if mode == 'func' else 'Shift'} mode at {corner}", lines))
+    return rows, blocks
+
+
+# page
+
+def table(widths, header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}".rstrip())
+        lines += [f"     - {cell}".rstrip() for cell in row[1:]]
+    return lines + [""]
+
+
+def literal(lines):
+    return ["::", ""] + [f"   {line}".rstrip() for line in lines] + [""]
+
+
+def page(arguments, signoff, flat):
+    signoff_rows, signoff_blocks = signoff
+    flat_rows, flat_blocks = flat
+    lines = [
+        "Timing excerpts",
+        "===============",
+        "",
+        f"Generated by ``scripts/timing_excerpts.py`` for run ``{arguments.run}``, from the",
+        f"sign-off reports in ``{arguments.signoff}`` and the flat timing in",
+        f"``{arguments.flat}``. Edit the script, not this page.",
+        "",
+        "Sutri-PFU is signed off level by level (``sutri_bank``, ``sutri_cover`` and",
+        "the top ``sutri_pfu``), and flat timing then checks the assembled top with",
+        "every partition's own parasitics. This page shows the worst paths of both.",
+        "The sign-off excerpts give times in ns, as the reports do.",
+        "",
+        "Sign-off",
+        "--------",
+        "",
+        "For each level the table gives the worst setup path at SS and the worst hold",
+        f"path at FF in the functional mode. An excerpt keeps the {INCREMENTS} largest delay",
+        "increments of the arrival side, in path order, so clock buffers can appear",
+        "among them.",
+        "",
+    ]
+    lines += table([10, 6, 6, 6, 7, 9, 28, 28],
+                   ["Level", "Verdict", "Check", "Corner", "Slack (ps)", "Group", "Startpoint", "Endpoint"],
+                   signoff_rows)
+    for level, level_blocks in signoff_blocks:
+        lines += [level, "~" * len(level), ""]
+        for caption, excerpt in level_blocks:
+            lines += [f"{caption}:", ""] + literal(excerpt)
+
+    lines += [
+        "Flat timing",
+        "-----------",
+        "",
+        "Flat timing reports the worst slack of each check and the worst path through",
+        "every partition pin, but no whole path. The table gives the pin that the",
+        "worst path crosses. When the worst slack is below that of every path through",
+        "a pin, the worst path crosses none and lies wholly inside the top or inside",
+        "one partition, and the report gives only its slack. Alone is the slack",
+        "through the same port in the partition's own run, with the partition's own",
+        "constraints.",
+        "",
+    ]
+    lines += table([6, 6, 6, 7, 7, 18, 9, 18, 8],
+                   ["Mode", "Corner", "Check", "Worst (ps)", "Failing endpoints", "Worst path crosses",
+                    "Worst boundary path (ps)", "Through", "Alone (ps)"],
+                   flat_rows)
+    for caption, excerpt in flat_blocks:
+        lines += [f"{caption}:", ""] + literal(excerpt)
+    return "\n".join(lines).rstrip() + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, type=Path, help="sign-off folder with one folder per level")
+    parser.add_argument("--flat", required=True, type=Path, help="flat timing folder")
+    parser.add_argument("--run", required=True, help="run name for the page's header")
+    parser.add_argument("--output", type=Path, default=Path("runs/timing_excerpts.rst"))
+    arguments = parser.parse_args()
+
+    try:
+        text = page(arguments, signoff_section(arguments.signoff), flat_section(arguments.flat))
+    except ExcerptError as error:
+        print(f"FAIL timing excerpts: {error}", file=sys.stderr)
+        return 1
+    arguments.output.write_text(text)
+    print(f"timing excerpts: {arguments.output} written for run {arguments.run}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
