@@ -15,7 +15,7 @@ UTILIZATION_sutri_cover := 58
 
 .PHONY: checks check-utilization check-channels check-vt check-ir check-pipe check-pipe-rtl \
         check-pipe-netlist check-latency check-scan check-reset check-reset-rtl \
-        check-reset-partitions check-reset-netlist
+        check-reset-partitions check-reset-netlist timing-excerpts
 
 # The per-level targets are pattern rules, which make never tries for a
 # phony target, so they are left off the list above.
@@ -114,3 +114,10 @@ check-reset-partitions: $(CHECKS)/partitions.f
 	$(call simulate,reset_partitions,$(SIMULATE_NETLIST),$(CHECKS)/partitions.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
 check-reset-netlist: $(CHECKS)/netlist.f
 	$(call simulate,reset_netlist,$(SIMULATE_NETLIST),$(CHECKS)/netlist.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
+
+# worst sign-off and flat paths of a run, as a page in runs/
+RUN ?=
+timing-excerpts:
+	@test -n "$(RUN)" || { echo "FAIL timing-excerpts: name the run, as in make timing-excerpts RUN=r09"; exit 1; }
+	python3 scripts/timing_excerpts.py --signoff build/signoff --flat build/flat --run "$(RUN)" \
+	  --output runs/timing_excerpts.rst
