@@ -117,6 +117,26 @@ foreach {inst master} $partitions {
 }
 puts "flat timing: [expr {[llength $boundary_pins] / 2}] partition pins"
 
+# partition pin of each leaf pin on a boundary net
+set boundary_of [dict create]
+foreach {name leaves} $boundary_pins {
+    foreach leaf $leaves {
+        dict set boundary_of [get_full_name $leaf] $name
+    }
+}
+
+proc crossed_pins {pin_names} {
+    set crossed {}
+    foreach pin_name $pin_names {
+        if {[dict exists $::boundary_of $pin_name]} {
+            set name [dict get $::boundary_of $pin_name]
+            if {$name ni $crossed} { lappend crossed $name }
+        }
+    }
+    if {![llength $crossed]} { return none }
+    return [join $crossed ,]
+}
+
 set report [open $out_dir/${mode}_$corner.rpt w]
 puts $report "flat timing, mode $mode, corner $corner"
 set failures 0
@@ -130,6 +150,34 @@ foreach {check side} {setup max hold min} {
     foreach path $failing {
         puts $report "FAIL [path_line $check $path]"
     }
+
+    # the worst path point by point: increment, arrival, pin
+    set worst_path ""
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+        if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+            set worst_path $path
+        }
+    }
+
+    # Path points can't be read one by one on every path, so the path is
+    # written by the timer's own report and its pins are read back from it.
+    set path_file $out_dir/${mode}_${corner}_${check}_worst.txt
+    report_checks -path_delay $side -to [get_property $worst_path endpoint] -digits 1 > $path_file
+    set channel [open $path_file]
+    set path_text [string trimright [read $channel]]
+    close $channel
+    set pin_names {}
+    foreach line [split $path_text \n] {
+        if {[regexp {^\s+-?[0-9.]+\s+-?[0-9.]+ [\^v] (\S+) \(} $line -> pin_name]} {
+            lappend pin_names $pin_name
+        }
+    }
+    if {![llength $pin_names]} {
+        error "no path pins read from $path_file"
+    }
+    puts $report "\n$check worst path (slack ps, startpoint, endpoint, partition pins crossed)"
+    puts $report "WORST [path_line $check $worst_path [crossed_pins $pin_names]]"
+    puts $report $path_text
 
     puts $report "\n$check boundary paths (slack ps, startpoint, endpoint, partition pins crossed)"
     set seen {}
