@@ -153,9 +153,20 @@ def signoff_section(root):
 def parse_flat(path):
     text = read_report(path)
     checks = {}
+    capture = None
     for line in text.splitlines():
         tokens = line.split()
-        if len(tokens) >= 4 and tokens[0] in ("setup:", "hold:") and tokens[1] == "worst":
+        if capture is not None:
+            if len(tokens) >= 3 and tokens[0] in checks and tokens[1:3] == ["boundary", "paths"]:
+                capture = None
+            else:
+                capture.append(line)
+                continue
+        if len(tokens) == 6 and tokens[0] == "WORST" and tokens[1] in checks and number(tokens[2]):
+            checks[tokens[1]]["worst_path"] = {"slack": float(tokens[2]), "start": tokens[3], "end": tokens[4],
+                                               "crossed": tokens[5], "line": line.strip(), "lines": []}
+            capture = checks[tokens[1]]["worst_path"]["lines"]
+        elif len(tokens) >= 4 and tokens[0] in ("setup:", "hold:") and tokens[1] == "worst":
             check = tokens[0].rstrip(":")
             entry = checks.setdefault(check, {"failing": [], "boundary": []})
             entry["line"] = line.strip()
@@ -207,25 +218,21 @@ def flat_section(folder):
                 if not entry["boundary"] and not entry["failing"]:
                     raise ExcerptError(f"{report} lists no {check} path")
 
-                # The report names a path only when it fails or crosses a
-                # partition pin. A worst slack below all of those belongs to
-                # a path that crosses no pin, and the report gives its slack only.
-                boundary = min(entry["boundary"], key=lambda item: item["slack"], default=None)
-                named = entry["failing"] + entry["boundary"]
-                worst = min(named, key=lambda item: item["slack"])
+                worst = entry.get("worst_path")
+                if worst is None:
+                    raise ExcerptError(f"{report} has no worst {check} path")
                 if abs(worst["slack"] - entry["worst"]) > 0.051:
-                    worst = None
-                crossed = "none"
-                if worst is not None:
-                    crossed = worst.get("pin") or next(
-                        (item["pin"] for item in entry["boundary"]
-                         if (item["start"], item["end"]) == (worst["start"], worst["end"])), "none")
+                    raise ExcerptError(f"{report}: worst {check} path at {worst['slack']} ps, "
+                                       f"worst slack {entry['worst']} ps")
+                path = parse_path(worst["lines"])
+                if path["slack"] is None or not path["arrival"]:
+                    raise ExcerptError(f"{report}: worst {check} path has no report lines")
+                boundary = min(entry["boundary"], key=lambda item: item["slack"], default=None)
+                crossed = worst["crossed"]
 
-                lines += ["", entry["line"]]
-                if worst is not None and worst is not boundary:
-                    lines.append(worst["line"])
+                lines += ["", entry["line"], worst["line"], ""] + path_excerpt(path)
                 if boundary is not None:
-                    lines.append(boundary["line"])
+                    lines += ["", "worst path through a partition pin:", boundary["line"]]
                 rows.append([mode, corner, check, f"{entry['worst']:+.1f}",
                              "" if entry["count"] is None else str(entry["count"]),
                              f"``{crossed}``" if crossed != "none" else "none",
@@ -287,13 +294,12 @@ def page(arguments, signoff, flat):
         "Flat timing",
         "-----------",
         "",
-        "Flat timing reports the worst slack of each check and the worst path through",
-        "every partition pin, but no whole path. The table gives the pin that the",
-        "worst path crosses. When the worst slack is below that of every path through",
-        "a pin, the worst path crosses none and lies wholly inside the top or inside",
-        "one partition, and the report gives only its slack. Alone is the slack",
-        "through the same port in the partition's own run, with the partition's own",
-        "constraints.",
+        "Flat timing reports the worst path of each check and the worst path through",
+        "every partition pin. The table gives the partition pins that the worst path",
+        "crosses (none for a path wholly inside the top or inside one partition), and",
+        "the worst path through any partition pin. Alone is the slack through the",
+        "same port in the partition's own run, with the partition's own constraints.",
+        "The flat excerpts give times in ps.",
         "",
     ]
     lines += table([6, 6, 6, 7, 7, 18, 9, 18, 8],
