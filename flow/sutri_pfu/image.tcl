@@ -15,8 +15,12 @@ foreach lef [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x
 }
 read_def build/sutri_pfu/$stage.def
 
-# blocks, cells and the M7 and M9 straps, without rails, M5, M6 and M8
+# Placed: blocks, cells and the M7 and M9 straps. Routed: blocks and cells
+# alone, since the wires and straps would cover them.
 set hidden {M1 M2 M3 M4 M5 M6 M8 V1 V2 V3 V4 V5 V6 V7 V8}
+if {$stage eq "final"} {
+    lappend hidden M7 M9 Pad
+}
 set options {}
 foreach layer $hidden {
     lappend options "Layers/$layer" false
@@ -24,6 +28,9 @@ foreach layer $hidden {
 set arguments {}
 foreach {control value} $options {
     lappend arguments -display_option [list $control $value]
+}
+if {$stage eq "final"} {
+    lappend arguments -display_option [list "Instances/Physical/Fill cell" false]
 }
 save_image -resolution 0.25 {*}$arguments build/sutri_pfu/$stage.png
 if {$stage eq "detail"} {
