@@ -84,15 +84,16 @@ doc/images/$(1)_placed.png: $(B)/$(1)/stamp/image.sha | $(B)/$(1)/detail.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views for the top, each corner in a run of its own. They come from the
-# routed database, or from an earlier stage named in VIEW_STAGE while the
-# partition is not yet routed.
+# Abstract and timing views of a level, each corner in a run of its own.
+# They come from the routed database, or from an earlier stage named in
+# VIEW_STAGE while the partition is not yet routed. The second argument
+# names further inputs of the runs.
 VIEW_STAGE ?= final
 VIEW_CORNERS := SS TT FF
 
 define view_rules
-$(B)/$(1)/stamp/views.sha: $(B)/$(1)/stamp/$(VIEW_STAGE).sha FORCE
-	$$(call stamp,echo $(VIEW_STAGE); cat $$< flow/lib/views.tcl)
+$(B)/$(1)/stamp/views.sha: $(B)/$(1)/stamp/$(VIEW_STAGE).sha $(2) FORCE
+	$$(call stamp,echo $(VIEW_STAGE); cat $$< flow/lib/views.tcl $(2))
 
 $(B)/$(1)/views/$(1)_%.lib: $(B)/$(1)/stamp/views.sha | $(B)/$(1)/$(VIEW_STAGE).odb
 	@mkdir -p $(B)/$(1)/views $(B)/$(1)/logs
@@ -182,7 +183,7 @@ bench:
 layouts:
 	$(MAKE) LEVEL=sutri_bank final views
 	$(MAKE) LEVEL=sutri_cover final views
-	$(MAKE) LEVEL=sutri_pfu final
+	$(MAKE) LEVEL=sutri_pfu final views
 
 # hand-off views for chip integration
 HANDOFF := $(B)/handoff
