@@ -104,6 +104,29 @@ $(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/$(1)_SS.lib
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
+# Hand-off constraints of a level, one mode and corner a run, and their
+# check against the original constraints on the final layout. The third
+# argument names further inputs of the runs.
+HANDOFF_MODES := func shift
+
+define handoff_sdc_rules
+$(B)/$(1)/handoff/$(1)_$(2)_%.sdc: flow/lib/handoff_sdc.tcl constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc \
+    /opt/signoff/sdc.tcl $(B)/$(1)/final.odb $(3)
+	@mkdir -p $(B)/$(1)/logs
+	LEVEL=$(1) MODE=$(2) CORNER=$$* $$(LAYOUT) flow/lib/handoff_sdc.tcl > $(B)/$(1)/logs/handoff_$(2)_$$*.log 2>&1 \
+	  || { tail -20 $(B)/$(1)/logs/handoff_$(2)_$$*.log; exit 1; }
+
+$(B)/$(1)/handoff/$(1)_$(2)_%.check: $(B)/$(1)/handoff/$(1)_$(2)_%.sdc scripts/check_handoff_sdc.tcl
+	LEVEL=$(1) MODE=$(2) CORNER=$$* SDC=constraints/$(1)_$(2).sdc OUT=$$(@:.check=.original) \
+	  $$(LAYOUT) scripts/check_handoff_sdc.tcl > $(B)/$(1)/logs/handoff_check_$(2)_$$*.log 2>&1 \
+	  || { tail -20 $(B)/$(1)/logs/handoff_check_$(2)_$$*.log; exit 1; }
+	LEVEL=$(1) MODE=$(2) CORNER=$$* SDC=$$< BASE=$$(@:.check=.original) OUT=$$(@:.check=.resolved) \
+	  $$(LAYOUT) scripts/check_handoff_sdc.tcl >> $(B)/$(1)/logs/handoff_check_$(2)_$$*.log 2>&1 \
+	  || { grep -E "^(port slack|FAIL)|Error" $(B)/$(1)/logs/handoff_check_$(2)_$$*.log; exit 1; }
+	grep "^port slack" $(B)/$(1)/logs/handoff_check_$(2)_$$*.log > $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
 # GDS from the final DEF. The register files have no layout and stay black
 # boxes.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

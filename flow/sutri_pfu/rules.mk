@@ -65,10 +65,12 @@ top-groute: $(B)/sutri_pfu/groute.odb
 top-droute: $(B)/sutri_pfu/droute.odb
 top-final: $(B)/sutri_pfu/final.odb $(B)/sutri_pfu/final.gds
 
-# Views of the top. Each run reads the partitions' views of its own corner.
+# Views and hand-off constraints of the top. Each run reads the partitions'
+# views of its own corner.
 TOP_MODEL_VIEWS := $(if $(PARTITION_VIEWS),$(TOP_VIEWS), \
     $(foreach level,sutri_bank sutri_cover,$(B)/$(level)/views/$(level).lef $(VIEW_CORNERS:%=$(B)/$(level)/views/$(level)_%.lib)))
 $(eval $(call view_rules,sutri_pfu,$(TOP_COMMON) $(TOP_MODEL_VIEWS)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,sutri_pfu,$(mode),$(TOP_COMMON) $(TOP_MODEL_VIEWS))))
 
 # The top's GDS takes the partitions' own GDS ahead of the kit's cells.
 $(B)/sutri_pfu/final.gds: $(B)/sutri_pfu/final.def flow/lib/gds.py $(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds
