@@ -15,7 +15,7 @@ RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
 export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS
 
-.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff signoff
+.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-files signoff
 .DELETE_ON_ERROR:
 
 all: detail image
@@ -208,18 +208,22 @@ layouts:
 	$(MAKE) LEVEL=sutri_cover final views
 	$(MAKE) LEVEL=sutri_pfu final views
 
-# hand-off views for chip integration
+# Hand-off for chip integration: the files that flow/handoff.txt lists, each
+# from its source in the build, after every hand-off constraint has passed
+# its check. The flat timing reports have no rule of their own, so the
+# listing step finds them missing if flat-timing did not write them.
 HANDOFF := $(B)/handoff
+HANDOFF_LIST := flow/handoff.txt
+HANDOFF_SOURCES := $(addprefix $(B)/,$(shell awk '!/^\#/ && NF { print $$2 }' $(HANDOFF_LIST)))
+HANDOFF_CHECKS := $(patsubst %.sdc,%.check,$(filter %.sdc,$(HANDOFF_SOURCES)))
+
 handoff: layouts
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
-	cp $(B)/sutri_pfu/final.gds $(B)/sutri_pfu/final.v $(B)/sutri_pfu/final.spef $(B)/sutri_pfu/final.def $(HANDOFF)/
-	for level in sutri_bank sutri_cover; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(B)/$$level/views/$$level.lef $(B)/$$level/views/$${level}_*.lib \
-	     $(B)/$$level/final.v $(B)/$$level/final.spef $(B)/$$level/final.gds $(HANDOFF)/$$level/; \
-	done
-	cp constraints/sutri_pfu_func.sdc constraints/sutri_pfu_shift.sdc constraints/sutri_pfu_ports.sdc $(HANDOFF)/sdc/
-	@ls -R $(HANDOFF) | head -40
+	$(MAKE) flat-timing
+	$(MAKE) handoff-files
+
+handoff-files: $(filter-out $(B)/flat/%,$(HANDOFF_SOURCES)) $(HANDOFF_CHECKS)
+	@cat $(filter $(B)/sutri_pfu/%,$(HANDOFF_CHECKS)) /dev/null
+	python3 scripts/handoff.py $(HANDOFF_LIST) $(B) $(HANDOFF)
 
 # sign-off of every level, partitions first, then the project's own checks;
 # each level's run must end in PASS, or in OPEN with every miss listed
