@@ -11,31 +11,94 @@ first full pass. Ports, registers and their behaviour are defined in
 Hand-off
 --------
 
+``make handoff`` writes the files below into ``build/handoff/``, one folder
+for each level and one for the flat timing. They are taken from the build as
+``flow/handoff.txt`` lists them, and the target stops if a listed file is
+missing or empty, or if the folder holds a file that the list does not name.
+In the table, ``<corner>`` is SS, TT or FF, ``<mode>`` is ``func`` or
+``shift``, and ``<partition>`` is ``sutri_bank`` or ``sutri_cover``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 44 22
 
-   * - View
-     - Content
-   * - GDS
-     - the assembled top, partitions merged in
-   * - LEF
-     - abstract of each partition (``sutri_bank``, ``sutri_cover``)
-   * - Liberty
-     - timing model of each partition at SS, TT and FF
-   * - netlists
-     - top and partitions, after the last ECO
-   * - SPEF
-     - extracted parasitics of the top and of each partition
-   * - SDC
-     - one set per mode, ``func`` and ``shift``
-   * - budgets and timing
-     - each partition's port budgets, and the flat timing results at SS and
-       FF with extracted parasitics across both levels
+   * - File
+     - Contents
+     - Made by
+   * - ``sutri_pfu/sutri_pfu.lef``
+     - abstract of the unit, with the signal pins on their routed layers and
+       places, VDD and VSS as pins on the M8 and M9 straps, and obstructions
+       on M1 to M7
+     - ``flow/lib/views.tcl``
+   * - ``sutri_pfu/sutri_pfu_<corner>.lib``
+     - timing model of the unit, with the partitions' models of the same
+       corner inside
+     - ``flow/lib/views.tcl``
+   * - ``sutri_pfu/sutri_pfu.v``
+     - netlist of the top after the last ECO, the partitions as cells
+     - ``flow/lib/final.tcl``
+   * - ``sutri_pfu/sutri_pfu.spef``
+     - extracted parasitics of the top
+     - ``flow/lib/final.tcl``
+   * - ``sutri_pfu/sutri_pfu.def``
+     - routed layout of the top
+     - ``flow/lib/final.tcl``
+   * - ``sutri_pfu/sutri_pfu.gds``
+     - the assembled unit, partitions merged in
+     - ``flow/lib/gds.py``
+   * - ``sutri_pfu/sutri_pfu_<mode>_<corner>.sdc``
+     - constraints of the unit's ports
+     - ``flow/lib/handoff_sdc.tcl``
+   * - ``<partition>/<partition>.lef``
+     - abstract of the partition
+     - ``flow/lib/views.tcl``
+   * - ``<partition>/<partition>_<corner>.lib``
+     - timing model of the partition
+     - ``flow/lib/views.tcl``
+   * - ``<partition>/<partition>.v``, ``.spef``, ``.gds``
+     - netlist, extracted parasitics and layout of the partition
+     - ``flow/lib/final.tcl``, ``flow/lib/gds.py``
+   * - ``<partition>/<partition>_<mode>_<corner>.sdc``
+     - port budgets of the partition
+     - ``flow/lib/handoff_sdc.tcl``
+   * - ``flat/<mode>_SS.rpt``, ``flat/<mode>_FF.rpt``
+     - flat timing across the levels with extracted parasitics, every
+       boundary path listed
+     - ``scripts/flat_timing.tcl``
+   * - ``flat/summary.txt``
+     - worst setup and hold of each flat run
+     - ``scripts/flat_timing.tcl``
+
+The timing models were written without the input driver of our constraints,
+because a model counts that driver into every arc. The chip's own drivers
+and loads apply.
 
 The SRAM macros come with a typical-only Liberty view. Sign-off derates it by
 10%, and any timing or power figure that passes through a macro is an
 estimate.
+
+The chip must read the SDC of the mode and corner that it times, for
+example ``sutri_pfu_func_SS.sdc`` with the SS models for setup and
+``sutri_pfu_func_FF.sdc`` with the FF models for hold. Each file stands alone
+and sources nothing. Its port delays count from the clock's edge at our clock
+pin and already hold our own clock latency at that corner, taken at the
+register nearest our registers' mean arrival, which the file names. Input
+delays hold the late arrival in ``-max`` and the early one in ``-min``.
+Output delays have the early arrival taken off ``-max`` and the late one off
+``-min``. The budgets of section "Port budgets" are therefore measured from
+the time our registers are clocked, and the chip's registers on these links
+should be clocked at that time too. Every delay carries
+``-network_latency_included``, so that a tool which keeps the clocks ideal
+with ``set_clock_latency`` does not add our latency again. With propagated
+clocks the option changes nothing. The partitions' files are written the
+same way, from each partition's own clock pin and registers.
+
+``make handoff`` times the unit under each of these files and under our
+sign-off constraints, and stops if a port's slack differs by more than 1 ps
+with the credit for shared clock paths left out, or if any port gains slack.
+With that credit, outputs get less slack from these files than at sign-off,
+because sign-off credits the clock path that a launching register shares
+with the reference register, and a register of the chip shares none of it.
 
 Pins
 ----

@@ -53,7 +53,7 @@ which judges every level. `build/` is made by the flow and never committed.
 | `bash .ci/run` | the test command: bench, mutants and coverage at every level, the bank through placement with its floorplan check and equivalence proof, and the early constraint check of every level |
 | `make layouts` | every level from RTL to GDS, partitions first |
 | `make signoff` | `make layouts`, the sign-off of every level, flat timing and the project's own checks |
-| `make handoff` | GDS, abstracts, Liberty, netlists, SPEF and SDC for chip integration in `build/handoff/` |
+| `make handoff` | abstracts, Liberty, netlists, SPEF, GDS and stand-alone SDC of every level, and the flat timing, in `build/handoff/` as `flow/handoff.txt` lists them |
 | `make bench` | the eleven bench runs on the simulator and on Verilator |
 | `bash tests/run_lanes16.sh` | the bench with 16 lanes per bank |
 | `make checks` | utilization, channels, Vt mix, summed IR drop, layer pipe, latency, scan shift, four-state reset |
