@@ -171,3 +171,13 @@ ran); area is the die.
      - 0
      - 57,079
      - ``r08_clean_signoff.rst``
+   * - r09
+     - all
+     - hand-off views and constraints
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r09_handoff.rst``
