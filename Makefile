@@ -15,7 +15,7 @@ RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
 export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS
 
-.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff signoff
+.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-files signoff
 .DELETE_ON_ERROR:
 
 all: detail image
@@ -84,15 +84,16 @@ doc/images/$(1)_placed.png: $(B)/$(1)/stamp/image.sha | $(B)/$(1)/detail.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views for the top, each corner in a run of its own. They come from the
-# routed database, or from an earlier stage named in VIEW_STAGE while the
-# partition is not yet routed.
+# Abstract and timing views of a level, each corner in a run of its own.
+# They come from the routed database, or from an earlier stage named in
+# VIEW_STAGE while the partition is not yet routed. The second argument
+# names further inputs of the runs.
 VIEW_STAGE ?= final
 VIEW_CORNERS := SS TT FF
 
 define view_rules
-$(B)/$(1)/stamp/views.sha: $(B)/$(1)/stamp/$(VIEW_STAGE).sha FORCE
-	$$(call stamp,echo $(VIEW_STAGE); cat $$< flow/lib/views.tcl)
+$(B)/$(1)/stamp/views.sha: $(B)/$(1)/stamp/$(VIEW_STAGE).sha $(2) FORCE
+	$$(call stamp,echo $(VIEW_STAGE); cat $$< flow/lib/views.tcl $(2))
 
 $(B)/$(1)/views/$(1)_%.lib: $(B)/$(1)/stamp/views.sha | $(B)/$(1)/$(VIEW_STAGE).odb
 	@mkdir -p $(B)/$(1)/views $(B)/$(1)/logs
@@ -102,6 +103,29 @@ $(B)/$(1)/views/$(1)_%.lib: $(B)/$(1)/stamp/views.sha | $(B)/$(1)/$(VIEW_STAGE).
 $(B)/$(1)/views/$(1).lef: $(B)/$(1)/views/$(1)_SS.lib
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# Hand-off constraints of a level, one mode and corner a run, and their
+# check against the original constraints on the final layout. The third
+# argument names further inputs of the runs.
+HANDOFF_MODES := func shift
+
+define handoff_sdc_rules
+$(B)/$(1)/handoff/$(1)_$(2)_%.sdc: flow/lib/handoff_sdc.tcl constraints/$(1)_$(2).sdc constraints/$(1)_ports.sdc \
+    /opt/signoff/sdc.tcl $(B)/$(1)/final.odb $(3)
+	@mkdir -p $(B)/$(1)/logs
+	LEVEL=$(1) MODE=$(2) CORNER=$$* $$(LAYOUT) flow/lib/handoff_sdc.tcl > $(B)/$(1)/logs/handoff_$(2)_$$*.log 2>&1 \
+	  || { tail -20 $(B)/$(1)/logs/handoff_$(2)_$$*.log; exit 1; }
+
+$(B)/$(1)/handoff/$(1)_$(2)_%.check: $(B)/$(1)/handoff/$(1)_$(2)_%.sdc scripts/check_handoff_sdc.tcl
+	LEVEL=$(1) MODE=$(2) CORNER=$$* SDC=constraints/$(1)_$(2).sdc OUT=$$(@:.check=.original) \
+	  $$(LAYOUT) scripts/check_handoff_sdc.tcl > $(B)/$(1)/logs/handoff_check_$(2)_$$*.log 2>&1 \
+	  || { tail -20 $(B)/$(1)/logs/handoff_check_$(2)_$$*.log; exit 1; }
+	LEVEL=$(1) MODE=$(2) CORNER=$$* SDC=$$< BASE=$$(@:.check=.original) OUT=$$(@:.check=.resolved) \
+	  $$(LAYOUT) scripts/check_handoff_sdc.tcl >> $(B)/$(1)/logs/handoff_check_$(2)_$$*.log 2>&1 \
+	  || { grep -E "^(port slack|FAIL)|Error" $(B)/$(1)/logs/handoff_check_$(2)_$$*.log; exit 1; }
+	grep "^port slack" $(B)/$(1)/logs/handoff_check_$(2)_$$*.log > $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
 # GDS from the final DEF. The register files have no layout and stay black
 # boxes.
@@ -182,20 +206,24 @@ bench:
 layouts:
 	$(MAKE) LEVEL=sutri_bank final views
 	$(MAKE) LEVEL=sutri_cover final views
-	$(MAKE) LEVEL=sutri_pfu final
+	$(MAKE) LEVEL=sutri_pfu final views
 
-# hand-off views for chip integration
+# Hand-off for chip integration: the files that flow/handoff.txt lists, each
+# from its source in the build, after every hand-off constraint has passed
+# its check. The flat timing reports have no rule of their own, so the
+# listing step finds them missing if flat-timing did not write them.
 HANDOFF := $(B)/handoff
+HANDOFF_LIST := flow/handoff.txt
+HANDOFF_SOURCES := $(addprefix $(B)/,$(shell awk '!/^\#/ && NF { print $$2 }' $(HANDOFF_LIST)))
+HANDOFF_CHECKS := $(patsubst %.sdc,%.check,$(filter %.sdc,$(HANDOFF_SOURCES)))
+
 handoff: layouts
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
-	cp $(B)/sutri_pfu/final.gds $(B)/sutri_pfu/final.v $(B)/sutri_pfu/final.spef $(B)/sutri_pfu/final.def $(HANDOFF)/
-	for level in sutri_bank sutri_cover; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(B)/$$level/views/$$level.lef $(B)/$$level/views/$${level}_*.lib \
-	     $(B)/$$level/final.v $(B)/$$level/final.spef $(B)/$$level/final.gds $(HANDOFF)/$$level/; \
-	done
-	cp constraints/sutri_pfu_func.sdc constraints/sutri_pfu_shift.sdc constraints/sutri_pfu_ports.sdc $(HANDOFF)/sdc/
-	@ls -R $(HANDOFF) | head -40
+	$(MAKE) flat-timing
+	$(MAKE) handoff-files
+
+handoff-files: $(filter-out $(B)/flat/%,$(HANDOFF_SOURCES)) $(HANDOFF_CHECKS)
+	@cat $(filter $(B)/sutri_pfu/%,$(HANDOFF_CHECKS)) /dev/null
+	python3 scripts/handoff.py $(HANDOFF_LIST) $(B) $(HANDOFF)
 
 # sign-off of every level, partitions first, then the project's own checks;
 # each level's run must end in PASS, or in OPEN with every miss listed
