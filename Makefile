@@ -15,7 +15,7 @@ RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
 export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS
 
-.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-files signoff
+.PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-files signoff release
 .DELETE_ON_ERROR:
 
 all: detail image
@@ -228,12 +228,21 @@ handoff-files: $(filter-out $(B)/flat/%,$(HANDOFF_SOURCES)) $(HANDOFF_CHECKS)
 # sign-off of every level, partitions first, then the project's own checks;
 # each level's run must end in PASS, or in OPEN with every miss listed
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: layouts
 	for level in sutri_bank sutri_cover sutri_pfu; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$$level \
 	    > $(B)/signoff_$$level.log 2>&1; \
 	  tail -1 $(B)/signoff_$$level.log; \
 	  tail -1 $(B)/signoff_$$level.log | grep -qE "^SIGNOFF (PASS|OPEN)" || exit 1; \
 	done
 	$(MAKE) flat-timing
 	$(MAKE) checks
+
+# A release: sign-off at the release bars, where nothing may be open, then
+# the hand-off and the timing excerpts of the run named in RUN.
+release:
+	test -n "$(RUN)" || { echo "FAIL release: name the run, as in make release RUN=r11"; exit 1; }
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
+	$(MAKE) timing-excerpts RUN=$(RUN)
