@@ -261,8 +261,11 @@ Power grid
 
 The unit's grid runs from the cell rails up to the M9 stripes of the supply
 table above, and the chip's grid connects to those stripes. Our signals use
-M1 to M7 and our grid fills M8 and M9, so no signal of the chip can cross the
-block.
+M1 to M7, which the abstract blocks over the whole die. On M8 and M9 the
+abstract holds only the unit's straps, as VDD and VSS pins, and leaves the
+gaps between them open. A chip wire may pass over the unit in those gaps if
+it keeps the kit's spacing to the straps, because no wire of ours lies above
+M7.
 
 Our static IR-drop limit is 3% per rail in all, shared as 1% in each
 partition and 2% at the top, and a partition's drop is summed with the
