@@ -1,7 +1,12 @@
 name,figure,value
 sutri_bank,bench_bank_lanes,32
-sutri_bank,bench_cycles,9404
+sutri_bank,bench_cover_beats_per_kcycle,844
+sutri_bank,bench_cover_end_ns,16872
+sutri_bank,bench_cover_start_ns,9597
+sutri_bank,bench_cycles,16944
 sutri_bank,bench_stencil_blocks_per_kcycle,1000
+sutri_bank,bench_stencil_end_ns,6609
+sutri_bank,bench_stencil_start_ns,1134
 sutri_bank,cell_area_um2,1601.34
 sutri_bank,core_area_um2,5290.79
 sutri_bank,die_area_um2,5617.38
@@ -9,14 +14,19 @@ sutri_bank,excepted_endpoints,0
 sutri_bank,exceptions,4
 sutri_bank,hold_slack_ns,0.009881
 sutri_bank,period_ns,1
-sutri_bank,power_mw,46.685
+sutri_bank,power_mw,47.2648
 sutri_bank,setup_slack_ns,0.040984
 sutri_bank,synth_cells,9177
 sutri_bank,timed_endpoints,6790
 sutri_bank,wire_length_um,67095.6
 sutri_cover,bench_bank_lanes,32
-sutri_cover,bench_cycles,9404
+sutri_cover,bench_cover_beats_per_kcycle,844
+sutri_cover,bench_cover_end_ns,16872
+sutri_cover,bench_cover_start_ns,9597
+sutri_cover,bench_cycles,16944
 sutri_cover,bench_stencil_blocks_per_kcycle,1000
+sutri_cover,bench_stencil_end_ns,6609
+sutri_cover,bench_stencil_start_ns,1134
 sutri_cover,cell_area_um2,4000.82
 sutri_cover,core_area_um2,6841.64
 sutri_cover,die_area_um2,7203.69
@@ -24,7 +34,7 @@ sutri_cover,excepted_endpoints,0
 sutri_cover,exceptions,4
 sutri_cover,hold_slack_ns,0.007707
 sutri_cover,period_ns,1
-sutri_cover,power_mw,0.712573
+sutri_cover,power_mw,8.68206
 sutri_cover,setup_slack_ns,0.063668
 sutri_cover,synth_cells,20944
 sutri_cover,timed_endpoints,19258
