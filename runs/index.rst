@@ -181,3 +181,13 @@ ran); area is the die.
      - 
      - 
      - ``r09_handoff.rst``
+   * - r10
+     - all
+     - power and IR drop at each level's busiest window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r10_power_windows.rst``
