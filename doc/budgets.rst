@@ -187,3 +187,50 @@ synthesized area plus 15% suggested. The routed cells, taps and fill-free
 area (4,021 um2) over 58% give a core of 6,933 um2, so the core was cut to
 39 rows (84.24 um) and the cover now routes at 58.9%. The bank routes at
 52.1%, inside its 54% +-2 band, and keeps its outline.
+
+Power
+-----
+
+Each level's power is taken over the window of the workload run in which it
+works hardest (*Sutri-PFU specification*, section "Power windows"). The table
+gives every level at both windows, from the sign-off power runs of r10 at TT
+in mode func. The top's own logic is the top's figure less the partitions'
+and the queue macros' power. The register files' power is the
+specification's figure per macro, and glitches are not counted, so every
+figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stencil burst
+     - Cover section
+     - Window taken
+     - Static drop, VDD / VSS
+   * - ``sutri_bank``, each of four
+     - 47.27 mW
+     - 43.35 mW
+     - stencil burst
+     - 0.80% / 0.60% of 1%
+   * - ``sutri_cover``
+     - 0.28 mW
+     - 8.68 mW
+     - cover section
+     - 0.32% / 0.31% of 1%
+   * - top's own logic
+     - 16.05 mW
+     - 14.82 mW
+     - stencil burst
+     -
+   * - ``sutri_pfu``, partitions at their own windows
+     - 230.81 mW
+     -
+     -
+     - 1.93% / 1.90% of 2%
+
+The banks' power is mostly their register files (about 42 mW of the 47). A
+bank in the cover section reads and clears one block in four cycles, and
+the cover in the stencil burst sees only the clock, so the window that a
+level does not take gives it less power in both cases. Added to the top's
+worst drop, the bank's gives 2.73% on VDD and 2.50% on VSS against the 3%
+per rail.

@@ -719,6 +719,33 @@ connections. The power comes from the partition's power run at the top's
 workload. Each partition's drop is then added to the top's worst drop,
 rail by rail, and the sum is held to 3%.
 
+Power windows
+~~~~~~~~~~~~~
+
+Power, and so the static drop, is taken over the part of the workload run in
+which a level works hardest, because an average over the whole run would
+hide a level that idles through most of it. The run marks two windows with
+``FIGURE`` lines:
+
+=============  ==========================================  ===================================
+Window         Limits (``FIGURE``, ns)                     Used by
+=============  ==========================================  ===================================
+stencil burst  ``stencil_start_ns`` to ``stencil_end_ns``  ``sutri_bank``, the top's own logic
+cover section  ``cover_start_ns`` to ``cover_end_ns``      ``sutri_cover``
+=============  ==========================================  ===================================
+
+The stencil burst is the window of the throughput figure below. Every bank
+then updates a block each cycle, and the fan queue, edge setup, walker and
+hub run at their full rate. The cover section follows the ordinary paths at
+the end of the run. It holds twelve full-tile paths of one fan each, painted
+with steep two-stop gradients and with ``pix_ready`` high, so the cover
+sends a beat in most cycles (``FIGURE cover_beats_per_kcycle``, at least 800
+per thousand). In the cover section the banks do one cover block in four
+cycles and the cover is idle through the stencil burst, so each level's
+other window gives less power. The top counts every partition at the power
+of the partition's own window, so its figure is the sum of busiest cases
+that never happen at once.
+
 Throughput
 ~~~~~~~~~~
 

@@ -622,6 +622,7 @@ module sutri_tb;
     longint cover_beats;
     realtime cover_start;
     realtime cover_end;
+    int cover_rate;
 
     program_slot(0, make_paint(0, 32'hFF20_80C0));
     program_slot(1, make_paint(1, 32'hFF00_00FF, 32'h80FF_0000, 32'sd1100, 32'sd900, -32'sd65536 * 20));
@@ -689,14 +690,16 @@ module sutri_tb;
     $display("cover section: %0d beats in %0d ns", cover_beats, $rtoi(cover_end - cover_start));
     if (cover_beats != 512 * cover_paths)
       fail($sformatf("cover section sent %0d beats, want %0d", cover_beats, 512 * cover_paths));
+    cover_rate = $rtoi(1000.0 * cover_beats * half_period * 2.0 / (cover_end - cover_start));
+    if (cover_rate < 800)
+      fail($sformatf("cover section at %0d beats per kcycle, want at least 800", cover_rate));
 
     check_counters();
     $display("FIGURE stencil_start_ns %0d", $rtoi(accept_time[window_start]));
     $display("FIGURE stencil_end_ns %0d", $rtoi(accept_time[window_end]));
     $display("FIGURE cover_start_ns %0d", $rtoi(cover_start));
     $display("FIGURE cover_end_ns %0d", $rtoi(cover_end));
-    $display("FIGURE cover_beats_per_kcycle %0d",
-             $rtoi(1000.0 * cover_beats * half_period * 2.0 / (cover_end - cover_start)));
+    $display("FIGURE cover_beats_per_kcycle %0d", cover_rate);
     $display("FIGURE stencil_blocks_per_kcycle %0d", figure);
     $display("FIGURE bank_lanes %0d", sutri_pkg::BANK_LANES);
     $display("FIGURE cycles %0d", cycle);
