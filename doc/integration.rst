@@ -278,62 +278,73 @@ below.
 Power
 ~~~~~
 
-Power is the sign-off figure for the bench's workload run in mode func at
-TT, with each partition counted at its own run's power, so the top's figure
-includes the four banks and the cover. The power figures are the sign-off
-figures that the clean build of run r08 reproduced. The drops are from the
-sign-off reports of run r07, and r08 gave the same sum for the bank's VDD.
-The register files' power is the specification's figure per macro, so every
-number here is an estimate.
+Power is the sign-off figure at TT in mode func, over the window of the
+bench's workload run in which each level works hardest: the stencil burst
+for the banks and the top's own logic, the cover section for the cover
+(*Sutri-PFU specification*, section "Power windows"). The top's figure counts
+each partition at its own window, so it sums busiest cases that never happen
+at once, and it is what the chip's grid should carry into the M9 pins. The
+figures are from run r10. The register files' power is the specification's
+figure per macro and glitches are not counted, so every number here is an
+estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 18 20 18
+   :widths: 30 14 10 16 16 14
 
    * - Level
+     - Window
      - Rail
      - Power (mW)
      - Static drop
      - Limit
    * - ``sutri_bank``, each of four
+     - stencil burst
      - VDD
-     - 46.69
-     - 0.79%
+     - 47.27
+     - 0.80%
      - 1%
    * -
+     -
      - VSS
      -
-     - 0.58%
+     - 0.60%
      - 1%
    * - ``sutri_cover``
+     - cover section
      - VDD
-     - 0.71
-     - 0.11%
+     - 8.68
+     - 0.32%
      - 1%
    * -
+     -
      - VSS
      -
-     - 0.11%
+     - 0.31%
      - 1%
    * - ``sutri_pfu``, partitions included
+     - stencil burst
      - VDD
-     - 220.38
+     - 230.81
+     - 1.93%
+     - 2%
+   * -
+     -
+     - VSS
+     -
      - 1.90%
      - 2%
-   * -
-     - VSS
-     -
-     - 1.88%
-     - 2%
    * - bank plus top
+     -
      - VDD
      -
-     - 2.69%
+     - 2.73%
      - 3%
    * -
+     -
      - VSS
      -
-     - 2.46%
+     - 2.50%
      - 3%
 
 Scan
