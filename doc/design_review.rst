@@ -5,8 +5,9 @@ The plan was reviewed before any design work by readers who were given only
 the requirements and the plan, and who worked concrete cases through it step
 by step. Only faults shown with a failing case were kept. The plan was
 corrected for each finding, and the corrected plan is the specification.
-Findings S1 to S4 were raised against the corrected plan and are settled in
-the specification in the same way.
+Findings S1 to S4 were raised against the corrected plan, and S5 and S6
+against the signed-off build. They are settled in the specification in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,29 @@ the specification in the same way.
        the path, not single vertices, to the canvas. Vertices at both limits
        are legal.
      - ``test=shared_edge`` (full tiles with corners on 0 and 4095.9375)
+   * - S5
+     - The cover's power, and so its drop, the top's and the summed drop,
+       was taken over the whole workload, in which the cover idles most of
+       the time (0.71 mW). A run of full-tile gradient passes with
+       ``pix_ready`` high puts far more current into the cover and into the
+       east end of the top's grid.
+     - serious
+     - The workload ends with a cover section of full-tile gradient passes.
+       Each level's power is taken over the window in which it works
+       hardest, the cover's over the cover section (8.68 mW). No drop went
+       over its share, so the grid is unchanged.
+     - sign-off ``power`` and ``ir`` at each level, summed IR check, run r10
+   * - S6
+     - The chip places the unit as one hard block, but the hand-off held no
+       abstract and no timing model of ``sutri_pfu`` itself, left out the
+       partitions' budgets and the flat timing, and its constraints sourced
+       a file of the sign-off command's installation.
+     - serious
+     - The top's abstract and its models at SS, TT and FF are written one
+       corner a run, every level gets constraints with the clock arrival
+       written in as numbers, and ``make handoff`` stops on a missing,
+       empty or unlisted file.
+     - ``make handoff`` and the constraint comparison, run r09
 
 The readers also worked through the following and found them sound: the
 fan-to-first-write latency (10 to 12 cycles against 15), forwarding at 32
