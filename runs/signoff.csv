@@ -40,8 +40,13 @@ sutri_cover,synth_cells,20944
 sutri_cover,timed_endpoints,19258
 sutri_cover,wire_length_um,109898
 sutri_pfu,bench_bank_lanes,32
-sutri_pfu,bench_cycles,9404
+sutri_pfu,bench_cover_beats_per_kcycle,844
+sutri_pfu,bench_cover_end_ns,16872
+sutri_pfu,bench_cover_start_ns,9597
+sutri_pfu,bench_cycles,16944
 sutri_pfu,bench_stencil_blocks_per_kcycle,1000
+sutri_pfu,bench_stencil_end_ns,6609
+sutri_pfu,bench_stencil_start_ns,1134
 sutri_pfu,cell_area_um2,4943.2
 sutri_pfu,core_area_um2,55918.3
 sutri_pfu,die_area_um2,57078.7
@@ -50,7 +55,7 @@ sutri_pfu,exceptions,6
 sutri_pfu,hold_slack_ns,0.009524
 sutri_pfu,max_delays_ns,0.25
 sutri_pfu,period_ns,1
-sutri_pfu,power_mw,220.382
+sutri_pfu,power_mw,230.813
 sutri_pfu,setup_slack_ns,0.043178
 sutri_pfu,stencil_rate_at_32_lanes,1000
 sutri_pfu,synth_cells,17278
