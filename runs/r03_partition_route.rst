@@ -18,7 +18,7 @@ within 3 ps of the flops' mean, and the clock step stops if one lands more
 than 30 ps away.
 
 The cover's first outline routed at 54.6%, under its 58% target, so its core
-was cut from 42 to 39 rows (``doc/budgets.rst``).
+was cut from 42 to 39 rows (*Partition budgets*).
 
 .. list-table::
    :header-rows: 1

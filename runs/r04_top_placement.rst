@@ -8,7 +8,7 @@ The first placement missed by 93.8 ps, all on scan chain ends: the cover's
 chains leave its south edge and run to the north scan pins, and both levels
 had kept a 400 ps budget outside for the chain ends, which left the top's
 route no time at all. The partitions now keep 500 ps outside and the top's
-scan pins 200 ps (``doc/budgets.rst``).
+scan pins 200 ps (*Partition budgets*).
 
 The next placement missed by 51.7 ps on a functional path:
 

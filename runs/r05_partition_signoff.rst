@@ -57,4 +57,4 @@ outline; its run on the 39-row outline is recorded in the table of runs).
 The cover's power reads low because the workload's stencil burst keeps it
 idle for most of the run; the figure is the command's, from that workload.
 Mutant survivors, all in clock-gate reset terms and in paint copies that
-reload the same values, are listed in ``doc/verification.rst``.
+reload the same values, are listed in *Sutri-PFU verification*.
