@@ -73,4 +73,10 @@ A stray file in the folder stopped the list check too, and an empty cover
 model stopped the top's views before it. The hand-off constraints were read
 by OpenSTA with the hand-off folder and the kit's libraries alone, and gave
 the same worst input setup (56.84 ps at SS). The abstract has been read back
-by the layout tool only, not yet placed in a chip.
+by the layout tool only, not yet placed in a chip. The read-back was seen
+to fail once, on a copy of the views script that removed the shapes of
+``fan_valid`` before the abstract was written:
+
+::
+
+   Error: views_bad.tcl, 128 sutri_pfu.lef: pin fan_valid has no shape
