@@ -191,3 +191,23 @@ ran); area is the die.
      - 
      - 
      - ``r10_power_windows.rst``
+   * - r11
+     - all
+     - release 1.0, clean ``make release``, PASS
+     - +43.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 57,079
+     - ``r11_release.rst``
+   * - r11
+     - all
+     - timing excerpts of the release
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``timing_excerpts.rst``

@@ -1,5 +1,5 @@
 r10: power and IR drop at each level's busiest window
-====================================================
+=====================================================
 
 Until r08 every level took its power over the whole workload run. Most of
 that run is the stencil burst and ordinary small paths, so the cover was
