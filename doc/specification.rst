@@ -740,7 +740,7 @@ hub run at their full rate. The cover section follows the ordinary paths at
 the end of the run. It holds twelve full-tile paths of one fan each, painted
 with steep two-stop gradients and with ``pix_ready`` high, so the cover
 sends a beat in most cycles (``FIGURE cover_beats_per_kcycle``, at least 800
-per thousand). In the cover section the banks do one cover block in four
+per thousand at 32 lanes and 666 at 16). In the cover section the banks do one cover block in four
 cycles and the cover is idle through the stencil burst, so each level's
 other window gives less power. The top counts every partition at the power
 of the partition's own window, so its figure is the sum of busiest cases

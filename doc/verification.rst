@@ -32,7 +32,9 @@ A test is chosen with ``+test=`` and ends with ``BENCH PASS`` or
    * - ``test=workload``
      - a stencil burst of 320 fans (220 at 16 lanes) kept queued, whose
        accepted fans give ``FIGURE stencil_blocks_per_kcycle``, then its
-       cover pass and six ordinary paths. Its activity gives the power.
+       cover pass, six ordinary paths and a cover section of twelve
+       full-tile gradient paths, which gives ``FIGURE
+       cover_beats_per_kcycle``. Its activity gives the power.
    * - ``test=random``, seeds 1 and 2
      - random paths, paints, gaps on the fan link and ``pix_ready`` stalls,
        with slot commits and register reads between rounds
@@ -65,15 +67,20 @@ uses it too) or with the simulator, and ``tests/run_lanes16.sh`` runs them
 again on a copy of the RTL with ``BANK_LANES`` at 16. Both pass on the
 current RTL.
 
-=====  =====  =============================  ===============
-Lanes  Runs   ``stencil_blocks_per_kcycle``  Workload cycles
-=====  =====  =============================  ===============
-32     11/11  1000                           9,404
-16     11/11  500                            13,544
-=====  =====  =============================  ===============
+=====  =====  =============================  ==========================  ===============
+Lanes  Runs   ``stencil_blocks_per_kcycle``  ``cover_beats_per_kcycle``  Workload cycles
+=====  =====  =============================  ==========================  ===============
+32     11/11  1000                           844                         16,944
+16     11/11  500                            705                         22,642
+=====  =====  =============================  ==========================  ===============
 
-At 16 lanes the figure scales to 1000 at 32 lanes, against the
-specification's 950.
+At 16 lanes the stencil figure scales to 1000 at 32 lanes, against the
+specification's 950. The bench requires 90% of 1000 blocks per kcycle at 32
+lanes and of 500 at 16. Its floor for the cover section is the rate of a
+pass of 512 beats that starts only after its path's 128 blocks have been
+walked, with no overlap between the two: 800 beats per kcycle at 32 lanes
+and 666 at 16. The first version of that floor was 800 at both lane counts,
+and the 16-lane run failed on it at 705.
 
 Model checks
 ------------
@@ -118,8 +125,8 @@ Logs are kept in ``build/checks/``.
    * - ``check-ir``
      - each level's ``report.json`` in ``build/signoff/``
      - 3% per rail, partition plus top
-     - bank plus top 2.69% (VDD) and 2.46% (VSS), cover plus top 2.01%
-       and 1.99%
+     - bank plus top 2.73% (VDD) and 2.51% (VSS), cover plus top 2.25%
+       and 2.22%
    * - ``check-pipe``
      - the top's RTL and its ``final.v``
      - exactly three cycles
@@ -138,8 +145,8 @@ Logs are kept in ``build/checks/``.
      - no unknown control output
      - all three pass
 
-The figures are from ``make checks`` on the build that gave SIGNOFF PASS
-at every level (run r07). The summed drop takes each partition's own run and
+The figures are from ``make checks`` in the release run r11, whose build
+gave SIGNOFF PASS at every level. The summed drop takes each partition's own run and
 the top's, which counts every partition at its own run's power.
 
 Utilization
@@ -181,9 +188,9 @@ IR drop
 to the top's, rail by rail. The top's figure is its worst drop anywhere on
 the die, which can only overstate the drop at the partition. A report that
 is missing, is of another level, or has no drop figures fails the check.
-On the build of run r07 the bank gave 0.79% (VDD) and 0.58% (VSS), the
-cover 0.11% and 0.11%, and the top 1.90% and 1.88%, so the worst sum is
-2.69% on VDD.
+In the release run r11 the bank gave 0.80% (VDD) and 0.60% (VSS), the
+cover 0.32% and 0.31%, and the top 1.93% and 1.90%, so the worst sum is
+2.73% on VDD, from the bank.
 
 Layer pipe
 ~~~~~~~~~~
@@ -297,6 +304,9 @@ failed as shown.
    * - reset
      - the RTL without the reset of the fan queue's occupancy count
      - ``fan_ready`` is X after the power-up reset, and no beat is sent
+   * - bench cover-section floor
+     - the bench at 16 lanes with the floor raised by 40 beats per kcycle
+     - ``test=workload`` fails: 705 beats per kcycle, want at least 706
 
 Mutants and coverage
 --------------------

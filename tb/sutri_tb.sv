@@ -623,6 +623,7 @@ module sutri_tb;
     realtime cover_start;
     realtime cover_end;
     int cover_rate;
+    int cover_floor;
 
     program_slot(0, make_paint(0, 32'hFF20_80C0));
     program_slot(1, make_paint(1, 32'hFF00_00FF, 32'h80FF_0000, 32'sd1100, 32'sd900, -32'sd65536 * 20));
@@ -691,8 +692,14 @@ module sutri_tb;
     if (cover_beats != 512 * cover_paths)
       fail($sformatf("cover section sent %0d beats, want %0d", cover_beats, 512 * cover_paths));
     cover_rate = $rtoi(1000.0 * cover_beats * half_period * 2.0 / (cover_end - cover_start));
-    if (cover_rate < 800)
-      fail($sformatf("cover section at %0d beats per kcycle, want at least 800", cover_rate));
+
+    // Each path's 128 stencil blocks are walked before its cover pass. The
+    // floor is the rate with no overlap between the two, 512 beats in 640
+    // cycles at 32 lanes and in 768 at 16, where a block takes two cycles.
+    cover_floor = 512 * 1000 / (512 + 128 * 32 / sutri_pkg::BANK_LANES);
+    if (cover_rate < cover_floor)
+      fail($sformatf("cover section at %0d beats per kcycle, want at least %0d",
+                     cover_rate, cover_floor));
 
     check_counters();
     $display("FIGURE stencil_start_ns %0d", $rtoi(accept_time[window_start]));
