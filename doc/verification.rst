@@ -118,6 +118,11 @@ Logs are kept in ``build/checks/``.
      - the top's ``final.odb``, or ``detail.odb`` before it is routed
      - 12 um
      - all six channels 11.976 um
+   * - ``check-pins``
+     - the top's ``final.def``
+     - every pin on the edge that the plan gives its interface
+     - all pins, as the integration notes' table (run after r11 on its
+       layout)
    * - ``check-vt``
      - the three ``final.v`` netlists
      - 35% SLVT at every level and over all
@@ -146,7 +151,9 @@ Logs are kept in ``build/checks/``.
      - all three pass
 
 The figures are from ``make checks`` in the release run r11, whose build
-gave SIGNOFF PASS at every level. The summed drop takes each partition's own run and
+gave SIGNOFF PASS at every level. ``check-pins`` was added after that run
+and was run on its layout alone. The summed drop takes each partition's own
+run and
 the top's, which counts every partition at its own run's power.
 
 Utilization
@@ -171,6 +178,16 @@ with no third between them. It requires exactly six such channels: two
 between the bank columns, two between the bank rows and two from the eastern
 banks to the cover. Each must be at most 12 um. All six are 11.976 um, as
 *Sutri-PFU top floorplan*, section "Track alignment", derives.
+
+Pins
+~~~~
+
+``scripts/pin_table.py`` reads the top's final DEF and prints the pin table
+of *Sutri-PFU integration notes*. It fails on a pin that belongs to no
+interface, stands off the die edge, or stands on another edge than the plan
+gives its interface: the fan link and the compositor inputs on the west,
+the pixel link and the compositor outputs on the east, and AXI4-Lite,
+clocks, resets and scan on the north.
 
 Vt mix
 ~~~~~~
@@ -304,6 +321,9 @@ failed as shown.
    * - reset
      - the RTL without the reset of the fan queue's occupancy count
      - ``fan_ready`` is X after the power-up reset, and no beat is sent
+   * - pins
+     - the release layout's DEF with ``fan_valid`` moved to the east edge
+     - ``fan_valid is on the east edge, planned on the west``
    * - bench cover-section floor
      - the bench at 16 lanes with the floor raised by 40 beats per kcycle
      - ``test=workload`` fails: 705 beats per kcycle, want at least 706

@@ -13,14 +13,14 @@ MACRO_MODELS := rtl/macro_models/fakeregfile_128x64.v rtl/macro_models/fakeregfi
 UTILIZATION_sutri_bank := 54
 UTILIZATION_sutri_cover := 58
 
-.PHONY: checks check-utilization check-channels check-vt check-ir check-pipe check-pipe-rtl \
+.PHONY: checks check-utilization check-channels check-pins check-vt check-ir check-pipe check-pipe-rtl \
         check-pipe-netlist check-latency check-scan check-reset check-reset-rtl \
         check-reset-partitions check-reset-netlist timing-excerpts
 
 # The per-level targets are pattern rules, which make never tries for a
 # phony target, so they are left off the list above.
 
-checks: check-utilization check-channels check-vt check-ir check-pipe check-latency check-scan check-reset
+checks: check-utilization check-channels check-pins check-vt check-ir check-pipe check-latency check-scan check-reset
 
 # file lists: the RTL as the bench reads it, without the bench; the partitions
 # as final netlists under the top's RTL; the whole top as netlists
@@ -67,6 +67,12 @@ check-channels:
 	STAGE=$(CHANNEL_STAGE) $(LAYOUT) scripts/check_channels.tcl > $(CHECKS)/channels.log 2>&1 \
 	  || { grep -E "^channel|FAIL|Error" $(CHECKS)/channels.log; exit 1; }
 	@grep -E "^channel" $(CHECKS)/channels.log
+
+# top's pins on their planned edges, as the integration notes' table
+check-pins:
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_table.py build/sutri_pfu/final.def > $(CHECKS)/pins.txt
+	@echo "pins: every top pin on its planned edge (build/sutri_pfu/final.def)"
 
 # SLVT share of each level and of all levels
 check-vt:

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Pin table of the top's final DEF, in reStructuredText, for the integration notes."""
+"""Pin table of the top's final DEF, in reStructuredText, for the integration notes.
+
+Fails on a pin of no interface, off the die edge or on another edge than the plan's."""
 
 import argparse
 import re
@@ -20,28 +22,28 @@ class TableError(Exception):
 
 
 def interface(name):
-    """Interface label of a top port, or None for a port the table does not know."""
+    """Interface label of a top port and the edge that the plan gives it, or None."""
     bit = BIT.match(name)
     base, index = (bit.group(1), int(bit.group(2))) if bit else (name, None)
     if base in ("cmp_in_data", "cmp_out_data"):
-        direction = "in" if base == "cmp_in_data" else "out"
+        direction, edge = ("in", "west") if base == "cmp_in_data" else ("out", "east")
         if index < 272:
-            return f"compositor {direction}, ``{base}[271:0]``"
+            return f"compositor {direction}, ``{base}[271:0]``", edge
         side = base.replace("data", "side")
-        return f"compositor {direction}, ``{base}[511:272]``, ``{side}``"
+        return f"compositor {direction}, ``{base}[511:272]``, ``{side}``", edge
     if base in ("cmp_in_side", "cmp_out_side"):
-        direction = "in" if base == "cmp_in_side" else "out"
-        return f"compositor {direction}, ``cmp_{direction}_data[511:272]``, ``{base}``"
+        direction, edge = ("in", "west") if base == "cmp_in_side" else ("out", "east")
+        return f"compositor {direction}, ``cmp_{direction}_data[511:272]``, ``{base}``", edge
     if base.startswith("fan_"):
-        return "fan link, ``fan_*``"
+        return "fan link, ``fan_*``", "west"
     if base.startswith("pix_"):
-        return "pixel link, ``pix_*``"
+        return "pixel link, ``pix_*``", "east"
     if base.startswith("s_axi_"):
-        return "AXI4-Lite, ``s_axi_*``"
+        return "AXI4-Lite, ``s_axi_*``", "north"
     if base in ("clk", "cfg_clk", "rst_n", "cfg_rst_n"):
-        return f"``{base}``"
+        return f"``{base}``", "north"
     if base in ("scan_in", "scan_out", "scan_en", "test_mode"):
-        return "scan, ``scan_*``, ``test_mode``"
+        return "scan, ``scan_*``, ``test_mode``", "north"
     return None
 
 
@@ -102,14 +104,18 @@ def signal_rows(units, die, pins):
     for name, ports in sorted(pins.items()):
         if name in SUPPLIES:
             continue
-        label = interface(name)
-        if label is None:
+        found = interface(name)
+        if found is None:
             faults.append(f"{name} belongs to no interface")
             continue
+        label, planned = found
         for layer, x, y, _, _ in ports:
             edge = edge_of(x, y, die, units)
             if edge is None:
                 faults.append(f"{name} is not on the die edge ({x / units:.3f}, {y / units:.3f})")
+                continue
+            if edge != planned:
+                faults.append(f"{name} is on the {edge} edge, planned on the {planned}")
                 continue
             along = y if edge in ("west", "east") else x
             groups[(label, edge)].append((layer, along / units, name))
