@@ -185,7 +185,8 @@ The cover's first outline (83.376 x 92.88 um) routed at 54.6%, below its
 58% target, because the paint pipeline's cells came out smaller than the
 synthesized area plus 15% suggested. The routed cells, taps and fill-free
 area (4,021 um2) over 58% give a core of 6,933 um2, so the core was cut to
-39 rows (84.24 um) and the cover now routes at 58.9%. The bank routes at
+84.24 um high (39 steps of the 2.16 um grid, 312 cell rows) and the cover
+now routes at 58.9%. The bank routes at
 52.1%, inside its 54% +-2 band, and keeps its outline.
 
 Power
@@ -194,7 +195,8 @@ Power
 Each level's power is taken over the window of the workload run in which it
 works hardest (*Sutri-PFU specification*, section "Power windows"). The table
 gives every level at both windows, from the sign-off power runs of r10 at TT
-in mode func. The top's own logic is the top's figure less the partitions'
+in mode func. The release run r11 gave the same power at the windows taken,
+and the drops in the last column are from r11. The top's own logic is the top's figure less the partitions'
 and the queue macros' power. The register files' power is the
 specification's figure per macro, and glitches are not counted, so every
 figure is an estimate.
@@ -232,5 +234,5 @@ The banks' power is mostly their register files (about 42 mW of the 47). A
 bank in the cover section reads and clears one block in four cycles, and
 the cover in the stencil burst sees only the clock, so the window that a
 level does not take gives it less power in both cases. Added to the top's
-worst drop, the bank's gives 2.73% on VDD and 2.50% on VSS against the 3%
+worst drop, the bank's gives 2.73% on VDD and 2.51% on VSS against the 3%
 per rail.

@@ -142,7 +142,8 @@ VSS  M9     vertical, x  53     1.600       6.400       2.080       334.880
 
 Both tables were printed by ``scripts/pin_table.py`` from
 ``build/sutri_pfu/final.def`` of run r07, the layout that passed sign-off in
-that run. The script fails on a pin that belongs to no interface or stands
+that run, and printed the same tables again from that of the release run
+r11. The script fails on a pin that belongs to no interface or stands
 off the die edge, and it can be run again on any later layout.
 
 Clocks
@@ -284,7 +285,8 @@ for the banks and the top's own logic, the cover section for the cover
 (*Sutri-PFU specification*, section "Power windows"). The top's figure counts
 each partition at its own window, so it sums busiest cases that never happen
 at once, and it is what the chip's grid should carry into the M9 pins. The
-figures are from run r10. The register files' power is the specification's
+figures are from the release run r11, which gave the same power as run
+r10. The register files' power is the specification's
 figure per macro and glitches are not counted, so every number here is an
 estimate.
 
@@ -344,7 +346,19 @@ estimate.
      -
      - VSS
      -
-     - 2.50%
+     - 2.51%
+     - 3%
+   * - cover plus top
+     -
+     - VDD
+     -
+     - 2.25%
+     - 3%
+   * -
+     -
+     - VSS
+     -
+     - 2.22%
      - 3%
 
 Scan

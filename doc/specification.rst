@@ -687,8 +687,9 @@ Budgets
 Item              Budget
 ================  =====================================================================
 timing            1.0 ns at SS (0.63 V, 100 C) with 30 ps setup and 8 ps hold uncertainty
-                  and 5% OCV, hold met at FF too, worst placed slack no worse than -50 ps
-                  before routing
+                  and 5% OCV, hold met at FF too, a partition's worst placed slack no
+                  worse than -50 ps before routing (the top is timed with ideal clocks
+                  until its tree is built, so its placed slack is no guide)
 port delays       fan 400 ps, pixel 450 ps, compositor 350 ps, AXI4-Lite 1.0 ns on
                   ``cfg_clk``, each on inputs and outputs of its link
 partition ports   registered on both sides, budgets derived from the floorplan and

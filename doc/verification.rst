@@ -165,8 +165,8 @@ divides by the core. Fill and decap cells are left out. The bank comes to
 52.1% (1,633.7 um2 of cells and 1,123.6 um2 of macros in a 5,290.8 um2
 core), the same figure as the sign-off placement check. The cover's first
 outline came to 54.6% (4,020.8 um2 in 7,367.9 um2), under the 56% floor,
-and the check failed on it. Its core was then cut to 39 rows (*Partition
-budgets*, section "Outlines"), and it now comes to 58.9% (4,032.8 um2 in
+and the check failed on it. Its core was then cut to 84.24 um high
+(*Partition budgets*, section "Outlines"), and it now comes to 58.9% (4,032.8 um2 in
 6,841.6 um2).
 
 Channels

@@ -7,8 +7,8 @@ RUN=r11`` once, uninterrupted, in a fresh clone of that commit with an empty
 threads), ran the sign-off command on each level with ``-j 6 --release``,
 then flat timing in both modes at SS and FF, the project's own checks, the
 hand-off with its constraint checks, and the timing excerpts. The whole run
-took 89 minutes: 7 for the layouts, 14, 21 and 43 for the sign-off of the
-bank, the cover and the top, and 5 for flat timing, the checks and the
+took 89 minutes: 7 for the layouts, 15, 21 and 43 for the sign-off of the
+bank, the cover and the top, and 4 for flat timing, the checks and the
 hand-off.
 
 Sign-off
@@ -94,18 +94,25 @@ Own checks
 
    utilization sutri_bank: 52.11%, target 54.0% within 2.0 points
    utilization sutri_cover: 58.94%, target 58.0% within 2.0 points
-   channels: passed (build/sutri_pfu/final.odb), all six 11.976 um
+   channels: passed (build/sutri_pfu/final.odb)
    vt all levels: 11258 of 111487 cells SLVT, 10.1% (at most 35%)
    ir sutri_bank + sutri_pfu VDD: 2.726% (at most 3.0%)
    ir sutri_bank + sutri_pfu VSS: 2.508% (at most 3.0%)
    ir sutri_cover + sutri_pfu VDD: 2.251% (at most 3.0%)
    ir sutri_cover + sutri_pfu VSS: 2.217% (at most 3.0%)
-   FIGURE fan_to_write_cycles 11          (12 at 16 lanes)
+   FIGURE fan_to_write_cycles 11
    sutri_pfu: scan shift passed, longest chain 388 flops
-   RESET PASS                             (RTL, RTL with partition netlists, top netlist)
+   RESET PASS
 
-The layer pipe passed on the RTL and on the routed netlists. The Vt mix is
-15.5% in the bank, 2.3% in the cover and 9.1% in the top's own cells.
+All six channels are 11.976 um. The latency is 11 cycles at 32 lanes and
+12 at 16. The reset check passed on the RTL, on the RTL with the
+partitions' netlists and on the top's netlist, and the layer pipe on the
+RTL and on the routed netlists. The Vt mix is 15.5% in the bank, 2.3% in
+the cover and 9.1% in the top's own cells.
+
+The pin edge check (``check-pins``) was added to ``make checks`` after this
+run. Run alone on this run's layout, it passed, and its table equals the
+one in *Sutri-PFU integration notes*, section "Pins".
 
 Hand-off
 --------
@@ -136,5 +143,7 @@ What the run does not show
   bank 720 of 5,439 and in the cover 905 of 14,238.
 * The latency is measured on the RTL only, and scan capture is not
   simulated (*Sutri-PFU verification*, section "What is not checked").
-* The top's LEF and Liberty have been read back by the layout tool, but not
-  placed in a chip.
+* The top's LEF was read back by the layout tool in the run. Its Liberty
+  was read back by the timing tool after the run, at each corner: one cell
+  ``sutri_pfu`` with 1,730 signal pins, the LEF's 1,732 less VDD and VSS.
+  Neither view has been used in a chip.
