@@ -10,8 +10,7 @@ source flow/lib/ports.tcl
 source flow/sutri_pfu/query.tcl
 load_stage cts
 
-# A quarter of every layer is held back for the straps' vias and the cells'
-# own pin access, as in the floorplan's track count.
+# routing layers and the reserve set with the routing settings
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 

@@ -71,12 +71,11 @@ set partition_halo 1.08
 # compositor pins: each half spreads over this much of its edge
 set bus_pin_span 40.0
 
-# Overflow that detailed routing may start from. The final global route
-# leaves a few tracks over at the west end of the south strip, where the
-# compositor wires from the pins beside bank 2 turn down into the strip next
-# to their hold cells. Detailed routing clears them and fails on any
-# violation left, so this is held as an open item, not as closure.
-set route_overflow_allowed 4
+# Overflow that detailed routing may start from. Early routes left a few
+# tracks over at the west end of the south strip, where the compositor wires
+# from the pins beside bank 2 turn down into the strip. The frozen layout
+# routes without overflow, and detailed routing starts from nothing less.
+set route_overflow_allowed 0
 
 # Fill of the fences for the layer pipe stages and the hub. The stage
 # fences leave room for the hold delay that every bus input needs.
