@@ -130,6 +130,18 @@ ps (*Sutri-PFU integration notes*, section "Hand-off").
 The routed picture of the top, ``doc/images/sutri_pfu_final.png``, was
 drawn again from this run's database and is byte for byte the committed one.
 
+After the release
+-----------------
+
+Three commits after the release change what ``make`` runs. The first holds
+the top's detailed routing to a global route without overflow, in place of
+4 tracks, and corrects a comment. ``make layouts`` from it gave the release's DEF,
+netlist, SPEF, LEF and Liberty at every level byte for byte, and GDS whose
+geometry the layout viewer's comparison found equal (only the date in the
+header differs). The second adds ``check-pins`` to ``make checks``. The
+third changes only the 16-lane floor of the bench's cover section, so the
+32-lane bench that sign-off runs checks the same as before.
+
 What the run does not show
 --------------------------
 
