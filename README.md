@@ -19,7 +19,10 @@ plan, with the outlines fixed at freeze.
 fresh clone of it with an empty `build/` (run r11, `runs/r11_release.rst`)
 gave SIGNOFF PASS at all three levels with `--release`, and flat timing in
 both modes at SS and FF, the project's own checks and the hand-off passed.
-No item is open, so `signoff/` holds no pending list.
+No item is open, so `signoff/` holds no pending list. The commits after
+`b195908` change the documents, the bench's cover floor at 16 lanes, one own
+check and the top's bound on routing overflow; the record of r11 says what
+each changes in the build.
 
 ## Targets and results
 
