@@ -73,8 +73,9 @@ same way.
      - serious
      - Strips of about 18 um, and each half's pins spread over about 40 um
        of edge on M4 and M6.
-     - top's global route with no overflow (run r06); ``check-pins`` holds
-       every top pin to its planned edge (on the layout of run r11)
+     - top's global route with no overflow (run r06), and ``check-pins``,
+       which holds every top pin to its planned edge (on the layout of run
+       r11)
    * - R7
      - Outlines sized from synthesized area at 54% and 58% end at 57 to 63%
        (bank) and 64 to 73% (cover) after hold buffers, taps and the usual

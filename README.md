@@ -13,7 +13,7 @@ as three hardened levels: the top `sutri_pfu`, the bank partition
 18 SRAM macros. The RTL is frozen; *Sutri-PFU specification* (`doc/`) is the
 plan, with the outlines fixed at freeze.
 
-![The routed top of release 1.0 (run r11): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips; wires, straps and fill are hidden](doc/images/sutri_pfu_final.png)
+![The routed top of release 1.0 (run r11): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_final.png)
 
 **Release 1.0** is built from commit `b195908`. One `make release` in a
 fresh clone of it with an empty `build/` (run r11, `runs/r11_release.rst`)
@@ -21,7 +21,7 @@ gave SIGNOFF PASS at all three levels with `--release`, and flat timing in
 both modes at SS and FF, the project's own checks and the hand-off passed.
 No item is open, so `signoff/` holds no pending list. The commits after
 `b195908` change the documents, the bench's cover floor at 16 lanes, one own
-check and the top's bound on routing overflow; the record of r11 says what
+check and the top's bound on routing overflow. The record of r11 says what
 each changes in the build.
 
 ## Targets and results
