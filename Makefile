@@ -1,12 +1,18 @@
 # Sutri-PFU: synthesis and layout of the hardened partitions
 
+# Each grade builds in its own folder: the 1.0 GHz releases in build/, the
+# 1.1 GHz grade in build/1100/ (targets ending in -1100). GRADE reaches the
+# constraints and the layout scripts, which read their grade's settings.
+B := build
+GRADE ?= 1000
+BUILD_ROOT = $(B)
+
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/ir_model.mk
 
 LEVELS := sutri_bank sutri_cover
 LEVEL ?= sutri_bank
-B := build
 STAGES := floorplan scan place resize detail cts groute droute final
 
 RTL_COMMON := rtl/sutri_pkg.sv rtl/sutri_sram_128x64.sv rtl/sutri_sram_64x64.sv \
@@ -14,8 +20,9 @@ RTL_COMMON := rtl/sutri_pkg.sv rtl/sutri_sram_128x64.sv rtl/sutri_sram_64x64.sv 
 RTL_sutri_bank ?= $(RTL_COMMON) $(wildcard rtl/sutri_bank*.sv)
 RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
-export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS
+export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS GRADE BUILD_ROOT
 
+.PHONY: signoff-1000 layouts-1100 signoff-1100 handoff-1100 release-1100 checks-1100 flat-timing-1100 early-1100 in-1100
 .PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-1.0 handoff-files signoff release
 .DELETE_ON_ERROR:
 
@@ -29,9 +36,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# clock periods of every grade, and a level's settings: its 1.0 GHz files
+# and, in a grade, that grade's differences
+PERIODS := constraints/clock_periods.sdc
+level_settings = $(filter-out flow/$(1)/grade_%,$(wildcard flow/$(1)/*.tcl)) $(wildcard flow/$(1)/grade_$(GRADE).tcl)
+
 define level_rules
 $(B)/$(1)/stamp/synth.sha: FORCE
-	$$(call stamp,cat $$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1)*.sdc; $$(TOOL_VERSIONS))
+	$$(call stamp,echo grade $$(GRADE); cat $$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1)*.sdc $$(PERIODS); $$(TOOL_VERSIONS))
 
 $(B)/$(1)/synth/$(1).v: $(B)/$(1)/stamp/synth.sha
 	@mkdir -p $(B)/$(1)/logs
@@ -41,7 +53,7 @@ $(B)/$(1)/synth/$(1).v: $(B)/$(1)/stamp/synth.sha
 	@grep -E "^(cells|registers|area|worst slack)" $(B)/$(1)/synth/results.txt
 
 $(B)/$(1)/stamp/floorplan.sha: $(B)/$(1)/stamp/synth.sha FORCE
-	$$(call stamp,cat $$< flow/lib/common.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/*.tcl constraints/$(1)*.sdc tools/tools.mk)
+	$$(call stamp,cat $$< flow/lib/common.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl $$(call level_settings,$(1)) constraints/$(1)*.sdc $$(PERIODS) tools/tools.mk)
 $(B)/$(1)/floorplan.odb: $(B)/$(1)/stamp/floorplan.sha | $(B)/$(1)/synth/$(1).v
 
 $(B)/$(1)/stamp/scan.sha: $(B)/$(1)/stamp/floorplan.sha FORCE
@@ -235,12 +247,17 @@ handoff-files: $(filter-out $(B)/flat/% $(B)/flat_eco/%,$(HANDOFF_SOURCES)) $(HA
 	@cat $(filter $(B)/sutri_pfu/% $(B)/eco/%,$(HANDOFF_CHECKS)) /dev/null
 	python3 scripts/handoff.py $(HANDOFF_LIST) $(B) $(HANDOFF)
 
-# sign-off of every level, partitions first, then the 1.0 top and the ECO's
-# top of release 1.1, then flat timing and the project's own checks on both
-# tops; each run must end in PASS, or in OPEN with every miss listed
+# Sign-off of every released design: the 1.0 GHz releases, then the 1.1 GHz
+# grade. Each grade's run signs off its partitions first (side by side),
+# then its tops, then runs flat timing and the project's own checks; each
+# run must end in PASS, or in OPEN with every miss listed.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: layouts eco
+signoff:
+	$(MAKE) signoff-1000
+	$(MAKE) signoff-1100
+
+signoff-1000: layouts eco
 	$(MAKE) -j 2 signoff-sutri_bank signoff-sutri_cover
 	$(MAKE) signoff-sutri_pfu
 	$(MAKE) signoff-sutri_pfu_eco
@@ -262,3 +279,49 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 	$(MAKE) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_eco EXCERPT_FLAT=$(B)/flat_eco
+
+# The 1.1 GHz grade: release 1.1's function, from the frozen RTL with the
+# patches of eco/ applied to a copy, built again at the grade's clock in
+# build/1100. make in-1100 DO="..." runs any other target in the grade.
+GRADE_SUFFIX = $(if $(filter 1000,$(GRADE)),,_$(GRADE))
+B_1100 := build/1100
+IN_1100 = $(MAKE) B=$(B_1100) GRADE=1100 RTL_sutri_pfu="$(patsubst rtl/%,$(B_1100)/eco/src/rtl/%,$(RTL_sutri_pfu))"
+
+layouts-1100:
+	$(IN_1100) eco-src
+	$(IN_1100) layouts
+
+in-1100:
+	$(IN_1100) eco-src
+	$(IN_1100) $(DO)
+
+flat-timing-1100: layouts-1100
+	$(IN_1100) flat-timing
+
+checks-1100:
+	$(IN_1100) checks CHECK_RTL=$(B_1100)/eco/src/rtl
+
+signoff-1100: layouts-1100
+	$(IN_1100) -j 2 signoff-sutri_bank_1100 signoff-sutri_cover_1100
+	$(IN_1100) signoff-sutri_pfu_1100
+	$(IN_1100) flat-timing
+	$(MAKE) checks-1100
+
+handoff-1100: layouts-1100
+	$(IN_1100) flat-timing
+	$(IN_1100) handoff-files HANDOFF_LIST=flow/handoff_1100.txt
+
+release-1100:
+	test -n "$(RUN)" || { echo "FAIL release-1100: name the run, as in make release-1100 RUN=r16"; exit 1; }
+	$(MAKE) signoff-1100 SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-1100
+	$(IN_1100) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100 EXCERPT_OUTPUT=runs/timing_excerpts_1100.rst
+
+# constraints and taps of each grade level on its synthesized netlist
+early-1100:
+	$(IN_1100) eco-src
+	$(IN_1100) $(B_1100)/sutri_bank/synth/sutri_bank.v $(B_1100)/sutri_cover/synth/sutri_cover.v $(B_1100)/sutri_pfu/synth/sutri_pfu.v
+	for level in sutri_bank sutri_cover sutri_pfu; do \
+	  GRADE=1100 signoff run signoff/$${level}_1100.toml --early $(B_1100)/$$level/synth/$$level.v > $(B_1100)/early_$$level.log 2>&1; \
+	  tail -1 $(B_1100)/early_$$level.log; tail -1 $(B_1100)/early_$$level.log | grep -q "^SIGNOFF PARTIAL" || exit 1; \
+	done

@@ -1,6 +1,7 @@
 # sutri_cover, sign-off mode func
 
-create_clock -name clk -period 1000 [get_ports clk]
+source constraints/clock_periods.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

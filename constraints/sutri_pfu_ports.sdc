@@ -81,7 +81,7 @@ set_output_delay {*}$config_outside -min 0 $config_scan_out
 # at the clock tree's mean arrival.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency 250 -from $reset_inputs
+set_max_delay -ignore_clock_latency [expr {$clk_period / 4}] -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # on-chip variation

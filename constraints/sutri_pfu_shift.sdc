@@ -1,9 +1,10 @@
 # sutri_pfu, sign-off mode shift
 
-create_clock -name clk -period 10000 [get_ports clk]
+source constraints/clock_periods.sdc
+create_clock -name clk -period $shift_period [get_ports clk]
 
 # Both clocks run at 10 ns in shift, still with rising edges aligned.
-create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]

@@ -3,7 +3,8 @@
 
 set stage $::env(STAGE)
 set widest 12.0
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/sutri_pfu/$stage.odb"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_root/sutri_pfu/$stage.odb"}]
 
 if {![file exists $database]} {
     error "channels: $database not found"

@@ -4,7 +4,8 @@
 set level $::env(LEVEL)
 set target $::env(TARGET)
 set tolerance 2.0
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/final.odb"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_root/$level/final.odb"}]
 
 if {![file exists $database]} {
     error "utilization: $database not found"

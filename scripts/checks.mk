@@ -3,16 +3,16 @@
 
 # The checks read the 1.0 top by default. Release 1.1 runs them on the
 # ECO's top and the patched RTL (target checks-eco).
-CHECKS ?= build/checks
+CHECKS ?= $(B)/checks
 CHECK_LEVELS := sutri_bank sutri_cover sutri_pfu
 CHECK_RTL ?= rtl
-PARTITION_NETLISTS := build/sutri_bank/final.v build/sutri_cover/final.v
-TOP_NETLIST ?= build/sutri_pfu/final.v
-TOP_DEF ?= build/sutri_pfu/final.def
-CHANNEL_STAGE ?= $(if $(wildcard build/sutri_pfu/final.odb),final,detail)
-CHANNEL_DATABASE ?= build/sutri_pfu/$(CHANNEL_STAGE).odb
-TOP_REPORT ?= build/signoff/sutri_pfu/report.json
-SIGNOFF_REPORTS ?= sutri_bank=build/signoff/sutri_bank/report.json sutri_cover=build/signoff/sutri_cover/report.json \
+PARTITION_NETLISTS := $(B)/sutri_bank/final.v $(B)/sutri_cover/final.v
+TOP_NETLIST ?= $(B)/sutri_pfu/final.v
+TOP_DEF ?= $(B)/sutri_pfu/final.def
+CHANNEL_STAGE ?= $(if $(wildcard $(B)/sutri_pfu/final.odb),final,detail)
+CHANNEL_DATABASE ?= $(B)/sutri_pfu/$(CHANNEL_STAGE).odb
+TOP_REPORT ?= $(B)/signoff/sutri_pfu$(GRADE_SUFFIX)/report.json
+SIGNOFF_REPORTS ?= sutri_bank=$(B)/signoff/sutri_bank$(GRADE_SUFFIX)/report.json sutri_cover=$(B)/signoff/sutri_cover$(GRADE_SUFFIX)/report.json \
                    sutri_pfu=$(TOP_REPORT)
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS := rtl/macro_models/fakeregfile_128x64.v rtl/macro_models/fakeregfile_64x64.v
@@ -83,8 +83,8 @@ check-pins:
 
 # SLVT share of each level and of all levels
 check-vt:
-	python3 scripts/check_targets.py vt sutri_bank=build/sutri_bank/final.v \
-	  sutri_cover=build/sutri_cover/final.v sutri_pfu=$(TOP_NETLIST)
+	python3 scripts/check_targets.py vt sutri_bank=$(B)/sutri_bank/final.v \
+	  sutri_cover=$(B)/sutri_cover/final.v sutri_pfu=$(TOP_NETLIST)
 
 # IR drop of each partition plus the top's, per rail
 check-ir:
@@ -111,8 +111,8 @@ check-latency: $(CHECKS)/rtl.f $(CHECKS)/lanes16.f
 
 # scan shift through every chain of every level
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
-SCAN_NETLISTS_sutri_bank := build/sutri_bank/final.v
-SCAN_NETLISTS_sutri_cover := build/sutri_cover/final.v
+SCAN_NETLISTS_sutri_bank := $(B)/sutri_bank/final.v
+SCAN_NETLISTS_sutri_cover := $(B)/sutri_cover/final.v
 SCAN_NETLISTS_sutri_pfu = $(TOP_NETLIST) $(PARTITION_NETLISTS)
 check-scan-%: $(CELL_MODELS)
 	python3 tests/scan/run_scan.py $* $(SCAN_NETLISTS_$*) --cells $(CELL_MODELS) \
@@ -132,11 +132,12 @@ check-reset-netlist: $(CHECKS)/netlist.f
 # (release 1.1: EXCERPT_TOP=sutri_pfu_eco EXCERPT_FLAT=build/flat_eco)
 RUN ?=
 EXCERPT_TOP ?= sutri_pfu
-EXCERPT_FLAT ?= build/flat
+EXCERPT_FLAT ?= $(B)/flat
+EXCERPT_OUTPUT ?= runs/timing_excerpts.rst
 timing-excerpts:
 	@test -n "$(RUN)" || { echo "FAIL timing-excerpts: name the run, as in make timing-excerpts RUN=r09"; exit 1; }
-	python3 scripts/timing_excerpts.py --signoff build/signoff --flat $(EXCERPT_FLAT) --top $(EXCERPT_TOP) \
-	  --run "$(RUN)" --output runs/timing_excerpts.rst
+	python3 scripts/timing_excerpts.py --signoff $(B)/signoff --flat $(EXCERPT_FLAT) --top $(EXCERPT_TOP) \
+	  --run "$(RUN)" --output $(EXCERPT_OUTPUT)
 
 # Bad inputs of the sign-off configurations' fault entries. This one writes
 # over the top's final database, so it belongs in the copy of the project

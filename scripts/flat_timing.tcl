@@ -6,7 +6,8 @@ set role [expr {[info exists ::env(ROLE)] ? $::env(ROLE) : "flat"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
-set out_dir [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "build/flat"}]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set out_dir [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "$build_root/flat"}]
 file mkdir $out_dir
 set top sutri_pfu
 set partitions {u_bank0 sutri_bank u_bank1 sutri_bank u_bank2 sutri_bank u_bank3 sutri_bank u_cover sutri_cover}
@@ -44,9 +45,9 @@ proc path_line {check path {crossed ""}} {
 if {$role eq "partition"} {
     # A partition alone, with its own constraints: the worst slack through each port.
     set level $::env(LEVEL)
-    read_verilog build/$level/final.v
+    read_verilog $build_root/$level/final.v
     link_design $level
-    read_spef build/$level/final.spef
+    read_spef $build_root/$level/final.spef
     set ::clock_tree_built 1
     read_sdc constraints/${level}_$mode.sdc
     set_propagated_clock [all_clocks]
@@ -66,15 +67,15 @@ if {$role eq "partition"} {
 }
 
 # the assembled top; release 1.1 reads the top from the ECO's folder
-set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/$top"}]
+set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "$build_root/$top"}]
 foreach level {sutri_bank sutri_cover} {
-    read_verilog build/$level/final.v
+    read_verilog $build_root/$level/final.v
 }
 read_verilog $top_dir/final.v
 link_design -hier $top
 read_spef $top_dir/final.spef
 foreach {inst master} $partitions {
-    read_spef -path $inst build/$master/final.spef
+    read_spef -path $inst $build_root/$master/final.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/${top}_$mode.sdc

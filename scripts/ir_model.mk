@@ -4,11 +4,11 @@
 # because OpenROAD can't read the layout tool's database. IR_RUN is the ir
 # folder of the top's sign-off run, which gives the top's instance powers and
 # the drop that the model at the instance must reproduce.
-IR_MODEL ?= build/ir_model
-IR_RUN ?= build/signoff/sutri_pfu/ir
-IR_MODEL_DEF ?= build/sutri_pfu/final.def
-IR_BANK_REPORT ?= build/signoff/sutri_bank/report.json
-IR_COVER_REPORT ?= build/signoff/sutri_cover/report.json
+IR_MODEL ?= $(B)/ir_model
+IR_RUN ?= $(B)/signoff/sutri_pfu/ir
+IR_MODEL_DEF ?= $(B)/sutri_pfu/final.def
+IR_BANK_REPORT ?= $(B)/signoff/sutri_bank/report.json
+IR_COVER_REPORT ?= $(B)/signoff/sutri_cover/report.json
 
 .PHONY: ir-model
 ir-model:

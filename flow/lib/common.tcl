@@ -2,8 +2,10 @@
 
 set level $::env(LEVEL)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
-# A level's files are in build/LEVEL, and the ECO's top in its own folder.
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+# A level's files are in BUILD_ROOT/LEVEL, build/LEVEL at 1.0 GHz, and the
+# ECO's top in its own folder.
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$build_root/$level"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
@@ -42,8 +44,12 @@ foreach corner $corners {
 # and clock gates are never added by the layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
-# level settings
+# level settings, and where the grade differs, the grade's own
 source flow/$level/setup.tcl
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1000"}]
+if {$grade ne "1000"} {
+    source flow/$level/grade_$grade.tcl
+}
 
 # Options that only the installed layout tool knows come from the file that
 # LAYOUT_OPTIONS names, and are empty elsewhere.

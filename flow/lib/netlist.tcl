@@ -1,7 +1,8 @@
 # Netlist of a saved stage, for the equivalence check and gate simulation
 
 set level $::env(LEVEL)
-set build_dir build/$level
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set build_dir $build_root/$level
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef

@@ -18,7 +18,7 @@ $(B)/sutri_pfu/boxes/%.sv: rtl/%.sv
 	sed 's/^module $*\b/(* blackbox *)\nmodule $*/' $< > $@
 
 $(B)/sutri_pfu/stamp/synth.sha: FORCE
-	$(call stamp,cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc; $(TOOL_VERSIONS))
+	$(call stamp,echo grade $(GRADE); cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc $(PERIODS); $(TOOL_VERSIONS))
 
 $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
 	@mkdir -p $(B)/sutri_pfu/logs
@@ -30,7 +30,7 @@ $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
 
 # layout stages: the top's own scripts where it differs from a partition
 TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/sutri_pfu/setup.tcl flow/sutri_pfu/query.tcl \
-              constraints/sutri_pfu*.sdc tools/tools.mk
+              constraints/sutri_pfu*.sdc $(PERIODS) tools/tools.mk $(wildcard flow/sutri_pfu/grade_$(GRADE).tcl)
 define top_stage
 $(B)/sutri_pfu/stamp/$(1).sha: $(B)/sutri_pfu/stamp/$(2).sha FORCE
 	$$(call stamp,cat $$< $(3) $$(TOP_COMMON) $$(TOP_VIEWS))

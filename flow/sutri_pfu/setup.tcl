@@ -9,7 +9,7 @@ foreach partition $partitions {
     if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
         set view_dir $::env(PARTITION_VIEWS)
     } else {
-        set view_dir build/$partition/views
+        set view_dir $build_root/$partition/views
     }
     set views [list $view_dir/$partition.lef]
     foreach corner $corners {

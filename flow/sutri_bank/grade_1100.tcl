@@ -1,0 +1,1 @@
+# sutri_bank at the 1.1 GHz grade: settings that differ from 1.0 GHz, each with its reason
