@@ -188,7 +188,7 @@ Clocks
    * - ``cfg_clk``
      - 2.0 ns
      - 10 ns
-     - 357.5 / 263.0 / 207.5 ps
+     - 358.5 / 263.7 / 208.0 ps
 
 ``cfg_clk`` must be ``clk`` divided by two in the chip's clock controller,
 with every rising edge of ``cfg_clk`` on a rising edge of ``clk``. The
@@ -204,13 +204,23 @@ between the ``clk`` and ``cfg_clk`` pins. Anything beyond it must be given
 to us to add to the constraints.
 
 The insertion delay in the table runs from the clock pin to the mean
-arrival at the unit's registers, read from the extracted sign-off timing of
-run r07 in mode func. The partitions' clock pins are driven early by their
-own trees' delay, so that their registers sit at the same mean. The port
-budgets below count from that mean and not from the pin. The chip's tree
-should therefore reach our clock pins earlier than the chip's registers that
-talk to the unit, by the insertion delay of the corner. Any shortfall comes
-out of the outside's share of the cycle.
+arrival at the top's own registers, each register's arrival taken midway
+between its early and late value. The partitions' clock pins and the
+register files are not counted in the mean. The figures are those of the
+released layout, the ECO's top ``sutri_pfu_eco``, from the extracted
+sign-off timing of run r14 in mode func. Each is the clock check's figure
+``clock_arrival_<clock>_func_<corner>_ns`` in
+``build/signoff/sutri_pfu_eco/report.json`` for its clock and corner (SS,
+TT or FF). Mode shift gives the same figures. The 1.0 top, signed off in
+the same run, has the same figures for ``clk`` and 357.5 / 263.0 / 207.5 ps
+for ``cfg_clk``.
+
+The partitions' clock pins are driven early by their own trees' delay, so
+that their registers sit at the same mean. The port budgets below count from
+that mean and not from the pin. The chip's tree should therefore reach our
+clock pins earlier than the chip's registers that talk to the unit, by the
+insertion delay of the corner. Any shortfall comes out of the outside's
+share of the cycle.
 
 Resets
 ------

@@ -129,15 +129,19 @@ check-reset-netlist: $(CHECKS)/netlist.f
 	$(call simulate,reset_netlist,$(SIMULATE_NETLIST),$(CHECKS)/netlist.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
 
 # worst sign-off and flat paths of a run, as a page in runs/
-# (release 1.1: EXCERPT_TOP=sutri_pfu_eco EXCERPT_FLAT=build/flat_eco)
+# (release 1.1: EXCERPT_TOP=sutri_pfu_eco EXCERPT_FLAT=build/flat_eco).
+# A grade signs off its partitions as sutri_bank_1100 and sutri_cover_1100.
+# EXCERPT_SUFFIX gives that ending, the grade's own by default, and
+# EXCERPT_TOP names the top in full.
 RUN ?=
 EXCERPT_TOP ?= sutri_pfu
+EXCERPT_SUFFIX ?= $(GRADE_SUFFIX)
 EXCERPT_FLAT ?= $(B)/flat
 EXCERPT_OUTPUT ?= runs/timing_excerpts.rst
 timing-excerpts:
 	@test -n "$(RUN)" || { echo "FAIL timing-excerpts: name the run, as in make timing-excerpts RUN=r09"; exit 1; }
 	python3 scripts/timing_excerpts.py --signoff $(B)/signoff --flat $(EXCERPT_FLAT) --top $(EXCERPT_TOP) \
-	  --run "$(RUN)" --output $(EXCERPT_OUTPUT)
+	  --suffix "$(EXCERPT_SUFFIX)" --run "$(RUN)" --output $(EXCERPT_OUTPUT)
 
 # Bad inputs of the sign-off configurations' fault entries. This one writes
 # over the top's final database, so it belongs in the copy of the project

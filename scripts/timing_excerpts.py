@@ -7,7 +7,7 @@ import sys
 import textwrap
 from pathlib import Path
 
-LEVELS = ("sutri_bank", "sutri_cover", "sutri_pfu")
+PARTITION_LEVELS = ("sutri_bank", "sutri_cover")
 PARTITIONS = {
     "u_bank0": "sutri_bank",
     "u_bank1": "sutri_bank",
@@ -46,9 +46,10 @@ def number(token):
 # sign-off reports
 
 def parse_path(lines):
-    path = {"start": [], "end": [], "group": "", "arrival": [], "slack": None, "head": []}
+    path = {"start": [], "end": [], "group": "", "arrival": [], "required": [], "slack": None, "head": []}
     field = None
     in_arrival = False
+    in_required = False
     for line in lines:
         stripped = line.strip()
         if line.startswith("Startpoint:"):
@@ -75,8 +76,15 @@ def parse_path(lines):
         if in_arrival:
             if stripped.endswith("data arrival time"):
                 in_arrival = False
+                in_required = True
             elif stripped:
                 path["arrival"].append(line.rstrip())
+            continue
+        if in_required:
+            if stripped.endswith("data required time"):
+                in_required = False
+            elif stripped:
+                path["required"].append(line.rstrip())
             continue
         if stripped.endswith(("slack (MET)", "slack (VIOLATED)")):
             path["slack"] = float(stripped.split()[0])
@@ -127,9 +135,82 @@ def path_excerpt(path):
     return lines
 
 
-def signoff_section(root, top):
+def point(line):
+    """Time and pin of a report line that ends at a pin, else None."""
+    tokens = line.split()
+    for index, token in enumerate(tokens):
+        if token in ("^", "v") and index >= 1 and index + 1 < len(tokens) and number(tokens[index - 1]):
+            return float(tokens[index - 1]), tokens[index + 1]
+        if not number(token):
+            return None
+    return None
+
+
+def clock_edge(lines):
+    for line in lines:
+        tokens = line.split()
+        if "clock" in tokens and tokens[-1] == "edge)":
+            index = tokens.index("clock")
+            if index >= 1 and number(tokens[index - 1]):
+                return tokens[index + 1], float(tokens[index - 1])
+    return None, None
+
+
+def clock_arrival(lines, description, pins_after, side, name):
+    """Clock, arrival in ps from the clock's edge, and pin; or why this end has no clock pin."""
+    clock, edge = clock_edge(lines)
+    if clock is None:
+        return "none, a max delay bounds the path"
+    if " port " in description:
+        return f"none, the path {side} at a port"
+    instance = description.split()[1]
+    pins = [found for found in map(point, lines) if found and found[1].startswith(instance + "/")]
+    if len(pins) < 1 + pins_after:
+        raise ExcerptError(f"{name} shows no clock pin of {instance}")
+    time, pin = pins[0]
+    return clock, 1000 * (time - edge), pin
+
+
+def clock_figures(path, name):
+    if not path["required"]:
+        raise ExcerptError(f"{name} has no required time")
+    start = " ".join(path["start"])
+    end = " ".join(path["end"])
+
+    # The launching register's clock pin comes before its output, and the
+    # capturing register's stands alone on the required side.
+    figures = {"launch": clock_arrival(path["arrival"], start, 1, "starts", name),
+               "capture": clock_arrival(path["required"], end, 0, "ends", name),
+               "crpr": None}
+    for line in path["required"]:
+        tokens = line.split()
+        if line.strip().endswith("clock reconvergence pessimism") and number(tokens[0]):
+            figures["crpr"] = 1000 * float(tokens[0])
+    return figures
+
+
+def clock_table(figures):
+    rows = []
+    clocked = all(isinstance(figures[side], tuple) for side in ("launch", "capture"))
+    for side, caption in (("launch", "Launch clock"), ("capture", "Capture clock")):
+        if isinstance(figures[side], str):
+            rows.append([caption, figures[side], ""])
+        else:
+            clock, arrival, pin = figures[side]
+            rows.append([f"{caption} ``{clock}``", f"``{pin}``", f"{arrival:.1f}"])
+    if clocked:
+        skew = figures["capture"][1] - figures["launch"][1]
+        rows.append(["Skew, capture less launch", "", f"{skew:+.1f}"])
+    crpr = figures["crpr"]
+    rows.append(["CRPR", "", "not reported" if crpr is None else f"{crpr:+.1f}"])
+    if clocked and crpr is not None:
+        rows.append(["Skew plus CRPR", "", f"{skew + crpr:+.1f}"])
+    return table([34, 52, 14], ["Clock figure", "Pin", "ps"], rows)
+
+
+def signoff_section(root, top, suffix):
     rows, blocks = [], []
-    for level in LEVELS[:-1] + (top,):
+    for level in [level + suffix for level in PARTITION_LEVELS] + [top]:
         report = root / level / "report.json"
         try:
             verdict = json.loads(read_report(report)).get("verdict", "")
@@ -137,14 +218,16 @@ def signoff_section(root, top):
             raise ExcerptError(f"{report} is not JSON: {error}")
         level_blocks = []
         for check, corner in SIGNOFF_CHECKS:
-            paths = signoff_paths(root / level / "timing" / "func" / corner / f"{check}.rpt")
+            paths_report = root / level / "timing" / "func" / corner / f"{check}.rpt"
+            paths = signoff_paths(paths_report)
             worst = min(paths, key=lambda item: item["slack"])
             start = worst["start"][0].split()[1]
             end = worst["end"][0].split()[1]
             rows.append([level, verdict, check, corner, f"{1000 * worst['slack']:+.1f}",
                          worst["group"], f"``{start}``", f"``{end}``"])
+            clocks = clock_table(clock_figures(worst, f"{paths_report}: worst path")) if check == "setup" else None
             level_blocks.append((f"Setup at {corner}" if check == "setup" else f"Hold at {corner}",
-                                 path_excerpt(worst)))
+                                 path_excerpt(worst), clocks))
         blocks.append((level, level_blocks))
     return rows, blocks
 
@@ -302,14 +385,26 @@ def page(arguments, signoff, flat):
         "increments of the arrival side, in path order, so clock buffers can appear",
         "among them.",
         "",
+        "Under each level's setup excerpt, a table gives the clocks of that path, in ps,",
+        "from the same report. The launch clock's arrival is taken at the launching",
+        "register's clock pin and the capture clock's at the capturing register's, each",
+        "counted from its own clock edge. The skew is capture less launch, so a negative",
+        "skew takes time from the path. Sign-off times the launch clock late and the",
+        "capture clock early by the constraints' OCV derates, so even a balanced tree",
+        "leaves some negative skew, and the CRPR (clock reconvergence pessimism removal)",
+        "gives back the part of that spread on the branch that both clocks share. Skew",
+        "plus CRPR is what the propagated clocks cost the path against ideal ones.",
+        "",
     ]
     lines += table([10, 6, 6, 6, 7, 9, 28, 28],
                    ["Level", "Verdict", "Check", "Corner", "Slack (ps)", "Group", "Startpoint", "Endpoint"],
                    signoff_rows)
     for level, level_blocks in signoff_blocks:
         lines += [level, "~" * len(level), ""]
-        for caption, excerpt in level_blocks:
+        for caption, excerpt, clocks in level_blocks:
             lines += [f"{caption}:", ""] + literal(excerpt)
+            if clocks:
+                lines += [f"Clocks of the worst setup path of ``{level}``:", ""] + clocks
 
     lines += [
         "Flat timing",
@@ -346,12 +441,15 @@ def main():
     parser.add_argument("--run", required=True, help="run name for the page's header")
     parser.add_argument("--top", default="sutri_pfu",
                         help="the top's sign-off folder: sutri_pfu, or sutri_pfu_eco for release 1.1")
+    parser.add_argument("--suffix", default="",
+                        help="ending of the partitions' sign-off folders, such as _1100 for the 1.1 GHz grade")
     parser.add_argument("--output", type=Path, default=Path("runs/timing_excerpts.rst"))
     parser.add_argument("--note", help="a sentence for the page's header, such as where a report was run again")
     arguments = parser.parse_args()
 
     try:
-        text = page(arguments, signoff_section(arguments.signoff, arguments.top), flat_section(arguments.flat))
+        signoff = signoff_section(arguments.signoff, arguments.top, arguments.suffix)
+        text = page(arguments, signoff, flat_section(arguments.flat))
     except ExcerptError as error:
         print(f"FAIL timing excerpts: {error}", file=sys.stderr)
         return 1
