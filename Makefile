@@ -288,11 +288,9 @@ B_1100 := build/1100
 IN_1100 = $(MAKE) B=$(B_1100) GRADE=1100 RTL_sutri_pfu="$(patsubst rtl/%,$(B_1100)/eco/src/rtl/%,$(RTL_sutri_pfu))"
 
 layouts-1100:
-	$(IN_1100) eco-src
 	$(IN_1100) layouts
 
 in-1100:
-	$(IN_1100) eco-src
 	$(IN_1100) $(DO)
 
 flat-timing-1100: layouts-1100
@@ -319,7 +317,6 @@ release-1100:
 
 # constraints and taps of each grade level on its synthesized netlist
 early-1100:
-	$(IN_1100) eco-src
 	$(IN_1100) $(B_1100)/sutri_bank/synth/sutri_bank.v $(B_1100)/sutri_cover/synth/sutri_cover.v $(B_1100)/sutri_pfu/synth/sutri_pfu.v
 	for level in sutri_bank sutri_cover sutri_pfu; do \
 	  GRADE=1100 signoff run signoff/$${level}_1100.toml --early $(B_1100)/$$level/synth/$$level.v > $(B_1100)/early_$$level.log 2>&1; \

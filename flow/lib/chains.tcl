@@ -34,6 +34,22 @@ proc remove_unloaded {net} {
     }
 }
 
+# Flops on one clock net, behind one clock gate or on the root, share a
+# branch of the tree, while two branches can differ by tens of ps at a leaf.
+# A shift step between branches then needs hold repair, so with
+# scan_order clock_net each net's flops follow one another, nets taken in
+# the order in which their first flop comes.
+proc order_by_clock_net {flops} {
+    if {![info exists ::scan_order] || $::scan_order ne "clock_net"} {
+        return $flops
+    }
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    return [concat {*}[dict values $groups]]
+}
+
 # The flops are taken in a serpentine over the rows, and the sequence is cut
 # into equal chains, so every chain covers a band of the block and each shift
 # step goes to a near neighbour.
@@ -52,6 +68,9 @@ proc stitch_chains {count} {
     }
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -integer -index 0 $flops]
+    if {[info exists ::scan_order]} {
+        set flops [lmap flop [order_by_clock_net [lmap entry $flops { lindex $entry 2 }]] { list - - $flop }]
+    }
     set total [llength $flops]
     set length [expr {($total + $count - 1) / $count}]
 

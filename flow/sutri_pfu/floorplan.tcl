@@ -132,6 +132,20 @@ foreach inst $queue_macros {
         [expr {$right + $macro_halo}] [expr {$top + $macro_halo}]]
 }
 
+# Where a grade sets bus_turn_keepout {width height}, the first columns of
+# the core, after the rows' end caps, stay empty for that height inside each
+# strip, next to the bank beside the strip's west pins, because the bus wires
+# from those pins turn into the strip there.
+if {[info exists bus_turn_keepout]} {
+    lassign $bus_turn_keepout width height
+    lassign [dict get [partition_geometry] south_strip] - south_top
+    lassign [dict get [partition_geometry] north_strip] north_bottom
+    set left [expr {$core_margin + [lindex [master_size TAPCELL_ASAP7_75t_L] 0]}]
+    set right [expr {$core_margin + $width}]
+    create_blockage -region [list $left [expr {$south_top - $height}] $right $south_top]
+    create_blockage -region [list $left $north_bottom $right [expr {$north_bottom + $height}]]
+}
+
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \

@@ -1,1 +1,15 @@
 # sutri_pfu at the 1.1 GHz grade: settings that differ from 1.0 GHz, each with its reason
+
+# scan
+# Each chain takes the flops of one clock net after another, so that shift
+# steps stay inside a branch of the clock tree. At 1.0 GHz the chains ran by
+# location alone, and hold repair on shift steps between a gated and a free
+# branch took most of the hold cells.
+set scan_order clock_net
+
+# keep-outs
+# The first global route left one track over in the first gcell column of
+# the south strip, 2 to 3 um below bank 2, where the bus wires from the west
+# pins beside the bank turn down into the strip among the stage 1 flops and
+# their hold buffers. Those columns are kept free of cells in both strips.
+set bus_turn_keepout {0.648 4.32}

@@ -163,6 +163,7 @@ foreach {clock count} $scan_chains {
     }
     set flops [lsort -integer -index 1 [dict get $domains $clock]]
     set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 2 }]
+    set flops [order_by_clock_net $flops]
     set length [expr {([llength $flops] + $count - 1) / $count}]
     if {$length > 400} {
         error "$clock: [llength $flops] flops need chains of $length, over 400"

@@ -17,7 +17,8 @@ $(B)/sutri_pfu/boxes/%.sv: rtl/%.sv
 	@mkdir -p $(@D)
 	sed 's/^module $*\b/(* blackbox *)\nmodule $*/' $< > $@
 
-$(B)/sutri_pfu/stamp/synth.sha: FORCE
+# In the grade the top's RTL is the patched copy, made first.
+$(B)/sutri_pfu/stamp/synth.sha: FORCE $(if $(filter $(B)/eco/%,$(RTL_sutri_pfu)),$(B)/eco/src/applied.txt)
 	$(call stamp,echo grade $(GRADE); cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc $(PERIODS); $(TOOL_VERSIONS))
 
 $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)

@@ -1,0 +1,85 @@
+# sutri_cover at the 1.1 GHz grade: release 1.1's function built again at 0.909 ns in build/1100.
+# The own checks' fault entries run in the 1.0 GHz configuration, on the same scripts.
+include = "signoff/sutri_cover_1100.limits.toml"
+design = "designs/sutri_cover_1100.json"
+
+[files]
+synth = "build/1100/sutri_cover/synth/sutri_cover.v"
+def = "build/1100/sutri_cover/final.def"
+gds = "build/1100/sutri_cover/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sutri_cover_func.sdc"]
+vars = { GRADE = "1100" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sutri_cover_shift.sdc"]
+vars = { GRADE = "1100" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# port budgets, derived from the floorplan in the budget notes
+[[timing.port]]
+name = "cov*"
+input_ns = [0.03, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pnt_*"
+input_ns = [0.03, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "crd_*"
+output_ns = [0.0, 0.5]
+load_ff = 12
+
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.03, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.03, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+
+# power at the cover section of the workload, where the cover sends a
+# pixel beat in most cycles
+[power]
+workload = "test=workload"
+from_ns = "cover_start_ns"
+to_ns = "cover_end_ns"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
