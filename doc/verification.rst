@@ -417,7 +417,10 @@ the build applies to a copy. The reference model counts the cycles with
 ``fan_valid`` 1 and ``fan_ready`` 0, starting at the edge where the counters
 leave reset, and every run compares ``FAN_STALL_COUNT`` with it at its end.
 The register map test takes 0x024 off the unlisted addresses and checks
-that a write there answers SLVERR and changes nothing. ``test=core_reset``
+that a write there answers SLVERR and changes nothing. It also reads
+``COMMIT`` (0x020), which is write-only but must answer a read with OKAY
+and 0. That read comes right after the read of ``ID``, so a read path that
+kept the previous word would show as well. ``test=core_reset``
 then holds the fan link back: with ``pix_ready`` low, 60 one-block paths
 fill the fan queue. It reads the count twice while it counts, around a
 write that must answer SLVERR, reads 0 during a core reset alone and in the
@@ -434,11 +437,41 @@ accepted fans and one returning ``STALL_COUNT`` at 0x024, made every run
 fail, for example with ``FAN_STALL_COUNT with the fan link held back reads
 89, want 317``.
 
+The coverage run of the patched bench at commit f574e7b with this patch,
+which adds the read of ``COMMIT``, covers every line and all but one branch.
+The same run with the patch as it stood at that commit gives the figures
+before. The mutant draw is the same in both runs, and none of its mutants
+falls on the ``COMMIT`` read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without the ``COMMIT`` read
+     - With it
+   * - lines
+     - 99.9% (702 of 703)
+     - 100% (703 of 703)
+   * - branches
+     - 99.0% (206 of 208)
+     - 99.5% (207 of 208)
+   * - mutants caught, all and control logic
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+A patched RTL copy that reads 1 at 0x020 made ``test=commit`` fail with
+``COMMIT (020) reads 00000001, want 00000000`` under both Verilator and the
+simulator, while the other ten runs passed. A copy that answers the read
+with SLVERR made it fail under the simulator with ``read 020 answered 10,
+want 00``.
+
 What is not checked
 -------------------
 
-* The read of ``COMMIT`` (0x020), which the interface gives as 0, is never
-  made by the bench. It is the one line that coverage misses.
+* A read response held back by ``s_axi_rready`` at 0 is never seen,
+  because the bench's AXI4-Lite master keeps ``rready`` at 1. It is the one
+  branch that coverage misses (the ``else`` of the ``rready`` test in
+  ``sutri_config``).
 
 * The latency is measured on the RTL only. The netlist's macro instances
   are not named as in the RTL, and the pipeline depth does not change in

@@ -115,8 +115,13 @@ diff -ruN a/tb/sutri_tb.sv b/tb/sutri_tb.sv
    endtask
  
    // The poller checks that PASS_DONE and last_done never run ahead of the
-@@ -1012,7 +1048,7 @@
+@@ -1010,9 +1046,12 @@
  
+     reg_expect(REG_ID, ID_VALUE, "ID");
+ 
++    // COMMIT is write-only, yet a read of it answers OKAY with 0
++    reg_expect(REG_COMMIT, 0, "COMMIT");
++
      // read-only registers refuse writes and keep their values
      read_only = '{REG_ID, REG_STATUS, REG_PASS_STARTED, REG_PASS_DONE, REG_FAN_COUNT,
 -                  REG_BLOCK_COUNT, REG_BEAT_COUNT, REG_STALL_COUNT};
@@ -124,7 +129,7 @@ diff -ruN a/tb/sutri_tb.sv b/tb/sutri_tb.sv
      foreach (read_only[i]) begin
        reg_read(read_only[i], original);
        reg_write(read_only[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
-@@ -1026,7 +1062,7 @@
+@@ -1026,7 +1065,7 @@
        end
  
      // addresses not listed
@@ -133,7 +138,7 @@ diff -ruN a/tb/sutri_tb.sv b/tb/sutri_tb.sv
                   12'h218, 12'h27C, 12'h280, 12'h300, 12'h800, 12'hFFC};
      foreach (unlisted[i]) begin
        reg_read(unlisted[i], data, SLVERR);
-@@ -1155,6 +1191,9 @@
+@@ -1155,6 +1194,9 @@
  
    task automatic test_core_reset();
      logic [31:0] status;
@@ -143,7 +148,7 @@ diff -ruN a/tb/sutri_tb.sv b/tb/sutri_tb.sv
      logic [11:0] counters [$];
      for (int s = 0; s < 4; s++)
        program_slot(s, random_paint());
-@@ -1178,7 +1217,7 @@
+@@ -1178,7 +1220,7 @@
        send_random_path(3);
      wait_cycles(10);
      counters = '{REG_FAN_COUNT, REG_BLOCK_COUNT, REG_BEAT_COUNT, REG_STALL_COUNT,
@@ -152,7 +157,7 @@ diff -ruN a/tb/sutri_tb.sv b/tb/sutri_tb.sv
      foreach (counters[i])
        reg_expect(counters[i], 0, "counter during core reset");
      program_slot(2, random_paint());
-@@ -1246,6 +1285,55 @@
+@@ -1246,6 +1288,55 @@
      u_pix.force_low = 0;
      drain();
      check_counters();
