@@ -13,3 +13,11 @@ set scan_order clock_net
 # pins beside the bank turn down into the strip among the stage 1 flops and
 # their hold buffers. Those columns are kept free of cells in both strips.
 set bus_turn_keepout {0.648 4.32}
+
+# channels
+# Global placement spread edge setup and walker logic from the west band
+# into the row channel, and the wires between the two parts crowded the
+# channel's west mouth beside bank 2's corner, one track over on each route
+# once the grade's bank views came in. The channels were planned plain,
+# with repeaters only, so global placement may fill them to a quarter.
+set channel_max_density 25

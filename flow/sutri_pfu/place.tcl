@@ -84,7 +84,30 @@ set width [expr {[cell_area $hub_cells] / ($top - $bottom) / $hub_fill}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 fence hub $hub_cells [expr {$right - $width}] $bottom $right $top
 
+# Where a grade sets channel_max_density, global placement fills the plain
+# channels between the partitions no denser than that, in percent, so the
+# west band's logic stays in the band and the channels keep their tracks for
+# the nets that cross them. The caps go before legalization, which would
+# count the channels' taps as cells under a blockage, and repeaters and
+# repair cells are not held by them.
+set channel_caps {}
+if {[info exists channel_max_density]} {
+    lassign [dict get $geometry crossing] crossing_left crossing_bottom crossing_right crossing_top
+    lassign [dict get $geometry west_band] - west_band_right
+    lassign [dict get $geometry cover] cover_left
+    lassign [dict get $geometry south_strip] - south_top
+    lassign [dict get $geometry north_strip] north_bottom
+    lappend channel_caps [create_blockage -region [list $west_band_right $crossing_bottom \
+        [expr {$cover_left - $partition_halo}] $crossing_top] -max_density $channel_max_density]
+    lappend channel_caps [create_blockage -region [list $crossing_left $south_top $crossing_right $north_bottom] \
+        -max_density $channel_max_density]
+}
+
 global_placement -timing_driven -density $place_density
+
+foreach cap $channel_caps {
+    odb::dbBlockage_destroy $cap
+}
 
 # scan chains
 # The clock port behind a flop, through clock gates and buffers
