@@ -9,7 +9,9 @@ shift 2
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # The checker refuses paths through links and inputs in its own folder.
-work=$(readlink -f build)/$level/equivalence
+# BUILD_ROOT is build, or a grade's folder below it.
+root=${BUILD_ROOT:-build}
+work=$(readlink -f "$root")/$level/equivalence
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -32,7 +34,7 @@ gatesyn ref --top "$level" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 # the netlist with the same port taken off
-python3 - "build/$level/$stage.v" "$work/in/net.v" <<'PY'
+python3 - "$root/$level/$stage.v" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, rest = text.split(";", 1)
@@ -42,7 +44,7 @@ rest = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", r
 open(sys.argv[2], "w").write(head + ";" + rest)
 PY
 
-cp -r "build/$level/synth/stages" "$work/in/stages"
+cp -r "$root/$level/synth/stages" "$work/in/stages"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
