@@ -5,6 +5,7 @@
 # constraints and the layout scripts, which read their grade's settings.
 B := build
 GRADE ?= 1000
+GRADE_SUFFIX = $(if $(filter 1000,$(GRADE)),,_$(GRADE))
 BUILD_ROOT = $(B)
 
 include tools/tools.mk
@@ -283,7 +284,6 @@ release:
 # The 1.1 GHz grade: release 1.1's function, from the frozen RTL with the
 # patches of eco/ applied to a copy, built again at the grade's clock in
 # build/1100. make in-1100 DO="..." runs any other target in the grade.
-GRADE_SUFFIX = $(if $(filter 1000,$(GRADE)),,_$(GRADE))
 B_1100 := build/1100
 IN_1100 = $(MAKE) B=$(B_1100) GRADE=1100 RTL_sutri_pfu="$(patsubst rtl/%,$(B_1100)/eco/src/rtl/%,$(RTL_sutri_pfu))"
 

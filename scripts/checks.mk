@@ -179,3 +179,9 @@ check-ir-faults:
 	$(call ir_fault,error,sutri_bank=$(IR_FAULTS)/error/report.json $(OTHER_REPORTS),^FAIL sutri_bank: .* the ir check gave no drop)
 	$(call ir_fault,untopped,$(filter-out sutri_pfu=%,$(SIGNOFF_REPORTS)),^FAIL the top's drop is not known)
 	@echo "ir faults: the summed check fails on all three bad inputs"
+
+# hold cells at every level of both grades, and how many delay only a scan
+# input (run r15)
+hold-cells:
+	python3 scripts/hold_cells.py $(foreach level,sutri_bank sutri_cover sutri_pfu,$(level)=build/$(level)/final.v) \
+	  $(foreach level,sutri_bank sutri_cover sutri_pfu,$(level)_1100=build/1100/$(level)/final.v)
