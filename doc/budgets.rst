@@ -127,6 +127,74 @@ time at all (the first top placement missed by 94 ps on the cover's chains).
 which leave them free so that the layout sees and repairs shift paths. In the
 sign-off modes they are held by case analysis, and shift runs at 10 ns.
 
+The 1.1 GHz grade
+-----------------
+
+The grade keeps the outlines, the pin positions and the distances above, so
+every top estimate in the derivation is unchanged, and the cycle is 909 ps.
+We keep each outside delay at its 1.0 GHz value, because the top's part of
+each crossing is made of the same wires and repeaters. The 91 ps then come
+out of the partitions' shares, which every partition's port path can afford,
+since each one is a register and a short route at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max delay
+     - Partition's share at 1.0 GHz
+     - Partition's share at 0.909 ns
+     - Worst partition slack at 0.909 ns
+   * - bank ``bc_*``, ``bank_id``
+     - 300 ps in
+     - 700 ps
+     - 609 ps
+     - +343.5 ps (``bc_valid``)
+   * - bank ``cov_*``
+     - 600 ps out
+     - 400 ps
+     - 309 ps
+     - +78.8 ps (``cov_bits``)
+   * - cover ``cov0_*`` to ``cov3_*``
+     - 600 ps in
+     - 400 ps
+     - 309 ps
+     - +60.9 ps (``cov0_valid``)
+   * - cover ``pnt_*``
+     - 500 ps in
+     - 500 ps
+     - 409 ps
+     - +154.8 ps (``pnt_load``)
+   * - cover ``crd_*``
+     - 500 ps out
+     - 500 ps
+     - 409 ps
+     - +184.7 ps (``crd_return``)
+   * - cover ``pix_*``
+     - 550 ps both ways
+     - 450 ps
+     - 359 ps
+     - +66.8 ps (``pix_ready``)
+   * - ``rst_n``
+     - 400 ps in
+     - 600 ps
+     - 509 ps
+     - +101.3 ps (bank), +94.8 ps (cover)
+   * - ``scan_in``, ``scan_out``
+     - 500 ps both ways
+     - 500 ps
+     - 409 ps
+     - +125.0 ps (cover ``scan_out``)
+
+The shares are the cycle less the outside delay, before the 30 ps of setup
+uncertainty. The slacks are each partition's worst setup slack through a
+port group at SS in mode func, with its own constraints on its routed
+layout and extracted parasitics, from the partition part of the grade's flat
+timing (``build/1100/flat/*_func_SS.ports``, build of commit ``94afc31``).
+The minimum delays and the loads stay as above, since hold does not depend
+on the period. Flat timing of the grade's assembled top then checks the same
+crossings with both sides' real paths.
+
 Outlines
 --------
 

@@ -378,3 +378,35 @@ Shift runs at 10 ns, so its worst setup path is the reset input ``rst_n``
 to the first stage of its synchronizer, which a ``set_max_delay`` times in
 both modes. Hold is the same in both modes. The worst paths are quoted in
 ``runs/timing_excerpts.rst``.
+
+The 1.1 GHz grade
+-----------------
+
+The grade's top has the same outline, partitions, pins, fences and grid as
+above, built in ``build/1100/`` from ``flow/sutri_pfu/grade_1100.tcl``. Three
+things differ, each found at a global route of the grade (run r15):
+
+* Keep-outs of 0.54 x 4.32 um stand in the first columns of the core, after
+  the end caps, at the top of the south strip and at the bottom of the north
+  strip. The compositor wires from the west pins beside bank 2 and bank 0
+  turn into the strips there, and in the first grade route the stage 1
+  flops' hold cells took the last vertical track of that column.
+* Global placement fills the row channel and the column channel to 25% at
+  most. Without the cap it spread some 200 edge setup and walker cells and
+  700 unnamed gates of the west band into the row channel, and the wires
+  between the two parts crowded the channel's west mouth, one track over
+  beside bank 2's corner. Repeaters and repair cells come later and are not
+  held by the cap.
+* The banks' M6 supply pins are 0.576 um wide (0.288 um at 1.0 GHz). The
+  top's grid is unchanged: its M7 straps still cross every bank pin each
+  5.4 um. Doubling those straps over the partitions would have done the
+  same for the drop, but each of the six layouts tried with them, the last
+  one with the channel cap, left one or more tracks over in the top's
+  global route.
+
+Scan chains in every level take the flops of one clock net after another,
+so a chain crosses from one branch of the clock tree to another only a few
+times. The grade's top after routing:
+
+.. image:: images/sutri_pfu_1100_final.png
+   :width: 100%

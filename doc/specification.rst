@@ -880,3 +880,61 @@ old cone, and the equivalence check of the sign-off, which proves the final
 netlist against the resynthesized patched RTL, would then fail. The sign-off
 of the ECO (``signoff/sutri_pfu_eco.toml``) also compares the final layout
 with the 1.0 top and allows no moved cell. Run r14 records the ECO.
+
+The 1.1 GHz grade (release 1.2)
+-------------------------------
+
+The grade is release 1.1's function built again for a faster part of the
+same chip. Its RTL is the frozen RTL with the patches of ``eco/`` applied to
+a copy, as for the ECO, and its bench is release 1.1's. Everything that
+changes is in the implementation, so the grade is a second build of the
+same design, in ``build/1100/``, beside the 1.0 GHz one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+   * - ``clk``
+     - 0.909 ns
+     - 10 ns
+   * - ``cfg_clk``
+     - 1.818 ns, ``clk`` divided by two with rising edges aligned
+     - 10 ns
+
+Uncertainty stays at 30 ps for setup and 8 ps for hold, OCV at 5%, and the
+port delays at their absolute values in ns, so each port's outside share is
+as at 1.0 GHz and the inside share is 91 ps shorter. Outlines, layers, Vt
+cap, utilization, channel widths, scan limits, the layer pipe's three cycles,
+the 15-cycle latency and the IR shares are those of 1.0 GHz. Register file
+power for analysis scales with the clock, to 5.5 mW for a 128x64 macro and
+3.3 mW for a 64x64 macro.
+
+``constraints/clock_periods.sdc`` sets the periods of each grade, and the
+variable ``GRADE`` chooses one, so no period is written twice. The layout
+scripts read each level's ``flow/LEVEL/grade_1100.tcl`` after its 1.0 GHz
+settings, and every setting there gives its reason. The grade differs from
+1.0 GHz in these points:
+
+* Synthesis and repair work to 0.909 ns. At that clock both partitions and
+  the top close with the 1.0 GHz scripts, with a few tens of ps to spare in
+  the flow's own timing.
+* Scan chains take the flops of one clock net after another, instead of by
+  location alone. A shift step then stays inside one branch of the clock
+  tree, where the two flops are clocked within a few ps of each other. At
+  1.0 GHz a step between a gated and a free branch saw up to 25 ps of skew
+  and needed hold cells, 2,378 of them in the cover alone.
+* The bank's M6 supply straps, which are also its supply pins, are twice as
+  wide. The top's sign-off takes each bank's current at the middle of its
+  pins, and at 1.0 GHz most of the top's drop (1.93% of its 2%) lay in those
+  pins between two of the top's M7 straps. With 10% more power it would have
+  been about 2.1%.
+* The top keeps cells out of the first columns of each compositor strip next
+  to the bank beside its west pins, where the bus wires turn into the strip,
+  and holds the plain channels to a quarter full in global placement, so
+  that the west band's logic does not spread into the row channel.
+
+The partitions' port budgets are derived again for 0.909 ns in *Partition
+budgets*, section "The 1.1 GHz grade". Runs r15 and r16 record the
+grade's closure and its release.

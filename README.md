@@ -83,11 +83,15 @@ which judges every level. `build/` is made by the flow and never committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: the ECO's patches applied, bench, mutants and coverage at every level and of the ECO's top, the bench at 16 lanes, the bank through placement with its floorplan check and equivalence proof, and the early constraint check of every level |
+| `bash .ci/run` | the test command: the ECO's patches applied, bench, mutants and coverage at every level and of the ECO's top (which the 1.1 GHz grade shares, so CI runs them once), the bench at 16 lanes, the bank of each grade through placement with its floorplan check and equivalence proof, and the early constraint check (with the lock) of every level of both grades |
 | `make layouts` | every level of release 1.0 from RTL to GDS, partitions first |
 | `make eco` | the ECO of release 1.1 on the routed 1.0 top, to GDS, in `build/eco/` |
-| `make signoff` | `make layouts` and `make eco`, the sign-off of both partitions, the 1.0 top and the ECO's top, flat timing and the project's own checks of both tops |
-| `make release RUN=rNN` | `make signoff` with the command's release bars, then `make handoff` and the timing excerpts of run rNN |
+| `make signoff` | every released design: `make signoff-1000` (`make layouts` and `make eco`, the sign-off of both partitions, the 1.0 top and the ECO's top, flat timing and the own checks of both tops), then `make signoff-1100` (the grade's layouts, the sign-off of its three levels, its flat timing and own checks). The two parts take about two hours and one hour; either can run alone |
+| `make release RUN=rNN` | `make signoff-1000` with the command's release bars, then `make handoff` and the timing excerpts of run rNN (release 1.1) |
+| `make layouts-1100` | the 1.1 GHz grade from RTL to GDS in `build/1100/`, from the RTL with `eco/` applied to a copy |
+| `make release-1100 RUN=rNN` | `make signoff-1100` with the release bars, `make handoff-1100` into `build/1100/handoff/` (`flow/handoff_1100.txt`) and the grade's timing excerpts (release 1.2) |
+| `make in-1100 DO="..."` | any other target in the grade, for example `make in-1100 DO="LEVEL=sutri_bank place"` |
+| `make hold-cells` | hold cells at every level of both grades, and how many delay only a scan input (run r15) |
 | `make handoff` | abstracts, Liberty, netlists, SPEF, GDS and stand-alone SDC of the ECO's top and the partitions, and the flat timing, in `build/handoff/` as `flow/handoff.txt` lists them (`make handoff-1.0`: the 1.0 files) |
 | `make bench` | the eleven bench runs on the simulator and on Verilator |
 | `bash tests/run_lanes16.sh` | the bench with 16 lanes per bank |
@@ -103,8 +107,8 @@ which judges every level. `build/` is made by the flow and never committed.
 | `eco/` | the patches of release 1.1 to the RTL, bench and reference model |
 | `model/` | reference model and the protocol models (`murphi/`) |
 | `tb/`, `tests/` | self-checking top-level testbench, run scripts, own checks |
-| `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's file) |
-| `flow/` | layout scripts: `lib/` for the steps, one folder of settings per level, `eco/` for the ECO of release 1.1 |
+| `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's file), with the clock periods of both grades in `clock_periods.sdc` |
+| `flow/` | layout scripts: `lib/` for the steps, one folder of settings per level with the grade's differences in `grade_1100.tcl`, `eco/` for the ECO of release 1.1 |
 | `signoff/` | sign-off configurations, the locked limits and open items |
 | `doc/` | specification, interface, design review, budgets, floorplan, verification, model check, integration |
 | `runs/` | the table of runs and a record of each run that decided something |
