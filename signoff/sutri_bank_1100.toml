@@ -28,7 +28,8 @@ reason = "scan chains are stitched by location after the first global placement"
 # power at the stencil burst of the workload, where the banks and the
 # front end work hardest
 [power]
-workload = "test=workload"
+# the bench's clock at the grade's period
+workload = "test=workload +period_ns=0.909"
 from_ns = "stencil_start_ns"
 to_ns = "stencil_end_ns"
 

@@ -72,7 +72,8 @@ driver = "BUFx4_ASAP7_75t_L"
 # power at the cover section of the workload, where the cover sends a
 # pixel beat in most cycles
 [power]
-workload = "test=workload"
+# the bench's clock at the grade's period
+workload = "test=workload +period_ns=0.909"
 from_ns = "cover_start_ns"
 to_ns = "cover_end_ns"
 

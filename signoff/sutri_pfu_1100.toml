@@ -32,7 +32,8 @@ reason = "scan chains are stitched by location after the first global placement"
 # arrive back to back and the walker issues a block every cycle. Each
 # partition counts at its own run's window.
 [power]
-workload = "test=workload"
+# the bench's clock at the grade's period
+workload = "test=workload +period_ns=0.909"
 from_ns = "stencil_start_ns"
 to_ns = "stencil_end_ns"
 
