@@ -9,12 +9,20 @@ file mkdir $out_dir
 set source_sdc constraints/${level}_$mode.sdc
 set sdc_name ${level}_${mode}_$corners.sdc
 
+# The clock periods come from the grade being built, so the hand-off file
+# gets them as numbers and does not depend on GRADE.
+source constraints/clock_periods.sdc
+set period_lines [list "# clock periods of grade $grade, in ps" \
+    "set clk_period $clk_period" "set cfg_clk_period $cfg_clk_period" "set shift_period $shift_period"]
+
 # the mode's constraints as one list of lines
 proc sdc_lines {file} {
     set channel [open $file]
     set lines {}
     foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> inner]} {
+        if {[regexp {^\s*source\s+constraints/clock_periods\.sdc\s*$} $line]} {
+            lappend lines {*}$::period_lines
+        } elseif {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> inner]} {
             lappend lines {*}[sdc_lines $inner]
         } else {
             lappend lines $line
