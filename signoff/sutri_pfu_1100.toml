@@ -1,7 +1,7 @@
 # sutri_pfu at the 1.1 GHz grade: release 1.1's function built again at 0.909 ns in build/1100.
 # The own checks' fault entries run in the 1.0 GHz configuration, on the same scripts.
 include = "signoff/sutri_pfu_1100.limits.toml"
-design = "design.json"
+design = "designs/sutri_pfu_1100.json"
 
 # cfg_clk is clk divided by two with rising edges aligned, timed together
 related_clocks = [["clk", "cfg_clk"]]
