@@ -19,6 +19,26 @@ sutri_bank,setup_slack_ns,0.040984
 sutri_bank,synth_cells,9177
 sutri_bank,timed_endpoints,6790
 sutri_bank,wire_length_um,67095.6
+sutri_bank_1100,bench_bank_lanes,32
+sutri_bank_1100,bench_cover_beats_per_kcycle,843
+sutri_bank_1100,bench_cover_end_ns,15353
+sutri_bank_1100,bench_cover_start_ns,8733
+sutri_bank_1100,bench_cycles,16950
+sutri_bank_1100,bench_stencil_blocks_per_kcycle,1000
+sutri_bank_1100,bench_stencil_end_ns,6014
+sutri_bank_1100,bench_stencil_start_ns,1032
+sutri_bank_1100,cell_area_um2,1657.12
+sutri_bank_1100,core_area_um2,5290.79
+sutri_bank_1100,die_area_um2,5617.38
+sutri_bank_1100,excepted_endpoints,0
+sutri_bank_1100,exceptions,4
+sutri_bank_1100,hold_slack_ns,0.00902
+sutri_bank_1100,period_ns,0.909
+sutri_bank_1100,power_mw,52.1121
+sutri_bank_1100,setup_slack_ns,0.034444
+sutri_bank_1100,synth_cells,9738
+sutri_bank_1100,timed_endpoints,6790
+sutri_bank_1100,wire_length_um,71934.2
 sutri_cover,bench_bank_lanes,32
 sutri_cover,bench_cover_beats_per_kcycle,844
 sutri_cover,bench_cover_end_ns,16872
@@ -39,6 +59,26 @@ sutri_cover,setup_slack_ns,0.063668
 sutri_cover,synth_cells,20944
 sutri_cover,timed_endpoints,19258
 sutri_cover,wire_length_um,109898
+sutri_cover_1100,bench_bank_lanes,32
+sutri_cover_1100,bench_cover_beats_per_kcycle,843
+sutri_cover_1100,bench_cover_end_ns,15353
+sutri_cover_1100,bench_cover_start_ns,8733
+sutri_cover_1100,bench_cycles,16950
+sutri_cover_1100,bench_stencil_blocks_per_kcycle,1000
+sutri_cover_1100,bench_stencil_end_ns,6014
+sutri_cover_1100,bench_stencil_start_ns,1032
+sutri_cover_1100,cell_area_um2,3855.93
+sutri_cover_1100,core_area_um2,6841.64
+sutri_cover_1100,die_area_um2,7203.69
+sutri_cover_1100,excepted_endpoints,0
+sutri_cover_1100,exceptions,4
+sutri_cover_1100,hold_slack_ns,0.009521
+sutri_cover_1100,period_ns,0.909
+sutri_cover_1100,power_mw,9.52463
+sutri_cover_1100,setup_slack_ns,0.03468
+sutri_cover_1100,synth_cells,21179
+sutri_cover_1100,timed_endpoints,19258
+sutri_cover_1100,wire_length_um,114158
 sutri_pfu,bench_bank_lanes,32
 sutri_pfu,bench_cover_beats_per_kcycle,844
 sutri_pfu,bench_cover_end_ns,16872
@@ -61,6 +101,28 @@ sutri_pfu,stencil_rate_at_32_lanes,1000
 sutri_pfu,synth_cells,17278
 sutri_pfu,timed_endpoints,24266
 sutri_pfu,wire_length_um,458425
+sutri_pfu_1100,bench_bank_lanes,32
+sutri_pfu_1100,bench_cover_beats_per_kcycle,843
+sutri_pfu_1100,bench_cover_end_ns,15353
+sutri_pfu_1100,bench_cover_start_ns,8733
+sutri_pfu_1100,bench_cycles,16950
+sutri_pfu_1100,bench_stencil_blocks_per_kcycle,1000
+sutri_pfu_1100,bench_stencil_end_ns,6014
+sutri_pfu_1100,bench_stencil_start_ns,1032
+sutri_pfu_1100,cell_area_um2,5129.56
+sutri_pfu_1100,core_area_um2,55918.3
+sutri_pfu_1100,die_area_um2,57078.7
+sutri_pfu_1100,excepted_endpoints,8
+sutri_pfu_1100,exceptions,6
+sutri_pfu_1100,hold_slack_ns,0.009957
+sutri_pfu_1100,max_delays_ns,0.227
+sutri_pfu_1100,period_ns,0.909
+sutri_pfu_1100,power_mw,255.469
+sutri_pfu_1100,setup_slack_ns,0.022708
+sutri_pfu_1100,stencil_rate_at_32_lanes,1000
+sutri_pfu_1100,synth_cells,18182
+sutri_pfu_1100,timed_endpoints,24400
+sutri_pfu_1100,wire_length_um,488807
 sutri_pfu_eco,bench_bank_lanes,32
 sutri_pfu_eco,bench_cover_beats_per_kcycle,844
 sutri_pfu_eco,bench_cover_end_ns,16872
