@@ -261,3 +261,53 @@ ran); area is the die.
      - 
      - 
      - ``timing_excerpts.rst``
+   * - r15
+     - top, 1.1 GHz
+     - global route, 1.0 GHz scripts: stopped on overflow
+     - +31.5 (tree)
+     - 0
+     - +10.0
+     - 1
+     - 
+     - 57,079
+     - ``r15_grade_1100_closure.rst``
+   * - r15
+     - top, 1.1 GHz
+     - eight more layouts: bus keep-out, M7 over the partitions, wider bank pins, channel cap
+     - 
+     - 
+     - 
+     - 1 to 9
+     - 
+     - 57,079
+     - ``r15_grade_1100_closure.rst``
+   * - r15
+     - bank, 1.1 GHz
+     - sign-off, PASS
+     - +34.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,617
+     - ``r15_grade_1100_closure.rst``
+   * - r15
+     - cover, 1.1 GHz
+     - sign-off, PASS
+     - +34.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 7,204
+     - ``r15_grade_1100_closure.rst``
+   * - r15
+     - top, 1.1 GHz
+     - sign-off, failed twice (workload period, design description), then PASS
+     - +22.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 57,079
+     - ``r15_grade_1100_closure.rst``
