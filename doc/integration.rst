@@ -32,6 +32,58 @@ this:
 ``make handoff`` delivers 1.1, and ``make handoff-1.0`` still builds the 1.0
 files (``flow/handoff_1.0.txt``).
 
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is the faster grade of release 1.1: the same function, ports,
+registers and outline, implemented again for a ``clk`` of 0.909 ns
+(*Sutri-PFU specification*, section "The 1.1 GHz grade (release 1.2)"). The
+chip takes one grade or the other as a whole. For the chip, the grade
+differs from 1.1 in this:
+
+* The clocks are faster, as the table below gives, with their own insertion
+  delays. ``cfg_clk`` is still ``clk`` divided by two, rising edges
+  aligned, and shift still runs at 10 ns.
+* Every port keeps its outside delay in ns (`Port budgets`_), so the chip's
+  logic keeps its share of the cycle and the unit's share is 91 ps shorter.
+  The reset pins' bound to their synchronizers is a quarter of the ``clk``
+  period, 227 ps.
+* Pins stand on the same edges and layers, and each group spans nearly the
+  same stretch of edge as in 1.1 (within about 2 um), but the places
+  differ. ``cfg_clk`` moved 8.8 um west, to the other side of
+  ``cfg_rst_n``. The grade's abstract is therefore its own, and
+  ``scripts/pin_table.py`` on the grade's DEF gives its pin table.
+* Every view of the grade (LEF, Liberty, netlist, SPEF, DEF, GDS and the
+  hand-off SDC of each mode and corner, at every level) comes from the
+  grade's build, and ``make handoff-1100`` delivers them in
+  ``build/1100/handoff/`` as ``flow/handoff_1100.txt`` lists them.
+* The bank's M6 supply pins are 0.576 um wide, against 0.288 um in 1.1.
+  The top's supply pins on M8 and M9 are as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Insertion delay of the unit's tree, SS / TT / FF
+   * - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - 336.4 / 254.6 / 207.2 ps
+   * - ``cfg_clk``
+     - 1.818 ns
+     - 10 ns
+     - 340.8 / 250.5 / 197.8 ps
+
+The insertion delays are those of the grade's released top, from the
+extracted sign-off timing of run r16 in mode func, read as for 1.1 (the
+figures ``clock_arrival_<clock>_func_<corner>_ns`` in
+``build/1100/signoff/sutri_pfu_1100/report.json``). The grade's power at TT
+over the stencil burst is 255.47 mW (230.89 mW in 1.1), and its static drop at the top
+1.581% on VDD and 1.520% on VSS of the top's 2%.
+
 Hand-off
 --------
 

@@ -311,3 +311,33 @@ ran); area is the die.
      - 0
      - 57,079
      - ``r15_grade_1100_closure.rst``
+   * - r16
+     - all, 1.1 GHz
+     - release 1.2, clean ``make release-1100``, PASS
+     - +22.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 57,079
+     - ``r16_release_1_2.rst``
+   * - r16
+     - all, 1.1 GHz
+     - timing excerpts of release 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``timing_excerpts_1100.rst``
+   * - r16
+     - 1.0 and 1.1
+     - ``make layouts eco`` in a fresh clone, byte for byte equal to r14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r16_release_1_2.rst``

@@ -7,13 +7,26 @@ and four stencil bank partitions add each triangle's winding sign into an
 tile. A cover pass then resolves the counts of one path (nonzero or even-odd), paints
 a solid colour or a two-stop linear gradient and sends 8 premultiplied RGBA8
 pixels a cycle to the blend unit. The compositor's 512-bit layer bus crosses
-the unit in three register stages. The design is built in ASAP7 at 1.0 GHz
-as three hardened levels: the top `sutri_pfu`, the bank partition
+the unit in three register stages. The design is built in ASAP7 at 1.0 GHz, and
+again as a 1.1 GHz grade, as three hardened levels: the top `sutri_pfu`, the bank partition
 `sutri_bank` (placed four times) and the cover partition `sutri_cover`, with
 18 SRAM macros. The RTL is frozen, and *Sutri-PFU specification* (`doc/`)
 is the plan, with the outlines fixed at freeze.
 
-![The routed top of release 1.0 (run r11): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_final.png)
+![The routed top of release 1.2, the 1.1 GHz grade (run r16): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_final.png)
+
+**Release 1.2** is the 1.1 GHz grade of release 1.1, built from commit
+`0641624`: the same function, from the frozen RTL with the patches of `eco/`,
+implemented again in `build/1100/` at a `clk` period of 0.909 ns on the same
+outlines (*Sutri-PFU specification*, section "The 1.1 GHz grade (release
+1.2)"). One `make release-1100` in a fresh clone of it with an empty
+`build/` (run r16, `runs/r16_release_1_2.rst`) gave SIGNOFF PASS with
+`--release` for `sutri_bank_1100`, `sutri_cover_1100` and `sutri_pfu_1100`.
+Flat timing in both modes at SS and FF, the project's own checks and the
+hand-off (`make handoff-1100`) passed. The grade is signed off, and
+`signoff/` holds no pending list. The commits after `0641624` add the
+records of r15 and r16, the grade's timing excerpts
+(`runs/timing_excerpts_1100.rst`) and these documents.
 
 **Release 1.1** is built from commit `60e12a0`. It adds the read-only
 register `FAN_STALL_COUNT` (0x024), the count of cycles in which the front
@@ -74,6 +87,34 @@ cover section, each level's busiest window (*Partition budgets*, section
 128 stencil blocks (run r10). The top's drop takes each partition's current
 at one node, which run r13 shows to be conservative here by about half a
 point.
+
+### The 1.1 GHz grade (release 1.2)
+
+Figures come from the grade's release run r16 (commit `0641624`), except
+where a row names another run. The 1.0 GHz table above is unchanged.
+
+| Target | Limit | Measured |
+|---|---|---|
+| `clk` setup at SS (0.909 ns), 5% OCV, extracted | slack >= 0 | bank +34.4 ps, cover +34.7 ps, top +22.7 ps |
+| hold at FF | slack >= 0 | bank +9.0 ps, cover +9.5 ps, top +10.0 ps |
+| flat timing across the levels, `func` | no failing path at SS and FF | setup +20.7 ps (SS), hold +9.1 ps (FF) |
+| flat timing across the levels, `shift` | no failing path at SS and FF | setup +161.4 ps (SS), hold +9.1 ps (FF) |
+| boundary paths, flat against alone | none passes alone and fails flat | 0 of 3,424 |
+| partition port budgets at 0.909 ns | each partition closes against its own | all ports (*Partition budgets*, section "The 1.1 GHz grade") |
+| stencil rate at 32 lanes, cover rate, latency, compositor bus | as at 1.0 GHz | same RTL and bench: 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles, 3 cycles |
+| outline, bank / cover / top | as at 1.0 GHz | 5,617.4 / 7,203.7 / 57,079 um2 |
+| utilization at the routed layout | bank 54%, cover 58% (+-2) | 53.2%, 56.8% |
+| plain channels | <= 12 um | all six 11.976 um |
+| SLVT share | <= 35% | bank 12.4%, cover 15.2%, top 9.2%, all 11.8% |
+| power at TT, busiest window | estimate | bank 52.11 mW each, cover 9.52 mW, unit 255.47 mW |
+| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.616 / 0.672%, cover 0.417 / 0.395%, top 1.581 / 1.520%, bank plus top 2.196 / 2.192%, cover plus top 1.997 / 1.916% |
+| scan | chains <= 400 flops, in one level and domain | 52 chains, longest 388, all shift |
+| scan hold | fixed at its cause (chain order), not by delay cells | hold cells bank / cover / top 606 / 911 / 4,443, of them on scan inputs 17 / 37 / 282, against 164 / 2,378 / 1,560 at 1.0 GHz (run r15) |
+| hand-off views | every listed view present | 45 of 45 files |
+
+The grade's bench, mutants and coverage are release 1.1's (same RTL, same
+bench), which CI runs once. The own checks' fault entries run in the 1.0 GHz
+configurations, on the same scripts.
 
 ## Building and testing
 
