@@ -465,6 +465,19 @@ simulator, while the other ten runs passed. A copy that answers the read
 with SLVERR made it fail under the simulator with ``read 020 answered 10,
 want 00``.
 
+The 1.1 GHz grade
+-----------------
+
+The grade is built from the same patched RTL and bench as release 1.1, so
+its function checks are 1.1's: CI runs the bench, mutants and coverage once,
+on the ECO configuration. Each of the grade's sign-offs runs the patched
+bench again on the RTL and on its own netlists, with the workload's clock at
+0.909 ns (``+period_ns=0.909``) so that power comes from the grade's clock.
+``make checks-1100`` runs the project's own checks on the grade's layouts
+and the patched RTL; in the release run r16 every one passed. The own
+checks' fault entries run in the 1.0 GHz configurations, because the
+scripts are the same.
+
 What is not checked
 -------------------
 
