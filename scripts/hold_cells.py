@@ -2,8 +2,8 @@
 """Hold cells in final netlists, and how many of them delay a scan input.
 
 The layout's hold repair names its cells hold<N>. Cells count without taps
-and fill. A hold cell counts as a
-scan cell when the chain of buffers that it starts ends only on flop SI pins.
+and fill. A hold cell counts as a scan cell when the chain of buffers that
+it starts ends only on flop SI pins, passing through any lock-up latches.
 """
 
 import argparse
@@ -38,6 +38,9 @@ def count(path):
         master = cells[name][0]
         return master.startswith(("BUF", "HB")) or re.match(r"\\?hold\d", name)
 
+    def is_latch(name):
+        return cells[name][0].startswith(("DLL", "DHL"))
+
     hold = [name for name in cells if re.match(r"\\?hold\d+$", name)]
     scan = 0
     for name in hold:
@@ -55,6 +58,8 @@ def count(path):
             for sink, pin in sinks:
                 if is_buffer(sink):
                     stack.append(cells[sink][1].get("Y", ""))
+                elif is_latch(sink) and pin == "D":
+                    stack.append(cells[sink][1].get("Q", ""))
                 else:
                     ends.add(pin)
         if ends == {"SI"}:

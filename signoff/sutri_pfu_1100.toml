@@ -129,3 +129,8 @@ load_ff = 10
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the slave gives every access the same treatment, so the AXI4-Lite protection bits are ignored, as the interface page says"
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lock-up latches where a scan chain steps from one clock net to another; they pass only the scan shift path, half a period after the launching edge"

@@ -50,6 +50,51 @@ proc order_by_clock_net {flops} {
     return [concat {*}[dict values $groups]]
 }
 
+# Where a chain steps from one clock net to another, a lock-up latch on the
+# launching flop's clock passes the bit on only when that clock falls, so
+# the step has half a period of hold whatever the skew between the two
+# branches. The chains hold rising-edge flops (SDFH) alone, hence DLLx1,
+# which is open while CLK is low. The proc takes the net that would feed
+# the next flop's scan input and returns the net to connect it to. Only
+# levels that set scan_lockup get latches.
+proc lockup_latch {chain net flop} {
+    if {![info exists ::scan_lockup] || !$::scan_lockup} {
+        return $net
+    }
+    set launch ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set launch [$iterm getInst]
+        }
+    }
+    if {$launch eq "" || [$launch findITerm CLK] eq "NULL"} {
+        return $net
+    }
+    set clock [[$launch findITerm CLK] getNet]
+    if {[$clock getName] eq [[[$flop findITerm CLK] getNet] getName]} {
+        return $net
+    }
+
+    set block [ord::get_db_block]
+    set name lockup_${chain}_[incr ::lockup_count($chain)]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect $clock
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $output
+    foreach supply {VDD VSS} {
+        [$latch findITerm $supply] connect [$block findNet $supply]
+    }
+
+    # The latch starts on top of the launching flop, so that the tree
+    # builder clusters the two, and detailed placement moves it aside.
+    $latch setOrient [$launch getOrient]
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    puts "lockup: $name on [$clock getName], [$launch getName] to [$flop getName]"
+    return $output
+}
+
 # The flops are taken in a serpentine over the rows, and the sequence is cut
 # into equal chains, so every chain covers a band of the block and each shift
 # step goes to a near neighbour.

@@ -16,3 +16,13 @@ set scan_order clock_net
 # that part. More M7 straps over the banks did the same at the top, but
 # every layout with them overflowed the row channel's west mouth (run r15).
 set supply_pin_width 0.576
+
+# spare cells
+# Release 1.3 keeps the grade's layout open to metal-only changes. Spares
+# take 2% of the cells, a third of them beside the pipeline's control
+# registers, where a fix to ordering or forwarding would land.
+set spare_share 2.0
+set spare_hot_share 0.33
+set spare_hot_logic {
+    {s?_valid* s?_block* s?_cover* s?_pass_* s?_sign* s?_even_odd* s2_hit* s2_write* s2_zero* s2_report* clear_*}
+}

@@ -7,6 +7,11 @@
 # branch took most of the hold cells.
 set scan_order clock_net
 
+# A chain still changes branch where one clock net's flops end, and the
+# hold of that step then rests on the skew between two branches of the
+# tree. A lock-up latch at each such step gives it half a period of hold.
+set scan_lockup 1
+
 # keep-outs
 # The first global route left one track over in the first gcell column of
 # the south strip, 2 to 3 um below bank 2, where the bus wires from the west
@@ -21,3 +26,18 @@ set bus_turn_keepout {0.648 4.32}
 # once the grade's bank views came in. The channels were planned plain,
 # with repeaters only, so global placement may fill them to a quarter.
 set channel_max_density 25
+
+# spare cells
+# Release 1.3 keeps the grade's layout open to metal-only changes. Spares
+# take 2% of the top's own cells, a third of them shared between the
+# configuration registers, the counters and the fan link's control. The
+# layer pipe's flops are left out of the grid, because its bits are the
+# display's and its fences stand where the bus wires turn.
+set spare_share 2.0
+set spare_hot_share 0.33
+set spare_skip_logic u_layer_pipe.*
+set spare_hot_logic {
+    {u_config.s_axi_* u_config.g_slot*}
+    {u_counters.*}
+    {u_fan_queue.occupancy* u_fan_queue.stored* u_fan_queue.*pointer* u_fan_queue.fan_ready* u_fan_queue.entry_valid* u_fan_queue.input_valid*}
+}

@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/chains.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 source flow/sutri_pfu/query.tcl
 load_stage scan
 
@@ -109,6 +110,16 @@ foreach cap $channel_caps {
     odb::dbBlockage_destroy $cap
 }
 
+# spare cells, where a grade asks for them
+# The top's own logic lies in the west band and east of the banks; the
+# strips and channels carry only the layer pipe and repeaters.
+if {[info exists spare_share]} {
+    lassign [dict get $geometry west_band] - west_band_right
+    lassign [dict get $geometry cover] cover_left
+    add_spares [list [list 0 0 [expr {$west_band_right - $partition_halo}] $die_height] \
+        [list [expr {$cover_left - $partition_halo}] 0 $die_width $die_height]]
+}
+
 # scan chains
 # The clock port behind a flop, through clock gates and buffers
 proc clock_source {flop} {
@@ -144,6 +155,7 @@ proc stitch_chain {index flops} {
         $bterm connect $net
     }
     foreach flop $flops {
+        set net [lockup_latch $index $net $flop]
         set scan_input [$flop findITerm SI]
         $scan_input disconnect
         $scan_input connect $net

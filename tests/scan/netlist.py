@@ -1,11 +1,13 @@
 """Reader of flat structural Verilog as the layout writes it, and the scan chain tracer"""
 
 import re
+from typing import NamedTuple
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rdata_out"}
 PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(SDF|DFF)")
+LATCH = re.compile(r"^D[HL]L")
 
 
 class NetlistError(Exception):
@@ -162,9 +164,19 @@ def read(paths):
     return modules
 
 
+class Chain(NamedTuple):
+    """A traced chain; unlatched counts its steps between clock branches
+    that have no lock-up latch."""
+    length: int
+    inverted: bool
+    latches: int = 0
+    unlatched: int = 0
+
+
 class Chains:
     """Scan chains of a level, followed from each scan_in bit through buffers,
-    inverters, scan flops and hardened blocks to the scan_out bit."""
+    inverters, scan flops, lock-up latches and hardened blocks to the
+    scan_out bit."""
 
     def __init__(self, modules):
         self.modules = modules
@@ -175,7 +187,7 @@ class Chains:
         if name in self.maps:
             return self.maps[name]
         module = self.modules[name]
-        loads, drivers = {}, {}
+        loads, drivers, sources, inputs = {}, {}, {}, {}
         for cell, instance, pins in module.instances:
             block = self.modules.get(cell)
             for pin, expression in pins.items():
@@ -194,10 +206,44 @@ class Chains:
                     net = module.find(bit)
                     if output:
                         drivers[(instance, port_bit)] = net
+                        sources[net] = (cell, instance, port_bit)
                     else:
                         loads.setdefault(net, []).append((cell, instance, port_bit))
-        self.maps[name] = (loads, drivers)
+                        inputs[(instance, port_bit)] = net
+        self.maps[name] = (loads, drivers, sources, inputs)
         return self.maps[name]
+
+    def branch(self, name, instance):
+        """The clock behind a cell's CLK pin: the clock gate or port at the
+        head of its branch, and whether the tree's inverters invert it."""
+        _, _, sources, inputs = self._map(name)
+        net, inverted = inputs.get((instance, "CLK")), False
+        for _ in range(256):
+            if net is None:
+                raise NetlistError(f"{name}: nothing drives the clock of {instance}")
+            source = sources.get(net)
+            if source is None:
+                return net, inverted
+            cell, driver, pin = source
+            if not (PASS_CELLS.match(cell) and pin == "Y"):
+                return f"{driver}/{pin}", inverted
+            net, inverted = inputs.get((driver, "A")), inverted ^ cell.startswith("INV")
+        raise NetlistError(f"{name}: no head found on the clock of {instance}")
+
+    def check_lockup(self, name, chain, latch, cell, launch):
+        """A lock-up latch must take the launching flop's clock and be shut
+        for the half period after that flop's edge."""
+        latch_head, latch_inverted = self.branch(name, latch)
+        flop, flop_cell = launch
+        flop_head, flop_inverted = self.branch(name, flop)
+        if latch_head != flop_head:
+            raise NetlistError(f"{name} chain {chain}: lock-up latch {latch} is clocked from {latch_head}, "
+                               f"the flop {flop} before it from {flop_head}")
+        rising = flop_cell.startswith("SDFH") != flop_inverted
+        open_low = cell.startswith("DLL") != latch_inverted
+        if open_low != rising:
+            raise NetlistError(f"{name} chain {chain}: lock-up latch {latch} ({cell}) is open in the half period "
+                               f"after the edge of {flop}, so it holds nothing back")
 
     def flops(self, name):
         """Scan flops and other flops of a module, blocks included."""
@@ -214,14 +260,18 @@ class Chains:
         return scan, other
 
     def trace(self, name, chain):
-        """(flops, inverted) of one chain; raises NetlistError where it is broken."""
+        """The Chain of one scan_in bit. Raises NetlistError where the chain
+        is broken or a lock-up latch is wrong."""
         key = (name, chain)
         if key in self.cache:
             return self.cache[key]
         module = self.modules[name]
-        loads, drivers = self._map(name)
+        loads, drivers, _, _ = self._map(name)
         start, end = module.find(f"scan_in[{chain}]"), module.find(f"scan_out[{chain}]")
         net, inverted, length, seen = start, False, 0, set()
+        latches, unlatched = 0, 0
+        # the flop that launches into the next step, and the latch after it
+        launch, latched = None, False
         while True:
             # buffers and inverters that repair put between two flops
             steps, frontier, reached = [], [(net, inverted)], set()
@@ -231,12 +281,16 @@ class Chains:
                     continue
                 reached.add(current)
                 if current == end:
-                    self.cache[key] = (length, parity)
+                    if latched:
+                        raise NetlistError(f"{name} chain {chain} ends on a lock-up latch")
+                    self.cache[key] = Chain(length, parity, latches, unlatched)
                     return self.cache[key]
                 for cell, instance, pin in loads.get(current, []):
                     if cell in self.modules and re.fullmatch(r"scan_in\[\d+\]", pin):
                         steps.append((cell, instance, pin, parity))
                     elif pin == "SI" and SCAN_FLOP.match(cell):
+                        steps.append((cell, instance, pin, parity))
+                    elif pin == "D" and LATCH.match(cell):
                         steps.append((cell, instance, pin, parity))
                     elif PASS_CELLS.match(cell) and pin == "A":
                         output = drivers.get((instance, "Y"))
@@ -253,11 +307,25 @@ class Chains:
             seen.add(instance)
             if cell in self.modules:
                 index = int(re.search(r"\d+", pin).group())
-                inner_length, inner_inverted = self.trace(cell, index)
-                length += inner_length
-                inverted ^= inner_inverted
+                inner = self.trace(cell, index)
+                length += inner.length
+                inverted ^= inner.inverted
+                latches += inner.latches
+                unlatched += inner.unlatched
+                launch, latched = None, False
                 net = drivers.get((instance, f"scan_out[{index}]"))
+            elif LATCH.match(cell):
+                if launch is None or latched:
+                    raise NetlistError(f"{name} chain {chain}: lock-up latch {instance} follows no flop")
+                self.check_lockup(name, chain, instance, cell, launch)
+                latches += 1
+                latched = True
+                net = drivers.get((instance, "Q"))
             else:
+                if launch is not None and not latched and \
+                        self.branch(name, launch[0])[0] != self.branch(name, instance)[0]:
+                    unlatched += 1
+                launch, latched = (instance, cell), False
                 length += 1
                 inverted = not inverted
                 net = drivers.get((instance, "QN"))

@@ -81,9 +81,11 @@ def main():
         return 1
 
     faults = []
-    on_chains = sum(length for length, _ in expected)
+    on_chains = sum(found.length for found in expected)
     print(f"{arguments.level}: {chains} chains, {on_chains} of {scan_flops} scan flops on them, "
           f"{other_flops} other flops")
+    print(f"{arguments.level}: {sum(found.latches for found in expected)} lock-up latches, "
+          f"{sum(found.unlatched for found in expected)} steps between clock branches without one")
     if on_chains != scan_flops:
         faults.append(f"{scan_flops - on_chains} scan flops are on no chain")
 
@@ -111,9 +113,13 @@ def main():
     if run.returncode != 0 or not re.search(r"^SCAN PASS$", log, flags=re.M):
         faults.append(f"the simulation failed (exit {run.returncode}), see {work / 'simulation.log'}")
 
-    for chain, (length, inverted) in enumerate(expected):
+    for chain, (length, inverted, latches, _) in enumerate(expected):
         shown = measured.get(chain)
-        line = f"chain {chain}: netlist {length} flops{', inverted' if inverted else ''}"
+        line = f"chain {chain}: netlist {length} flops"
+        if latches:
+            line += f" and {latches} lock-up latch{'es' if latches > 1 else ''}"
+        if inverted:
+            line += ", inverted"
         if shown is None:
             faults.append(f"chain {chain} shows no shift at scan_out[{chain}]")
             print(line + ", simulation none")
@@ -128,7 +134,7 @@ def main():
         print(f"FAIL {arguments.level}: {fault}")
     if faults:
         return 1
-    print(f"{arguments.level}: scan shift passed, longest chain {max(length for length, _ in expected)} flops")
+    print(f"{arguments.level}: scan shift passed, longest chain {max(found.length for found in expected)} flops")
     return 0
 
 
