@@ -305,9 +305,11 @@ Registers are 32 bits wide at 4-byte aligned addresses. ``s_axi_wstrb``
 selects bytes of a write. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
 An access to an address not listed or not 4-byte aligned, or a write to a
 read-only register, is answered with SLVERR (``2'b10``), writes nothing, and
-reads 0. All other accesses answer OKAY. A read of ``COMMIT`` returns 0, a
-write to it copies a slot only when ``s_axi_wstrb[0]`` is 1, and ``SLOT_KIND``
-holds bit 0 alone.
+reads 0. A write to ``COMMIT`` copies a slot only when its
+``s_axi_wstrb[0]`` is 1. Release 1.3 answers a ``COMMIT`` write without that
+bit with SLVERR too, where releases 1.1 and 1.2 answer it OKAY. All other
+accesses answer OKAY. A read of ``COMMIT`` returns 0, and ``SLOT_KIND`` holds
+bit 0 alone.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +328,8 @@ holds bit 0 alone.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 idle, bit 1 clearing, bits 15:8 ``last_started``, bits 23:16 ``last_done``
+     - bit 0 idle, bit 1 clearing, bit 2 ``queue_full`` (release 1.3, 0 before), bits 15:8
+       ``last_started``, bits 23:16 ``last_done``
    * - 0x008
      - ``PASS_STARTED``
      - RO
@@ -361,7 +364,8 @@ holds bit 0 alone.
      - ``COMMIT``
      - WO
      -
-     - a write copies the staging registers of slot ``wdata[1:0]`` to its live registers
+     - a write with ``s_axi_wstrb[0]`` at 1 copies the staging registers of slot
+       ``wdata[1:0]`` to its live registers
    * - 0x024
      - ``FAN_STALL_COUNT``
      - RO
@@ -405,7 +409,15 @@ holds bit 0 alone.
 
 ``idle`` is 1 when the fan queue is empty, no fan is being set up or walked,
 no block is in the banks and no pass is open. ``clearing`` is 1 while the
-banks clear their counts after a core reset. The counters are kept on
+banks clear their counts after a core reset. Both are registered and trail
+their conditions by one ``clk`` cycle. ``queue_full`` is 1 while the fan
+queue holds 64 fans, its whole depth, and is taken straight from the queue's
+count. A fan is held from the edge that takes it on the fan link until it is
+read out of the queue towards edge setup. Once the banks have cleared after a
+core reset, ``fan_ready`` is 0 exactly while ``queue_full`` is 1, so a read
+of 1 means that the unit is holding back the front end. ``queue_full`` is 0
+from the edge at which a core reset acts until the banks have cleared, and a
+configuration reset leaves it alone. The counters are kept on
 ``clk`` and wrap modulo 2^32. The ``COMMIT`` copy takes effect at the
 ``cfg_clk`` edge that sends the write response's ``bvalid``. A pass whose
 start falls on that same edge takes the values from before the commit, so
@@ -416,6 +428,43 @@ routed top of release 1.0. A count that stays small means the unit was
 waiting for the front end, and one that grows together with ``STALL_COUNT``
 means the blend unit held back the pixels and, through the fan queue, the
 front end as well.
+
+Release 1.3 changes the registers of release 1.1 in two points. A
+``COMMIT`` write that copies nothing because ``s_axi_wstrb[0]`` is 0 is
+answered SLVERR, so that software sees a commit that did nothing, and
+``STATUS`` bit 2 shows a full fan queue. Everything else, ``STATUS`` bits 0,
+1, 15:8 and 23:16 included, is as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Releases 1.1 and 1.2
+     - Release 1.3
+   * - ``COMMIT`` write, ``s_axi_wstrb[0]`` at 0
+     - nothing copied, OKAY
+     - nothing copied, SLVERR
+   * - ``COMMIT`` write, ``s_axi_wstrb[0]`` at 1, any other strobes
+     - slot copied, OKAY
+     - slot copied, OKAY
+   * - ``STATUS`` read, bit 2
+     - 0
+     - ``queue_full``
+
+Where the changes meet other requests, the outcome is this:
+
+* A ``COMMIT`` write taken at the edge where a pass starts is answered as at
+  any other edge. Answered OKAY, it copies the slot, and the pass takes the
+  values from before the copy. Answered SLVERR, it copies nothing, and the
+  pass takes the live slot as it was.
+* A ``STATUS`` read returns ``queue_full`` as it stood just before the edge
+  that takes the read address. A read taken at the edge where a fan fills the
+  queue returns 0, and one taken at the edge where a fan leaves a full queue
+  returns 1.
+* A ``COMMIT`` write in a core reset, or in the first cycle after either
+  reset ends, is answered by its strobes as at any other time. A ``STATUS``
+  read in the first cycle after a configuration reset ends shows the queue as
+  it is, because that reset does not touch it.
 
 AXI4-Lite behaviour
 -------------------

@@ -478,6 +478,138 @@ and the patched RTL; in the release run r16 every one passed. The own
 checks' fault entries run in the 1.0 GHz configurations, because the
 scripts are the same.
 
+Release 1.3
+-----------
+
+The bench of release 1.3 is release 1.1's with ``eco/metal/bench.patch`` on
+top. ``make in-1100 DO=metal-src`` applies the patches of ``eco/`` and then
+those of ``eco/metal/`` to a copy in ``build/1100/metal/src/``. The
+reference model is unchanged, because neither change depends on the fans.
+The new checks went into ``test=commit``, ``test=core_reset`` and
+``test=cfg_reset``, so the bench still has eleven runs. The file list in the
+copy names its files from the project's root, so ``tests/run_bench.sh``
+needs a list with ``rtl/``, ``tb/`` and ``model/`` pointed at the copy:
+
+::
+
+   sed -E "s#^(rtl|tb|model)/#$PWD/build/1100/metal/src/\1/#" tb/sutri_tb.f > LIST
+   bash tests/run_bench.sh verilator LIST BUILD_FOLDER
+
+A monitor checks every ``STATUS`` read of every run. Once ``fan_ready`` has
+risen after a core reset, bit 2 must be the complement of ``fan_ready`` at
+the edge that takes the read, and before that it must be 0. For four edges
+after the core reset pin falls either value passes, because the reset acts
+two to three edges later and the pin can reach the bench and the
+synchronizer at different edges. Bits 31:24 and 7:3 must read 0, and the
+counter check that ends every run wants bit 2 at 0 in the idle unit. The
+monitor also counts the reads taken on an edge where the queue fills
+(``fan_ready`` 1 before the edge and 0 after it) and on one where it drains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What release 1.3 adds
+   * - ``test=commit``
+     - ``COMMIT`` writes without byte 0 (strobes 0000, 0010, 0100, 1000, 1110
+       and 1010) to slots whose staging registers differ from their live
+       ones, each followed by a slot write and a ``STATUS`` write with the
+       same strobes. They must answer SLVERR, OKAY and SLVERR, and no live
+       slot may change. With byte 0 (0001, 1001, 0111, 1111) every strobe
+       pattern copies and answers OKAY, and writes to 0x021 to 0x023 copy
+       nothing. Then the sweep against the pass start below.
+   * - ``test=core_reset``
+     - ``STATUS`` at 1 in bit 2 with the queue filled behind ``pix_ready`` at
+       0. The queue is then let move a fan at a time (``pix_ready`` 1 in 8%
+       of cycles) while ``STATUS`` is read back to back, until reads have been
+       taken on an edge where it fills and on one where it drains. A core
+       reset with the queue full follows, with ``STATUS`` at 0 during it, a
+       ``COMMIT`` without byte 0 refused during it, and a ``COMMIT`` with
+       byte 0 offered in the first cycle after it, beside release 1.1's read.
+       ``STATUS`` shows clearing without a full queue, then a full queue once
+       the link is held back again, then neither after the drain.
+   * - ``test=cfg_reset``
+     - a third configuration reset with the queue full. A ``STATUS`` read and a
+       ``COMMIT`` without byte 0 are offered in the first cycle after it ends
+       and must give bit 2 at 1 and SLVERR. A refused and an accepted
+       ``COMMIT`` of a staged slot follow, while passes of that slot wait
+       behind the stalled pixel link.
+
+The sweep sends paths of one fan into an idle unit, where a pass starts a
+fixed number of edges after its fan is taken. In each run the ``COMMIT`` of
+the path's slot is taken one edge later than in the run before (the fan is
+pushed on either ``clk`` phase, so the distance takes every value), and
+``PASS_STARTED`` is read one ``cfg_clk`` edge after the ``COMMIT``. A read
+counts a pass that started two or more edges before it, because the counter
+trails the start by one edge and a read returns the value from before its
+own edge. The reads therefore pin the start, 8 edges after the fan under
+both simulators. A pass must paint with the slot from before the ``COMMIT``
+exactly when it starts at or before the ``COMMIT``'s edge. The sweep fails
+unless an OKAY ``COMMIT`` fell on the start's edge and on the edge before
+it, and a refused one on the start's edge. It takes 10 to 12 runs and about
+2,600 cycles.
+
+The sign-off command's function checks, ``signoff run
+signoff/sutri_pfu_1100_metal.toml --only lock,design,bench,mutants,coverage
+-j 4``, passed on the patched copy. All eleven runs passed, and the figures
+are those of release 1.1. The one mutant drawn in the changed logic (the
+new ``write_ok`` term inverted) was caught, and the four survivors are in the
+table of section "Mutants and coverage".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - mutants caught, all and control logic
+     - 27 of 30 (90%), 19 of 20 (95%)
+     - 27 of 30 (90%), 19 of 20 (95%)
+   * - lines
+     - 100% (703 of 703)
+     - 100% (703 of 703)
+   * - branches
+     - 99.52% (207 of 208)
+     - 99.52% (207 of 208)
+
+The bench passes under the simulator too (``tests/run_bench.sh sim`` with
+the same list, through ``SIMULATE`` from the tool include). Seven wrong
+copies of the RTL patch were each run under the simulator, and the first three of the table
+under Verilator as well, with the same failing runs. The messages are the
+simulator's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Wrong RTL
+     - Failing runs
+     - First message
+   * - ``COMMIT`` without byte 0 answered OKAY (the 1.1 response)
+     - ``commit``, ``core_reset``, ``cfg_reset``
+     - ``write 020 answered 00, want 10``
+   * - bit 2 at 63 fans or more
+     - ``core_reset``
+     - ``STATUS 00343804 read with fan_ready 1: queue full bit should be 0``
+   * - the paint handed to a pass starting in the cycle of a ``COMMIT``
+       taken from the staging registers
+     - ``commit``
+     - ``COMMIT 8 edges after the end fan, whose pass starts at 8: the pass
+       painted with the slot from after the COMMIT``
+   * - bit 2 stuck at 0
+     - ``core_reset``, ``cfg_reset``
+     - ``STATUS 002f3200 read with fan_ready 0: queue full bit should be 1``
+   * - bit 2 stuck at 1
+     - all eleven
+     - ``STATUS 00000005 read with fan_ready 1: queue full bit should be 0``
+   * - bit 2 registered, one cycle late
+     - ``core_reset``
+     - ``STATUS 002f3300 read with fan_ready 0: queue full bit should be 1``
+   * - ``COMMIT`` without byte 0 copying the slot
+     - ``commit``, ``core_reset``, ``cfg_reset``
+     - ``live slot 0 word 0 (200) reads 00000000, want 00000001``
+
 What is not checked
 -------------------
 
@@ -493,3 +625,12 @@ What is not checked
   would use it, are not simulated.
 * Flat timing across the levels is a check of its own (``make
   flat-timing``), outside ``make checks``.
+* A ``COMMIT`` on the edge of a pass start is pinned only in an idle unit,
+  where the start follows the fan by a fixed number of edges. Under traffic
+  the scoreboard accepts either slot version for a pass whose start is not
+  known.
+* ``STATUS`` reads on an edge where the fan queue fills or drains come from
+  the one phase of ``test=core_reset`` that moves the queue a fan at a time,
+  one to four of each in a run.
+* The 16-lane bench (``tests/run_lanes16.sh``) copies the frozen RTL and
+  bench, so release 1.3 is not run at 16 lanes.
