@@ -18,15 +18,23 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# A hardened partition comes in as an empty foreign cell, so the reader
-# places a flipped copy about its DEF corner as if it had no size. Its
-# origin is moved by the abstract's size for each orientation, as DEF means.
+# A hardened partition comes in as an empty foreign cell, and the reader
+# places a flipped copy about its DEF corner as if it had no size, or with
+# its size, depending on how the LEF was found. Each copy is therefore
+# checked against the DEF's placement, where its abstract's lower left
+# corner must lie, and moved by the abstract's size where it does not.
 sizes = {}
 for lef in lef_files.split():
     text = open(lef).read()
     for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
         sizes[name] = (float(width), float(height))
 blocks = globals().get("blocks", "").split()
+def_text = open(def_file).read()
+def_units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
+corners = set()
+for master, x, y in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text):
+    if master in blocks:
+        corners.add((master, round(int(x) / def_units / layout.dbu), round(int(y) / def_units / layout.dbu)))
 for instance in top.each_inst():
     name = instance.cell.name
     if name not in blocks:
@@ -36,6 +44,13 @@ for instance in top.each_inst():
     width = round(sizes[name][0] / layout.dbu)
     height = round(sizes[name][1] / layout.dbu)
     trans = instance.trans
+
+    def lower_left(placement):
+        box = placement * pya.Box(0, 0, width, height)
+        return (name, box.left, box.bottom)
+
+    if lower_left(trans) in corners:
+        continue
     shift = {
         pya.Trans.R0.rot: (0, 0),
         pya.Trans.M90.rot: (width, 0),
@@ -45,7 +60,10 @@ for instance in top.each_inst():
     if trans.rot not in shift:
         raise SystemExit(f"gds: {name} in an orientation that blocks never take: {trans}")
     dx, dy = shift[trans.rot]
-    instance.trans = pya.Trans(dx, dy) * trans
+    moved = pya.Trans(dx, dy) * trans
+    if lower_left(moved) not in corners:
+        raise SystemExit(f"gds: a {name} at {trans} matches no placement of the DEF")
+    instance.trans = moved
 
 # Cells from the LEF are emptied and take their drawn layout from the GDS.
 # The first file that holds a cell fills it, because a partition's GDS
