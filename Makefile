@@ -23,7 +23,7 @@ RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
 export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS GRADE BUILD_ROOT
 
-.PHONY: signoff-1000 layouts-1100 signoff-1100 handoff-1100 release-1100 checks-1100 flat-timing-1100 early-1100 in-1100
+.PHONY: signoff-1000 layouts-1100 signoff-1100 checks-1100 flat-timing-1100 early-1100 in-1100 signoff-1.3 handoff-1.3 release-1.3 release-1.1
 .PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-1.0 handoff-files signoff release
 .DELETE_ON_ERROR:
 
@@ -62,7 +62,7 @@ $(B)/$(1)/stamp/scan.sha: $(B)/$(1)/stamp/floorplan.sha FORCE
 $(B)/$(1)/scan.odb: $(B)/$(1)/stamp/scan.sha | $(B)/$(1)/floorplan.odb
 
 $(B)/$(1)/stamp/place.sha: $(B)/$(1)/stamp/scan.sha FORCE
-	$$(call stamp,cat $$< flow/lib/place.tcl flow/lib/chains.tcl)
+	$$(call stamp,cat $$< flow/lib/place.tcl flow/lib/chains.tcl flow/lib/spares.tcl)
 $(B)/$(1)/place.odb: $(B)/$(1)/stamp/place.sha | $(B)/$(1)/scan.odb
 
 $(B)/$(1)/stamp/resize.sha: $(B)/$(1)/stamp/place.sha FORCE
@@ -177,6 +177,9 @@ include flow/sutri_pfu/rules.mk
 # release 1.1: the functional ECO on the routed top
 include flow/eco/rules.mk
 
+# release 1.3: the metal-only change on the grade's spared base
+include flow/metal/rules.mk
+
 synth: $(B)/$(LEVEL)/synth/$(LEVEL).v
 floorplan scan place resize detail cts groute droute: %: $(B)/$(LEVEL)/%.odb
 final: $(B)/$(LEVEL)/final.odb $(B)/$(LEVEL)/final.gds
@@ -244,19 +247,21 @@ handoff-1.0: layouts
 	$(MAKE) flat-timing
 	$(MAKE) handoff-files HANDOFF_LIST=flow/handoff_1.0.txt HANDOFF=$(B)/handoff_1.0
 
-handoff-files: $(filter-out $(B)/flat/% $(B)/flat_eco/%,$(HANDOFF_SOURCES)) $(HANDOFF_CHECKS)
-	@cat $(filter $(B)/sutri_pfu/% $(B)/eco/%,$(HANDOFF_CHECKS)) /dev/null
+handoff-files: $(filter-out $(B)/flat/% $(B)/flat_eco/% $(B)/flat_metal/%,$(HANDOFF_SOURCES)) $(HANDOFF_CHECKS)
+	@cat $(filter $(B)/sutri_pfu/% $(B)/eco/% $(B)/metal/%,$(HANDOFF_CHECKS)) /dev/null
 	python3 scripts/handoff.py $(HANDOFF_LIST) $(B) $(HANDOFF)
 
-# Sign-off of every released design: the 1.0 GHz releases, then the 1.1 GHz
-# grade. Each grade's run signs off its partitions first (side by side),
+# Sign-off of the current releases: release 1.1 at 1.0 GHz with its base
+# (release 1.0), then release 1.3, the 1.1 GHz grade's spared base and its
+# metal change. Each run signs off its partitions first (side by side),
 # then its tops, then runs flat timing and the project's own checks; each
-# run must end in PASS, or in OPEN with every miss listed.
+# run must end in PASS, or in OPEN with every miss listed. The two halves
+# run alone as signoff-1000 and signoff-1.3.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff-1000
-	$(MAKE) signoff-1100
+	$(MAKE) signoff-1.3
 
 signoff-1000: layouts eco
 	$(MAKE) -j 2 signoff-sutri_bank signoff-sutri_cover
@@ -274,10 +279,14 @@ signoff-%:
 	  tail -1 $(B)/signoff_$*.log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
 # A release: sign-off at the release bars, where nothing may be open, then
-# the hand-off and the timing excerpts of the run named in RUN.
-release:
-	test -n "$(RUN)" || { echo "FAIL release: name the run, as in make release RUN=r11"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+# the hand-off and the timing excerpts of the run named in RUN. make release
+# makes the newest, 1.3; release-1.1 remakes release 1.1 at 1.0 GHz.
+# Release 1.2 is made from its own commit, 0641624 (make release-1100).
+release: release-1.3
+
+release-1.1:
+	test -n "$(RUN)" || { echo "FAIL release-1.1: name the run, as in make release-1.1 RUN=r14"; exit 1; }
+	$(MAKE) signoff-1000 SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 	$(MAKE) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_eco EXCERPT_FLAT=$(B)/flat_eco
 
@@ -305,15 +314,24 @@ signoff-1100: layouts-1100
 	$(IN_1100) flat-timing
 	$(MAKE) checks-1100
 
-handoff-1100: layouts-1100
-	$(IN_1100) flat-timing
-	$(IN_1100) handoff-files HANDOFF_LIST=flow/handoff_1100.txt
+# Release 1.3: the grade's spared base, then its metal change
+signoff-1.3: signoff-1100
+	$(IN_1100) metal
+	$(IN_1100) signoff-sutri_pfu_1100_metal
+	$(IN_1100) flat-timing-metal
+	$(IN_1100) checks-metal
 
-release-1100:
-	test -n "$(RUN)" || { echo "FAIL release-1100: name the run, as in make release-1100 RUN=r16"; exit 1; }
-	$(MAKE) signoff-1100 SIGNOFF_FLAGS=--release
-	$(MAKE) handoff-1100
-	$(IN_1100) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100 EXCERPT_OUTPUT=runs/timing_excerpts_1100.rst
+handoff-1.3: layouts-1100
+	$(IN_1100) metal
+	$(IN_1100) flat-timing-metal
+	$(IN_1100) handoff-files HANDOFF_LIST=flow/handoff_1.3.txt
+
+release-1.3:
+	test -n "$(RUN)" || { echo "FAIL release-1.3: name the run, as in make release RUN=r19"; exit 1; }
+	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-1.3
+	$(IN_1100) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_metal EXCERPT_FLAT=$(B_1100)/flat_metal \
+	  EXCERPT_OUTPUT=runs/timing_excerpts_1_3.rst
 
 # constraints and taps of each grade level on its synthesized netlist
 early-1100:

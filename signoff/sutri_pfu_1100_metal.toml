@@ -11,6 +11,39 @@ synth = "build/1100/metal/synth/sutri_pfu.v"
 def = "build/1100/metal/final.def"
 gds = "build/1100/metal/final.gds"
 
+# The change is metal-only: the spared base's cells, fill and places stay,
+# its base layers with them, and the change's wires use M2 and M3 and the
+# vias below them. Every layer above M3, and the vias from V3 up, must
+# stay as they are.
+[frozen]
+start = "build/1100/sutri_pfu/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# Goals set from the patch before sign-off: no cell added, removed, moved
+# or resized, and at most 13 nets rerouted, one for each of the 3 spares'
+# outputs, the 3 tie nets that lose pins, the 5 existing nets that feed a
+# spare input and the 2 cell inputs moved to a spare's output.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 13
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sutri_pfu_func.sdc"]

@@ -62,13 +62,7 @@ $(ECO)/final.odb: $(ECO)/patch/edits.tcl flow/eco/patch.tcl $(TOP_COMMON) flow/l
 
 $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb ;
 
-$(ECO)/final.gds: $(ECO)/final.def flow/lib/gds.py $(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds
-	klayout -zz -rd design=sutri_pfu -rd def_file=$< -rd out_file=$@ \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lef_files="$(GDS_LEF) $(B)/sutri_bank/views/sutri_bank.lef $(B)/sutri_cover/views/sutri_cover.lef" \
-	  -rd cell_gds="$(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds $(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
-	  -rd blocks="sutri_bank sutri_cover" -r flow/lib/gds.py > $(ECO)/logs/gds.log 2>&1 || { tail -20 $(ECO)/logs/gds.log; exit 1; }
-	@grep "^gds:" $(ECO)/logs/gds.log
+$(eval $(call top_gds_rule,$(ECO)))
 
 .PHONY: eco eco-synth eco-edits
 eco-synth: $(ECO)/synth/sutri_pfu.v
@@ -84,29 +78,6 @@ checks-eco: $(ECO)/final.odb
 	$(MAKE) checks CHECKS=$(B)/checks_eco CHECK_RTL=$(ECO)/src/rtl TOP_NETLIST=$(ECO)/final.v \
 	  TOP_DEF=$(ECO)/final.def CHANNEL_DATABASE=$(ECO)/final.odb TOP_REPORT=$(B)/signoff/sutri_pfu_eco/report.json
 
-# views and hand-off constraints of the ECO's top, each corner in a run of
-# its own, as for the 1.0 top
-$(ECO)/views/sutri_pfu_%.lib: $(ECO)/final.odb flow/lib/views.tcl $(TOP_COMMON) $(TOP_MODEL_VIEWS)
-	@mkdir -p $(ECO)/views $(ECO)/logs
-	LEVEL=sutri_pfu BUILD_DIR=$(ECO) CORNER=$* VIEW_STAGE=final $(LAYOUT) flow/lib/views.tcl \
-	  > $(ECO)/logs/views_$*.log 2>&1 || { tail -30 $(ECO)/logs/views_$*.log; exit 1; }
-
-$(ECO)/views/sutri_pfu.lef: $(ECO)/views/sutri_pfu_SS.lib
-
-define eco_handoff_sdc_rules
-$(ECO)/handoff/sutri_pfu_$(1)_%.sdc: flow/lib/handoff_sdc.tcl constraints/sutri_pfu_$(1).sdc constraints/sutri_pfu_ports.sdc \
-    /opt/signoff/sdc.tcl $(ECO)/final.odb $(TOP_COMMON) $(TOP_MODEL_VIEWS)
-	@mkdir -p $(ECO)/logs
-	LEVEL=sutri_pfu BUILD_DIR=$(ECO) MODE=$(1) CORNER=$$* $$(LAYOUT) flow/lib/handoff_sdc.tcl \
-	  > $(ECO)/logs/handoff_$(1)_$$*.log 2>&1 || { tail -20 $(ECO)/logs/handoff_$(1)_$$*.log; exit 1; }
-
-$(ECO)/handoff/sutri_pfu_$(1)_%.check: $(ECO)/handoff/sutri_pfu_$(1)_%.sdc scripts/check_handoff_sdc.tcl
-	LEVEL=sutri_pfu BUILD_DIR=$(ECO) MODE=$(1) CORNER=$$* SDC=constraints/sutri_pfu_$(1).sdc OUT=$$(@:.check=.original) \
-	  $$(LAYOUT) scripts/check_handoff_sdc.tcl > $(ECO)/logs/handoff_check_$(1)_$$*.log 2>&1 \
-	  || { tail -20 $(ECO)/logs/handoff_check_$(1)_$$*.log; exit 1; }
-	LEVEL=sutri_pfu BUILD_DIR=$(ECO) MODE=$(1) CORNER=$$* SDC=$$< BASE=$$(@:.check=.original) OUT=$$(@:.check=.resolved) \
-	  $$(LAYOUT) scripts/check_handoff_sdc.tcl >> $(ECO)/logs/handoff_check_$(1)_$$*.log 2>&1 \
-	  || { grep -E "^(port slack|FAIL)|Error" $(ECO)/logs/handoff_check_$(1)_$$*.log; exit 1; }
-	grep "^port slack" $(ECO)/logs/handoff_check_$(1)_$$*.log > $$@
-endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call eco_handoff_sdc_rules,$(mode))))
+# views and hand-off constraints of the ECO's top, as for the 1.0 top
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call top_variant_handoff_rules,$(ECO),$(mode))))
+$(eval $(call top_variant_view_rules,$(ECO)))

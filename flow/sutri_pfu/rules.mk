@@ -46,7 +46,7 @@ $(B)/sutri_pfu/$(1).odb: $(B)/sutri_pfu/stamp/$(1).sha | $(4)
 endef
 $(eval $(call top_stage,floorplan,synth,flow/sutri_pfu/floorplan.tcl flow/sutri_pfu/pins.tcl flow/sutri_pfu/power.tcl,$(B)/sutri_pfu/synth/sutri_pfu.v $(TOP_VIEWS)))
 $(eval $(call top_stage,scan,floorplan,flow/lib/scan.tcl,$(B)/sutri_pfu/floorplan.odb))
-$(eval $(call top_stage,place,scan,flow/sutri_pfu/place.tcl flow/lib/chains.tcl flow/lib/report.tcl,$(B)/sutri_pfu/scan.odb))
+$(eval $(call top_stage,place,scan,flow/sutri_pfu/place.tcl flow/lib/chains.tcl flow/lib/spares.tcl flow/lib/report.tcl,$(B)/sutri_pfu/scan.odb))
 $(eval $(call top_stage,resize,place,flow/lib/resize.tcl flow/lib/report.tcl,$(B)/sutri_pfu/place.odb))
 $(eval $(call top_stage,detail,resize,flow/lib/detail.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/resize.odb))
 $(eval $(call top_stage,cts,detail,flow/sutri_pfu/clock.tcl flow/lib/clocks.tcl flow/lib/vt.tcl flow/lib/report.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/detail.odb))
@@ -78,14 +78,46 @@ TOP_MODEL_VIEWS := $(if $(PARTITION_VIEWS),$(TOP_VIEWS), \
 $(eval $(call view_rules,sutri_pfu,$(TOP_COMMON) $(TOP_MODEL_VIEWS)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,sutri_pfu,$(mode),$(TOP_COMMON) $(TOP_MODEL_VIEWS))))
 
-# The top's GDS takes the partitions' own GDS ahead of the kit's cells.
-$(B)/sutri_pfu/final.gds: $(B)/sutri_pfu/final.def flow/lib/gds.py $(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds
-	klayout -zz -rd design=sutri_pfu -rd def_file=$< -rd out_file=$@ \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lef_files="$(GDS_LEF) $(B)/sutri_bank/views/sutri_bank.lef $(B)/sutri_cover/views/sutri_cover.lef" \
-	  -rd cell_gds="$(B)/sutri_bank/final.gds $(B)/sutri_cover/final.gds $(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
-	  -rd blocks="sutri_bank sutri_cover" -r flow/lib/gds.py > $(B)/sutri_pfu/logs/gds.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/gds.log; exit 1; }
-	@grep "^gds:" $(B)/sutri_pfu/logs/gds.log
+# Views and hand-off constraints of a changed top in its own folder ($(1)),
+# each corner in a run of its own, as for the top itself
+define top_variant_view_rules
+$(1)/views/sutri_pfu_%.lib: $(1)/final.odb flow/lib/views.tcl $$(TOP_COMMON) $$(TOP_MODEL_VIEWS)
+	@mkdir -p $(1)/views $(1)/logs
+	LEVEL=sutri_pfu BUILD_DIR=$(1) CORNER=$$* VIEW_STAGE=final $$(LAYOUT) flow/lib/views.tcl \
+	  > $(1)/logs/views_$$*.log 2>&1 || { tail -30 $(1)/logs/views_$$*.log; exit 1; }
+
+$(1)/views/sutri_pfu.lef: $(1)/views/sutri_pfu_SS.lib
+endef
+
+define top_variant_handoff_rules
+$(1)/handoff/sutri_pfu_$(2)_%.sdc: flow/lib/handoff_sdc.tcl constraints/sutri_pfu_$(2).sdc constraints/sutri_pfu_ports.sdc \
+    /opt/signoff/sdc.tcl $(1)/final.odb $$(TOP_COMMON) $$(TOP_MODEL_VIEWS)
+	@mkdir -p $(1)/logs
+	LEVEL=sutri_pfu BUILD_DIR=$(1) MODE=$(2) CORNER=$$* $$(LAYOUT) flow/lib/handoff_sdc.tcl \
+	  > $(1)/logs/handoff_$(2)_$$*.log 2>&1 || { tail -20 $(1)/logs/handoff_$(2)_$$*.log; exit 1; }
+
+$(1)/handoff/sutri_pfu_$(2)_%.check: $(1)/handoff/sutri_pfu_$(2)_%.sdc scripts/check_handoff_sdc.tcl
+	LEVEL=sutri_pfu BUILD_DIR=$(1) MODE=$(2) CORNER=$$* SDC=constraints/sutri_pfu_$(2).sdc OUT=$$(@:.check=.original) \
+	  $$(LAYOUT) scripts/check_handoff_sdc.tcl > $(1)/logs/handoff_check_$(2)_$$*.log 2>&1 \
+	  || { tail -20 $(1)/logs/handoff_check_$(2)_$$*.log; exit 1; }
+	LEVEL=sutri_pfu BUILD_DIR=$(1) MODE=$(2) CORNER=$$* SDC=$$< BASE=$$(@:.check=.original) OUT=$$(@:.check=.resolved) \
+	  $$(LAYOUT) scripts/check_handoff_sdc.tcl >> $(1)/logs/handoff_check_$(2)_$$*.log 2>&1 \
+	  || { grep -E "^(port slack|FAIL)|Error" $(1)/logs/handoff_check_$(2)_$$*.log; exit 1; }
+	grep "^port slack" $(1)/logs/handoff_check_$(2)_$$*.log > $$@
+endef
+
+# The top's GDS takes the partitions' own GDS ahead of the kit's cells. A
+# changed top in its own folder ($(1)) is streamed the same way.
+define top_gds_rule
+$(1)/final.gds: $(1)/final.def flow/lib/gds.py $$(B)/sutri_bank/final.gds $$(B)/sutri_cover/final.gds
+	klayout -zz -rd design=sutri_pfu -rd def_file=$$< -rd out_file=$$@ \
+	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$$(GDS_LEF) $$(B)/sutri_bank/views/sutri_bank.lef $$(B)/sutri_cover/views/sutri_cover.lef" \
+	  -rd cell_gds="$$(B)/sutri_bank/final.gds $$(B)/sutri_cover/final.gds $$(GDS_CELLS)" -rd allow_empty='fakeregfile_.*' \
+	  -rd blocks="sutri_bank sutri_cover" -r flow/lib/gds.py > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(1)/logs/gds.log
+endef
+$(eval $(call top_gds_rule,$(B)/sutri_pfu))
 
 # flat timing of the assembled top, one mode and corner a session; release
 # 1.1 times the ECO's top with FLAT and TOP_DIR set
