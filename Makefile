@@ -23,7 +23,7 @@ RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
 export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS GRADE BUILD_ROOT
 
-.PHONY: signoff-1000 layouts-1100 signoff-1100 checks-1100 flat-timing-1100 early-1100 in-1100 signoff-1.3 handoff-1.3 release-1.3 release-1.1
+.PHONY: signoff-1000 layouts-1100 signoff-1100 checks-1100 checks-metal-1100 flat-timing-1100 early-1100 in-1100 signoff-1.3 handoff-1.3 release-1.3 release-1.1
 .PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-1.0 handoff-files signoff release
 .DELETE_ON_ERROR:
 
@@ -272,9 +272,10 @@ signoff-1000: layouts eco
 	$(MAKE) checks
 	$(MAKE) checks-eco
 
-# one level's run; the two partitions' runs go side by side
+# one level's run; the two partitions' runs go side by side.
+# SIGNOFF_FLAGS_<configuration> adds flags for one configuration's run.
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$* > $(B)/signoff_$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(B)/signoff/$* > $(B)/signoff_$*.log 2>&1; \
 	  tail -1 $(B)/signoff_$*.log; \
 	  tail -1 $(B)/signoff_$*.log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
@@ -314,11 +315,16 @@ signoff-1100: layouts-1100
 	$(IN_1100) flat-timing
 	$(MAKE) checks-1100
 
-# Release 1.3: the grade's spared base, then its metal change
-signoff-1.3: signoff-1100
-	$(IN_1100) metal
-	$(IN_1100) signoff-sutri_pfu_1100_metal
-	$(IN_1100) flat-timing-metal
+# Release 1.3: the grade's spared base and its metal change. The change is
+# made while the partitions are signed off, and the two tops' runs go side
+# by side once the partitions have passed.
+signoff-1.3: layouts-1100
+	$(IN_1100) -j 3 metal signoff-sutri_bank_1100 signoff-sutri_cover_1100
+	$(IN_1100) -j 2 signoff-sutri_pfu_1100 signoff-sutri_pfu_1100_metal
+	$(IN_1100) -j 2 flat-timing flat-timing-metal
+	$(MAKE) -j 2 checks-1100 checks-metal-1100
+
+checks-metal-1100:
 	$(IN_1100) checks-metal
 
 handoff-1.3: layouts-1100
@@ -326,9 +332,12 @@ handoff-1.3: layouts-1100
 	$(IN_1100) flat-timing-metal
 	$(IN_1100) handoff-files HANDOFF_LIST=flow/handoff_1.3.txt
 
+# The metal change's configuration is new with release 1.3 and
+# runs/signoff.csv holds no figures of it yet, so its release run records
+# them, to be compared from then on.
 release-1.3:
 	test -n "$(RUN)" || { echo "FAIL release-1.3: name the run, as in make release RUN=r19"; exit 1; }
-	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_sutri_pfu_1100_metal=--record
 	$(MAKE) handoff-1.3
 	$(IN_1100) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_metal EXCERPT_FLAT=$(B_1100)/flat_metal \
 	  EXCERPT_OUTPUT=runs/timing_excerpts_1_3.rst

@@ -109,20 +109,20 @@ sutri_pfu_1100,bench_cycles,16950
 sutri_pfu_1100,bench_stencil_blocks_per_kcycle,1000
 sutri_pfu_1100,bench_stencil_end_ns,6014
 sutri_pfu_1100,bench_stencil_start_ns,1032
-sutri_pfu_1100,cell_area_um2,5129.56
+sutri_pfu_1100,cell_area_um2,5099.65
 sutri_pfu_1100,core_area_um2,55918.3
 sutri_pfu_1100,die_area_um2,57078.7
 sutri_pfu_1100,excepted_endpoints,8
 sutri_pfu_1100,exceptions,6
-sutri_pfu_1100,hold_slack_ns,0.009957
+sutri_pfu_1100,hold_slack_ns,0.009179
 sutri_pfu_1100,max_delays_ns,0.227
 sutri_pfu_1100,period_ns,0.909
-sutri_pfu_1100,power_mw,255.469
-sutri_pfu_1100,setup_slack_ns,0.022708
+sutri_pfu_1100,power_mw,255.154
+sutri_pfu_1100,setup_slack_ns,0.036225
 sutri_pfu_1100,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100,synth_cells,18182
-sutri_pfu_1100,timed_endpoints,24400
-sutri_pfu_1100,wire_length_um,488807
+sutri_pfu_1100,timed_endpoints,24686
+sutri_pfu_1100,wire_length_um,475095
 sutri_pfu_eco,bench_bank_lanes,32
 sutri_pfu_eco,bench_cover_beats_per_kcycle,844
 sutri_pfu_eco,bench_cover_end_ns,16872

@@ -12,13 +12,13 @@ def = "build/1100/metal/final.def"
 gds = "build/1100/metal/final.gds"
 
 # The change is metal-only: the spared base's cells, fill and places stay,
-# its base layers with them, and the change's wires use M2 and M3 and the
-# vias below them. Every layer above M3, and the vias from V3 up, must
-# stay as they are.
+# its base layers with them, and the change's wires use M2 to M5 and the
+# vias between them. M6 and every layer above it, and the vias from V5 up,
+# must stay as they are.
 [frozen]
 start = "build/1100/sutri_pfu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Goals set from the patch before sign-off: no cell added, removed, moved
 # or resized, and at most 13 nets rerouted, one for each of the 3 spares'

@@ -42,7 +42,8 @@ metal-synth: $(METAL)/synth/sutri_pfu.v
 $(METAL)/patch/edits.tcl: $(METAL)/synth/sutri_pfu.v $(B)/sutri_pfu/final.odb flow/metal/spare_patch.py flow/eco/cone_patch.py
 	@mkdir -p $(@D) $(METAL)/logs
 	python3 flow/metal/spare_patch.py $(METAL)/synth/sutri_pfu.v $(B)/sutri_pfu/final.v $(B)/sutri_pfu/final.def \
-	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --tcl $@.tmp --nets $(METAL)/nets.txt --summary $(@D)/summary.txt \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --top-layer $(lastword $(subst -, ,$(METAL_LAYERS))) \
+	  --tcl $@.tmp --nets $(METAL)/nets.txt --summary $(@D)/summary.txt \
 	  > $(METAL)/logs/spare_patch.log 2>&1 || { tail -20 $(METAL)/logs/spare_patch.log; exit 1; }
 	mv $@.tmp $@
 	@grep -E "^spare_patch: (changed|fix|verify)" $(METAL)/logs/spare_patch.log
@@ -63,8 +64,11 @@ metal-patch: $(METAL)/patched.odb
 
 # The changed nets are routed with every other wire held as it was, on the
 # layers that METAL_LAYERS names, and their wiring is spliced into the
-# patched DEF. The check then lists the layers and nets that changed.
-METAL_LAYERS ?= M2-M3
+# patched DEF. The check then lists the layers and nets that changed. The
+# range reaches M5, because the base routes the nets that give up a pin to
+# a spare's output partly on M4 and M5, and their branches to that pin come
+# out there.
+METAL_LAYERS ?= M2-M5
 METAL_BASE := $(B)/sutri_pfu/final.def
 METAL_PATCHED := $(METAL)/patched.def
 METAL_LIST := $(METAL)/nets.txt

@@ -784,6 +784,8 @@ def main():
     parser.add_argument("--depth", type=int, default=2, help="gate levels behind a register where a fix may enter")
     parser.add_argument("--seconds", type=float, default=600.0, help="search time for each changed pin")
     parser.add_argument("--skip-outputs", nargs="*", default=["scan_out*"])
+    parser.add_argument("--top-layer", default="M3",
+                        help="the change's top routing layer; fixes that touch nets wired above it come last")
     args = parser.parse_args()
     if not args.check and not (args.tcl and args.nets and args.summary):
         parser.error("--tcl, --nets and --summary are needed unless --check is given")
@@ -796,6 +798,7 @@ def main():
     if set(new_netlist.ports) != set(routed_netlist.ports):
         fail("the patched netlist has other ports")
     locations = cone_patch.read_locations(args.routed_def)
+    args.upper = wired_above(args.routed_def, args.top_layer)
     new = Simulation(new_netlist, directions, functions)
     routed = Simulation(routed_netlist, directions, functions)
     log(f"read {len(new_netlist.insts)} and {len(routed_netlist.insts)} cells in {time.time() - start:.0f} s")
@@ -995,11 +998,63 @@ def entry_interval(problem, point, path, routed, values, target, mask):
     return lower, lower | fixed
 
 
+def wired_above(def_path, top_layer):
+    """Nets of the routed DEF with wires or vias above the change's top layer.
+    A fix that takes a pin from such a net, or gives it one, makes the router
+    reach those layers, so their masks would change."""
+    match = re.fullmatch(r"M(\d+)", top_layer)
+    if not match:
+        fail(f"--top-layer {top_layer} is not a metal layer")
+    top = int(match.group(1))
+    upper = set()
+    net = None
+    section = False
+    for line in open(def_path):
+        if line.startswith("NETS"):
+            section = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not section:
+            continue
+        start = re.match(r"\s*-\s+(\S+)", line)
+        if start:
+            net = start.group(1).replace("\\", "")
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", line):
+            if int(layer) > top:
+                upper.add(net)
+        for via in re.findall(r"\)\s+(VIA(\d)\d\w*)", line):
+            if int(via[1]) >= top:
+                upper.add(net)
+    if not section:
+        fail(f"{def_path} has no NETS section")
+    log(f"{len(upper)} nets wired above {top_layer}")
+    return upper
+
+
 def solve_problem(problem, patterns, cells, mapper, routed, locations, taken, args):
-    """The fix of fewest spares, then least new wire, over every entry pin."""
+    """The fix of fewest spares, over every entry pin, that touches no net
+    wired above the change's top layer, or the fewest such nets, then least
+    new wire."""
     deadline = time.time() + args.seconds
     budget = 0
+    fallback = None
+
+    def upper_nets(fix):
+        nets = set(fix.sources) | {routed.netlist.insts[fix.point[0]][fix.point[1]]}
+        return sorted(net for net in nets if net in args.upper)
+
+    def accept(fix, text):
+        taken.update(spare.name for spare, _, _ in fix.used)
+        log(text)
+        fix.upper = upper_nets(fix)
+        if fix.upper:
+            log(f"fix {problem.name}/{problem.pin} touches nets wired above {args.top_layer}: {' '.join(fix.upper)}")
+        return fix
+
     for budget in range(args.max_gates + 1):
+        if fallback is not None:
+            break
         for _ in range(4):
             values, target, mask = patterns.build(problem)
             groups = defaultdict(list)
@@ -1055,18 +1110,24 @@ def solve_problem(problem, patterns, cells, mapper, routed, locations, taken, ar
                     mapped.append(mapper.map(fix, fix.usable, set(taken)))
                 except LookupError:
                     continue
-            mapped.sort(key=lambda fix: (fix.cost, len(fix.used), fix.pins, fix.wire, len(fix.sources), fix.text))
+            mapped.sort(key=lambda fix: (len(upper_nets(fix)), fix.cost, len(fix.used), fix.pins, fix.wire,
+                                         len(fix.sources), fix.text))
             failures = []
+            held_back = False
             for fix in mapped:
                 found = counterexample(fix, patterns, cells, routed)
                 if found is None:
-                    taken.update(spare.name for spare, _, _ in fix.used)
-                    log(f"fix {problem.name}/{problem.pin} at {fix.point[0]}/{fix.point[1]}: {fix.text}, "
-                        f"{len(fix.used)} spares, about {microns(fix.wire)} um of new wire "
-                        f"({len(mapped)} mapped fixes of {budget} spares, {len(failures)} failed on all patterns)")
-                    return fix
+                    text = (f"fix {problem.name}/{problem.pin} at {fix.point[0]}/{fix.point[1]}: {fix.text}, "
+                            f"{len(fix.used)} spares, about {microns(fix.wire)} um of new wire "
+                            f"({len(mapped)} mapped fixes of {budget} spares, {len(failures)} failed on all patterns)")
+                    if not upper_nets(fix):
+                        return accept(fix, text)
+                    if fallback is None:
+                        fallback = (fix, text)
+                    held_back = True
+                    break
                 failures.append(found)
-            if not failures:
+            if held_back or not failures:
                 break
 
             # Each fix that held on the search's patterns failed on the full
@@ -1077,6 +1138,8 @@ def solve_problem(problem, patterns, cells, mapper, routed, locations, taken, ar
                 f"on all patterns, searching again")
         if time.time() > deadline:
             break
+    if fallback is not None:
+        return accept(*fallback)
     return None
 
 
@@ -1089,6 +1152,9 @@ def write_summary(args, changed, fixes, touched, verified, used_spares, edits):
         for spare, gap, served in fix.used:
             lines.append(f"spare {spare.name} {spare.master} {microns(gap)} um from {served}")
         lines.append(f"new wire about {microns(fix.wire)} um")
+        upper = getattr(fix, "upper", None)
+        if upper is not None:
+            lines.append(f"nets wired above {args.top_layer} that the fix touches: {' '.join(upper) or 'none'}")
     by_master = defaultdict(int)
     for spare in used_spares:
         by_master[spare.master] += 1
