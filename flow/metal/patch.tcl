@@ -3,6 +3,7 @@
 set corners {SS FF}
 set ::clock_tree_built 1
 source flow/lib/common.tcl
+source flow/metal/timing.tcl
 set start_dir $build_dir
 set build_dir [expr {[info exists ::env(METAL_DIR)] ? $::env(METAL_DIR) : "$build_root/metal"}]
 set edits_file $build_dir/patch/edits.tcl
@@ -44,27 +45,6 @@ proc find_iterm {inst_name pin} {
         error "$inst_name has no pin $pin"
     }
     return $iterm
-}
-
-proc pin_object {name} {
-    get_pins [string map {[ \\[ ] \\]} $name]
-}
-
-# slack of the worst path through each pin, in ps, over every path group
-proc worst_slacks {pins delay scene} {
-    set slacks {}
-    foreach pin $pins {
-        set worst none
-        foreach end [find_timing_paths -through [pin_object $pin] -path_delay $delay -scenes $scene \
-                         -group_path_count 1 -endpoint_path_count 1] {
-            set slack [get_property $end slack]
-            if {$worst eq "none" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-        lappend slacks [expr {$worst eq "none" ? $worst : [format %.1f $worst]}]
-    }
-    return $slacks
 }
 
 # Spares and their tie nets are dont_touch, which stops every connection

@@ -51,7 +51,7 @@ $(METAL)/patch/edits.tcl: $(METAL)/synth/sutri_pfu.v $(B)/sutri_pfu/final.odb fl
 $(METAL)/nets.txt: $(METAL)/patch/edits.tcl ;
 
 # the edits on the routed base, its wires untouched
-$(METAL)/patched.odb: $(METAL)/patch/edits.tcl flow/metal/patch.tcl $(TOP_COMMON)
+$(METAL)/patched.odb: $(METAL)/patch/edits.tcl flow/metal/patch.tcl flow/metal/timing.tcl $(TOP_COMMON)
 	LEVEL=sutri_pfu METAL_DIR=$(METAL) $(LAYOUT) flow/metal/patch.tcl > $(METAL)/logs/patch.log 2>&1 \
 	  || { tail -30 $(METAL)/logs/patch.log; exit 1; }
 	@grep "^metal:" $(METAL)/logs/patch.log
@@ -95,12 +95,13 @@ $(METAL)/final.def: $(METAL_PATCHED) $(METAL_LIST) flow/metal/held_wires.py flow
 metal-route: $(METAL)/final.def
 
 # database, netlist, parasitics and timing of the changed top
-$(METAL)/final.odb: $(METAL)/final.def flow/metal/final.tcl $(TOP_COMMON) flow/lib/report.tcl flow/lib/clocks.tcl
+$(METAL)/final.odb: $(METAL)/final.def flow/metal/final.tcl flow/metal/timing.tcl $(TOP_COMMON) flow/lib/report.tcl flow/lib/clocks.tcl
 	@start=$$(date +%s); \
 	LEVEL=sutri_pfu BUILD_DIR=$(METAL) $(LAYOUT) flow/metal/final.tcl > $(METAL)/logs/final.log 2>&1 \
 	  || { tail -30 $(METAL)/logs/final.log; exit 1; }; \
 	echo "final $$(( $$(date +%s) - start )) s" >> $(METAL)/logs/times.txt
 	@grep -E "^(setup_wns_ps|hold_wns_ps)" $(METAL)/reports/final.txt
+	@grep "^metal: extracted slack" $(METAL)/logs/final.log
 
 $(METAL)/final.v $(METAL)/final.spef: $(METAL)/final.odb ;
 
