@@ -406,7 +406,142 @@ things differ, each found at a global route of the grade (run r15):
 
 Scan chains in every level take the flops of one clock net after another,
 so a chain crosses from one branch of the clock tree to another only a few
-times. The grade's top after routing:
+times. The grade's top after routing, with the spares of release 1.3 in
+(run r17; the cells are too small to see at this scale):
 
 .. image:: images/sutri_pfu_1100_final.png
    :width: 100%
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 makes the grade's layouts a base for metal-only changes, so
+every level of the grade carries spare cells. A fix of the kind that such a
+change makes, a new condition on one or two registers, an address or count
+decode, or a signal taken to another part of the die, needs a handful of
+two-input gates, an inverter or two, a multiplexer, sometimes a buffer or a
+delay cell for hold, and at most one register, all in one place. One
+cluster holds one such fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - inversions
+   * - ``BUFx2``
+     - 1
+     - a long new wire, isolated from its driver
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - decodes and conditions
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term added to an existing function
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with an inverter, since the kit has no mux cell
+   * - ``XOR2x1``
+     - 1
+     - compares
+   * - ``HB2xp67``
+     - 1
+     - hold delay
+   * - ``SDFHx1``
+     - 1
+     - a register, on a clock root and in a scan chain
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster low
+
+A level gets 2% of its cells in spares, counted at global placement before
+repair and hold cells, and rounded up to whole clusters of 14. Two thirds
+of the clusters stand on a regular grid over the level's logic and a third
+beside the registers that change most often. The grid's pitch is chosen so
+that about as many windows of that pitch hold logic (a tenth of their area
+or more in cells) as the grid has clusters, and each cluster stands at the
+centroid of its window's cells, so no cluster lands on a macro, a partition
+or an empty channel. At the top the grid covers the west band and the band
+east of the banks, and the layer pipe's flops are not counted, because its
+bits are the display's and its fences stand where the bus wires turn. The
+registers of each hot group are found by name and cut along their longer
+extent into as many parts as the group has clusters, with a cluster at
+each part's centroid. Legalization then moved the spares by 0.7 um at the
+median (run r17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at placement
+     - Clusters (grid + hot)
+     - Spare cells
+     - Spare area (um2)
+     - Grid pitch (um)
+     - Hot groups
+   * - ``sutri_bank``
+     - 10,505
+     - 16 (11 + 5)
+     - 224
+     - 23.8
+     - 21.9
+     - pipeline control (valid, block index, hit, write, pass and sign flags)
+   * - ``sutri_cover``
+     - 22,385
+     - 32 (22 + 5 + 5)
+     - 448
+     - 47.7
+     - 17.6
+     - paint control; output control and sequencer
+   * - ``sutri_pfu``
+     - 26,559
+     - 38 (26 + 4 + 4 + 4)
+     - 532
+     - 56.7
+     - 17.9
+     - configuration registers; counters; fan link control
+
+With its four copies, the banks carry 64 clusters, so the unit holds 134
+clusters and 1,876 spare cells. Utilization with the spares in is 53.65%
+for the bank (53.17% in release 1.2) and 57.41% for the cover (56.83%), each
+within two points of its target (run r17).
+
+The gates and tie cells are marked do-not-touch in the database, so repair
+neither sizes, buffers nor removes them, and their outputs stay open. The
+flops are left free, as the tree builder must give each a leaf: each hangs
+on the clock root of the nearest flop's domain before the tree is built
+(11 on ``cfg_clk`` and 27 on ``clk`` at the top), and repair sized 20 of
+the 86 up, on their scan outputs. The spare flops join the scan chains like
+any other flop, so the scan shift check covers them and a fix that uses
+one keeps its scan. A fix must clear the do-not-touch mark of the cells and
+tie net that it rewires.
+
+The grade's top also has a lock-up latch (``DLLx1``, open while its clock
+is low) wherever a scan chain steps from one clock net to another, 105 in
+all, clocked like the flop before it. That step then has half a period for
+hold, whatever the skew between the two branches of the tree.
+
+The spares of the top after release 1.3's change (run r18, ``make in-1100
+DO=spare-map``), drawn larger than they are, in blue, and the three that
+the change used in red:
+
+.. image:: images/sutri_pfu_1100_spares.png
+   :width: 100%
+
+A metal change needs free tracks where it routes, above all in the places
+where the top's global route is tightest. Run r17 measures the routed
+tracks in use over the configuration registers, the counters, the row
+channel's west mouth and the two bus turns at the west pins
+(``scripts/track_usage.py``). M2 and M3 are less than 60% used in the
+fullest tile of every one of them, and about 30% over the configuration
+registers. Three layouts that were meant to give more room there each
+moved a track of the top's global route over its capacity to another spot,
+and were taken back. The lock-up latches took 1,244 hold cells out of the
+east band and 423 out of the hub's fence at the row channel's mouth,
+which lowered the cell density there from 77% to 67%. Release 1.3's
+change routed with no violation (run r18).
+

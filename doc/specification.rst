@@ -938,3 +938,64 @@ settings, and every setting there gives its reason. The grade differs from
 The partitions' port budgets are derived again for 0.909 ns in *Partition
 budgets*, section "The 1.1 GHz grade". Runs r15 and r16 record the
 grade's closure and its release.
+
+Release 1.3: spares and a metal-only change
+-------------------------------------------
+
+Release 1.3 makes the 1.1 GHz grade's database a base that can take a
+change in the metal layers alone, and shows that it does with one change
+made by rewiring spare cells. Its configurations keep the grade's names and
+limits: ``sutri_bank_1100``, ``sutri_cover_1100`` and ``sutri_pfu_1100`` for
+the spared base, and ``sutri_pfu_1100_metal`` for the changed top, which
+includes the top's ``_1100`` limits.
+
+The spared base is the grade laid out again with two additions. Every level
+carries clusters of spare gates and a scan flop, 2% of its cells, placed by
+the floorplan's plan (*Sutri-PFU top floorplan*, section "Spare cells
+(release 1.3)"). The top's scan chains get a lock-up latch wherever they
+step from one clock net to another. Everything else, the RTL and its
+release 1.1 patches included, is as in release 1.2. The spared base replaces
+release 1.2 as the grade's database. Release 1.2 stays buildable from its
+release commit, ``0641624``.
+
+The change is the register interface's, on release 1.1's function
+(*Sutri-PFU interface*, section "Registers"):
+
+* A ``COMMIT`` write with ``s_axi_wstrb[0]`` at 0 still copies nothing, and
+  is now answered SLVERR.
+* ``STATUS`` bit 2 reads 1 while the fan queue holds 64 fans.
+
+Its RTL and bench changes are patches in ``eco/metal/``, which make applies
+after the release 1.1 patches to a copy in ``build/1100/metal/src/``. The
+patched top is synthesized as the base top was, and the synthesized
+netlist is what the change must equal.
+
+The change on the routed base top is a scripted stage in ``flow/metal/``:
+
+#. The patched synthesis and the routed base are simulated on the same
+   random values at their registers, macros and ports. The register inputs
+   whose function differs are the changed pins.
+#. For each changed pin, the stage searches the base for existing nets
+   from which a fix of at most two levels of spare gates gives the new
+   function, and takes the fix with the fewest spares, then the least new
+   wire. Each gate is mapped onto a free spare of its kind, the nearest
+   first. A source net more than 40 um from its spare gate is isolated by a
+   spare buffer beside its driver, so that the long wire does not load the
+   driver's own paths. The rewired netlist is then simulated again against
+   the patched synthesis at every register input and output.
+#. The spares' inputs are taken off their tie nets and joined to the
+   fix's nets, and the changed cell inputs move to the spares' outputs. No
+   cell is added, removed, moved or resized, and fill stays where it was.
+#. Only the changed nets are routed, on M2 to M5, while every other wire
+   of the base is held as it is, and their wires are spliced into the base
+   DEF. Nine masks change, M1 to M5 and V1 to V4: the vias at the spares'
+   and the moved pins lie on M1 and V1, the new branches on M2 and M3, and
+   two of the changed nets, which give up a pin to a spare, are routed
+   partly on M4 and M5 in the base, so their old branches come out there.
+   M6 to M9 and V5 to V8 stay as they are.
+
+The change is signed off with a ``[frozen]`` table that keeps the base
+layers, ports, pins, pin order, outline and clock tree of the base top's
+routed DEF, and every layer from V5 up. Its goals were set from the patch
+before sign-off: no cell added, removed, moved or resized, and at most 13
+nets rerouted. Run r18 records the change, and run r19 the release.
