@@ -610,6 +610,19 @@ simulator's.
      - ``commit``, ``core_reset``, ``cfg_reset``
      - ``live slot 0 word 0 (200) reads 00000000, want 00000001``
 
+The layout of release 1.3 adds two things that the own checks must follow.
+The scan shift check traces each chain through the top's lock-up latches.
+It fails a latch that is not clocked from the same clock gate or port as
+the flop before it, one that is open right after that flop's edge (a latch
+of the wrong phase, which a zero-delay shift alone would pass), and one that
+is not preceded by a flop. A latch swapped to ``DHLx1``, one clocked from
+the next flop's gate, one whose output drives nothing and one whose clock
+is tied high each made it fail. The spare flops are in the chains like any
+other, so the same check shifts through them. The metal change itself is
+verified by its own stage against the patched synthesis on 33 rounds of
+65,536 random patterns (run r18), and by sign-off's equivalence check on
+the changed top's netlist.
+
 What is not checked
 -------------------
 
