@@ -272,10 +272,9 @@ signoff-1000: layouts eco
 	$(MAKE) checks
 	$(MAKE) checks-eco
 
-# one level's run; the two partitions' runs go side by side.
-# SIGNOFF_FLAGS_<configuration> adds flags for one configuration's run.
+# one level's run; the two partitions' runs go side by side
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(B)/signoff/$* > $(B)/signoff_$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/$* > $(B)/signoff_$*.log 2>&1; \
 	  tail -1 $(B)/signoff_$*.log; \
 	  tail -1 $(B)/signoff_$*.log | grep -qE "^SIGNOFF (PASS|OPEN)"
 
@@ -332,12 +331,9 @@ handoff-1.3: layouts-1100
 	$(IN_1100) flat-timing-metal
 	$(IN_1100) handoff-files HANDOFF_LIST=flow/handoff_1.3.txt
 
-# The metal change's configuration is new with release 1.3 and
-# runs/signoff.csv holds no figures of it yet, so its release run records
-# them, to be compared from then on.
 release-1.3:
 	test -n "$(RUN)" || { echo "FAIL release-1.3: name the run, as in make release RUN=r19"; exit 1; }
-	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release SIGNOFF_FLAGS_sutri_pfu_1100_metal=--record
+	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release
 	$(MAKE) handoff-1.3
 	$(IN_1100) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_metal EXCERPT_FLAT=$(B_1100)/flat_metal \
 	  EXCERPT_OUTPUT=runs/timing_excerpts_1_3.rst
