@@ -123,6 +123,28 @@ sutri_pfu_1100,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100,synth_cells,18182
 sutri_pfu_1100,timed_endpoints,24686
 sutri_pfu_1100,wire_length_um,475095
+sutri_pfu_1100_metal,bench_bank_lanes,32
+sutri_pfu_1100_metal,bench_cover_beats_per_kcycle,843
+sutri_pfu_1100_metal,bench_cover_end_ns,15353
+sutri_pfu_1100_metal,bench_cover_start_ns,8733
+sutri_pfu_1100_metal,bench_cycles,16950
+sutri_pfu_1100_metal,bench_stencil_blocks_per_kcycle,1000
+sutri_pfu_1100_metal,bench_stencil_end_ns,6014
+sutri_pfu_1100_metal,bench_stencil_start_ns,1032
+sutri_pfu_1100_metal,cell_area_um2,5099.65
+sutri_pfu_1100_metal,core_area_um2,55918.3
+sutri_pfu_1100_metal,die_area_um2,57078.7
+sutri_pfu_1100_metal,excepted_endpoints,8
+sutri_pfu_1100_metal,exceptions,6
+sutri_pfu_1100_metal,hold_slack_ns,0.009179
+sutri_pfu_1100_metal,max_delays_ns,0.227
+sutri_pfu_1100_metal,period_ns,0.909
+sutri_pfu_1100_metal,power_mw,36.8164
+sutri_pfu_1100_metal,setup_slack_ns,0.036225
+sutri_pfu_1100_metal,stencil_rate_at_32_lanes,1000
+sutri_pfu_1100_metal,synth_cells,18128
+sutri_pfu_1100_metal,timed_endpoints,24686
+sutri_pfu_1100_metal,wire_length_um,475390
 sutri_pfu_eco,bench_bank_lanes,32
 sutri_pfu_eco,bench_cover_beats_per_kcycle,844
 sutri_pfu_eco,bench_cover_end_ns,16872
