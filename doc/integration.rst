@@ -55,7 +55,7 @@ differs from 1.1 in this:
   ``scripts/pin_table.py`` on the grade's DEF gives its pin table.
 * Every view of the grade (LEF, Liberty, netlist, SPEF, DEF, GDS and the
   hand-off SDC of each mode and corner, at every level) comes from the
-  grade's build, and ``make handoff-1100`` delivers them in
+  grade's build, and at release 1.2's commit ``make handoff-1100`` delivered them in
   ``build/1100/handoff/`` as ``flow/handoff_1100.txt`` lists them.
 * The bank's M6 supply pins are 0.576 um wide, against 0.288 um in 1.1.
   The top's supply pins on M8 and M9 are as in 1.1.
@@ -83,6 +83,240 @@ figures ``clock_arrival_<clock>_func_<corner>_ns`` in
 ``build/1100/signoff/sutri_pfu_1100/report.json``). The grade's power at TT
 over the stencil burst is 255.47 mW (230.89 mW in 1.1), and its static drop at the top
 1.581% on VDD and 1.520% on VSS of the top's 2%.
+
+Release 1.3, spares and a metal-only change
+-------------------------------------------
+
+Release 1.3 is the 1.1 GHz grade's spared base with one metal-only change
+to the register interface (*Sutri-PFU specification*, section "Release 1.3:
+spares and a metal-only change"). For the chip it differs from release 1.2
+in this:
+
+* ``COMMIT`` writes without ``s_axi_wstrb[0]`` are answered SLVERR, and
+  ``STATUS`` bit 2 shows a full fan queue (*Sutri-PFU interface*, section
+  "Registers"). Software that writes ``COMMIT`` with all strobes, or reads
+  ``STATUS`` bits 0, 1, 15:8 and 23:16, sees no difference.
+* Ports, pins and the outline are release 1.2's. The top's LEF is byte for
+  byte release 1.2's, and the bank's pins and layers are unchanged.
+* Every other view comes from release 1.3's own build: ``make handoff-1.3``
+  delivers them in ``build/1100/handoff/`` as ``flow/handoff_1.3.txt``
+  lists them, the top's from the changed top in ``build/1100/metal/``.
+* The top's scan chains hold 105 lock-up latches (``lockup_*``, ``DLLx1``)
+  where a chain steps from one clock net to another. The chains' ports,
+  lengths and inversions are as the scan check reads them from the
+  netlist.
+
+The insertion delays of the unit's tree are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Insertion delay of the unit's tree, SS / TT / FF
+   * - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - 323.2 / 237.0 / 188.1 ps
+   * - ``cfg_clk``
+     - 1.818 ns
+     - 10 ns
+     - 343.1 / 250.8 / 197.1 ps
+
+They are the figures ``clock_arrival_<clock>_func_<corner>_ns`` of release
+run r19's sign-off of the changed top
+(``build/1100/signoff/sutri_pfu_1100_metal/report.json``). The unit's power
+at TT over the stencil burst is 255.15 mW and the top's static drop 1.580%
+of its 2% on the worse rail, both as for the spared base.
+
+A later metal change
+~~~~~~~~~~~~~~~~~~~~
+
+The next change starts from the changed top, ``build/1100/metal/final.def``,
+as 1.3 started from the base. Every level carries spare clusters of 14
+cells (*Sutri-PFU top floorplan*, section "Spare cells (release 1.3)"). Each
+cluster's inputs are tied to its net ``spare_<cluster>_low``, and a change
+must take the do-not-touch mark off the cells and the tie net that it
+rewires. ``make in-1100 DO=spare-map`` lists every spare of every level
+with its place and whether a change has used it (``build/1100/spares/``),
+and draws the changed top with its spares:
+
+.. image:: images/sutri_pfu_1100_spares.png
+   :width: 100%
+
+The picture shows the top after release 1.3 (run r18), spares in blue and
+the three that the change used in red. The top's clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Cluster
+     - Centre (um)
+     - Placed for
+     - Used by release 1.3
+   * - ``spare_000``
+     - (25.5, 84.3)
+     - grid
+     - free
+   * - ``spare_001``
+     - (291.0, 140.5)
+     - grid
+     - free
+   * - ``spare_002``
+     - (25.4, 103.3)
+     - grid
+     - free
+   * - ``spare_003``
+     - (25.3, 121.8)
+     - grid
+     - free
+   * - ``spare_004``
+     - (25.8, 46.9)
+     - grid
+     - free
+   * - ``spare_005``
+     - (25.6, 65.5)
+     - grid
+     - free
+   * - ``spare_006``
+     - (290.4, 122.0)
+     - grid
+     - free
+   * - ``spare_007``
+     - (25.6, 28.1)
+     - grid
+     - free
+   * - ``spare_008``
+     - (290.3, 158.3)
+     - grid
+     - ``spare_008_inv0``
+   * - ``spare_009``
+     - (9.5, 121.8)
+     - grid
+     - free
+   * - ``spare_010``
+     - (26.1, 10.4)
+     - grid
+     - free
+   * - ``spare_011``
+     - (273.8, 122.4)
+     - grid
+     - free
+   * - ``spare_012``
+     - (305.8, 140.5)
+     - grid
+     - free
+   * - ``spare_013``
+     - (10.2, 106.1)
+     - grid
+     - free
+   * - ``spare_014``
+     - (306.1, 122.3)
+     - grid
+     - free
+   * - ``spare_015``
+     - (274.0, 140.2)
+     - grid
+     - ``spare_015_ao22``
+   * - ``spare_016``
+     - (25.2, 137.0)
+     - grid
+     - free
+   * - ``spare_017``
+     - (12.8, 28.9)
+     - grid
+     - free
+   * - ``spare_018``
+     - (12.6, 45.9)
+     - grid
+     - free
+   * - ``spare_019``
+     - (291.0, 109.3)
+     - grid
+     - free
+   * - ``spare_020``
+     - (14.1, 84.5)
+     - grid
+     - free
+   * - ``spare_021``
+     - (13.8, 65.9)
+     - grid
+     - free
+   * - ``spare_022``
+     - (273.1, 158.3)
+     - grid
+     - free
+   * - ``spare_023``
+     - (15.6, 11.2)
+     - grid
+     - free
+   * - ``spare_024``
+     - (270.9, 9.2)
+     - grid
+     - free
+   * - ``spare_025``
+     - (12.7, 135.1)
+     - grid
+     - free
+   * - ``spare_026``
+     - (294.0, 112.6)
+     - configuration registers
+     - free
+   * - ``spare_027``
+     - (295.9, 126.3)
+     - configuration registers
+     - free
+   * - ``spare_028``
+     - (295.4, 140.4)
+     - configuration registers
+     - free
+   * - ``spare_029``
+     - (291.8, 154.8)
+     - configuration registers
+     - free
+   * - ``spare_030``
+     - (244.7, 128.0)
+     - counters
+     - free
+   * - ``spare_031``
+     - (270.1, 128.6)
+     - counters
+     - free
+   * - ``spare_032``
+     - (272.9, 130.7)
+     - counters
+     - free
+   * - ``spare_033``
+     - (276.9, 129.0)
+     - counters
+     - free
+   * - ``spare_034``
+     - (2.5, 126.5)
+     - fan link control
+     - free
+   * - ``spare_035``
+     - (6.8, 132.0)
+     - fan link control
+     - free
+   * - ``spare_036``
+     - (16.7, 141.1)
+     - fan link control
+     - free
+   * - ``spare_037``
+     - (20.2, 140.4)
+     - fan link control
+     - ``spare_037_buf``
+
+Grid clusters 0 to 25 cover the west band and the band east of the banks.
+The partitions' spares serve only a change inside a partition, which would
+be a metal change of that partition's own layout and views. A change that
+takes a signal across the die, as release 1.3's ``STATUS`` bit does, needs
+a spare buffer beside the far driver, and its wire then crosses the row
+channel's west mouth. Release 1.3's long wire runs on M4 and M5 (run r18),
+so the next such wire can expect the masks from M1 to M5 to change.
 
 Hand-off
 --------

@@ -341,3 +341,93 @@ ran); area is the die.
      - 
      - 
      - ``r16_release_1_2.rst``
+   * - r17
+     - bank, 1.1 GHz, spared
+     - sign-off, PASS
+     - +30.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,617.4
+     - ``r17_spared_base.rst``
+   * - r17
+     - cover, 1.1 GHz, spared
+     - sign-off, PASS
+     - +35.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,203.7
+     - ``r17_spared_base.rst``
+   * - r17
+     - top, 1.1 GHz, spared
+     - sign-off, FAIL on DRC and LVS of a misplaced GDS; both passed on the GDS made again
+     - +31.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 57,079
+     - ``r17_spared_base.rst``
+   * - r17
+     - top, 1.1 GHz, tries for routing room
+     - global route: hub fence at 40%, east band held to 40%, each 1 track over; reserve on M2-M3, no change
+     - 
+     - 
+     - 
+     - 1 / 1 / 0
+     - 
+     - 
+     - ``r17_spared_base.rst``
+   * - r18
+     - top, metal change
+     - change routed on M2-M3: FAIL of its layer check; on M2-M5: routed, frozen and goals PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 57,079
+     - ``r18_metal_change.rst``
+   * - r19
+     - bank, cover, base top, 1.1 GHz spared
+     - release sign-off, PASS at every level
+     - +35.2 / +42.3 / +36.2 (sign-off)
+     - 0
+     - +8.7 / +9.7 / +9.2
+     - 0
+     - 0
+     - 57,079
+     - ``r19_release_1_3.rst``
+   * - r19
+     - changed top (release 1.3)
+     - release sign-off, FAIL on one slew item (pending) and a record row
+     - +36.2 (sign-off)
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 57,079
+     - ``r19_release_1_3.rst``
+   * - r19
+     - all, flat, 1.3
+     - flat timing of the changed top, both modes, SS and FF
+     - +30.2
+     - 0
+     - +9.0
+     - 
+     - 
+     - 
+     - ``timing_excerpts_1_3.rst``
+   * - r19
+     - 1.0 and 1.1
+     - ``make layouts eco`` in a fresh clone, byte for byte equal to r14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r19_release_1_3.rst``

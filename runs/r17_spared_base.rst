@@ -20,6 +20,17 @@ two thirds on the grid and a third at the hot registers:
    sutri_cover: spares: 22385 cells, 32 clusters of 14: 22 on the grid, 5 at each of 2 groups
    sutri_pfu:   spares: 26559 cells, 38 clusters of 14: 26 on the grid, 4 at each of 3 groups
 
+By kind, from ``make in-1100 DO=spare-map`` (``scripts/spare_map.py``) on
+the final layouts; a cluster holds two inverters, two NAND2 and two NOR2
+gates (``inv0``, ``inv1``, and so on) and one of each other kind:
+
+::
+
+   level                  clusters  cells  used  kinds
+   sutri_bank                   16    224     0  ao22 16 aoi21 16 buf 16 delay 16 flop 16 inv0 16 inv1 16 nand0 16 nand1 16 nor0 16 nor1 16 oai21 16 xor 16  (ties 16, spare area 23.8 um2)
+   sutri_cover                  32    448     0  ao22 32 aoi21 32 buf 32 delay 32 flop 32 inv0 32 inv1 32 nand0 32 nand1 32 nor0 32 nor1 32 oai21 32 xor 32  (ties 32, spare area 47.7 um2)
+   sutri_pfu                    38    532     0  ao22 38 aoi21 38 buf 38 delay 38 flop 38 inv0 38 inv1 38 nand0 38 nand1 38 nor0 38 nor1 38 oai21 38 xor 38  (ties 38, spare area 56.7 um2)
+
 The first cover run matched only 18 paint control registers, because the
 patterns named ``u_paint.g_token.beat_q*`` where the registers are
 ``u_paint.g_token[k].beat_q``; the patterns now leave the index to the

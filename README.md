@@ -10,23 +10,36 @@ pixels a cycle to the blend unit. The compositor's 512-bit layer bus crosses
 the unit in three register stages. The design is built in ASAP7 at 1.0 GHz, and
 again as a 1.1 GHz grade, as three hardened levels: the top `sutri_pfu`, the bank partition
 `sutri_bank` (placed four times) and the cover partition `sutri_cover`, with
-18 SRAM macros. The RTL is frozen, and *Sutri-PFU specification* (`doc/`)
+18 SRAM macros. The grade's layouts carry spare cells for metal-only
+changes. The RTL is frozen, and *Sutri-PFU specification* (`doc/`)
 is the plan, with the outlines fixed at freeze.
 
-![The routed top of release 1.2, the 1.1 GHz grade (run r16): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_final.png)
+![The routed top of the 1.1 GHz grade's spared base (run r17): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_final.png)
 
-**Release 1.2** is the 1.1 GHz grade of release 1.1, built from commit
-`0641624`: the same function, from the frozen RTL with the patches of `eco/`,
-implemented again in `build/1100/` at a `clk` period of 0.909 ns on the same
-outlines (*Sutri-PFU specification*, section "The 1.1 GHz grade (release
-1.2)"). One `make release-1100` in a fresh clone of it with an empty
-`build/` (run r16, `runs/r16_release_1_2.rst`) gave SIGNOFF PASS with
-`--release` for `sutri_bank_1100`, `sutri_cover_1100` and `sutri_pfu_1100`.
-Flat timing in both modes at SS and FF, the project's own checks and the
-hand-off (`make handoff-1100`) passed. The grade is signed off, and
-`signoff/` holds no pending list. The commits after `0641624` add the
-records of r15 and r16, the grade's timing excerpts
-(`runs/timing_excerpts_1100.rst`) and these documents.
+**Release 1.3** is the 1.1 GHz grade laid out again with spare cells at
+every level and lock-up latches in the top's scan chains, the spared base,
+and one metal-only change on its routed top: a `COMMIT` write without
+`s_axi_wstrb[0]` is answered SLVERR, and `STATUS` bit 2 shows a full fan
+queue (*Sutri-PFU specification*, section "Release 1.3: spares and a
+metal-only change"). The change's RTL and bench are patches in
+`eco/metal/`, and `flow/metal/` maps it onto 3 free spares and reroutes
+11 nets, with no cell added, removed, moved or resized. One `make release` in a fresh clone of commit `2f2dbb2`
+with an empty `build/` (run r19, `runs/r19_release_1_3.rst`) gave SIGNOFF
+PASS with `--release` for `sutri_bank_1100`, `sutri_cover_1100` and the
+spared base `sutri_pfu_1100`. The changed top `sutri_pfu_1100_metal` passed
+29 checks, `frozen` and `goals` among them, and failed two. The slew at the
+far end of the change's 276 um wire is 0.2675 ns against 0.2 ns at SS,
+which stands in `signoff/pending`, and the record check failed on a power
+row that the first working run had written without the partitions, which
+has since been recorded again. **Release 1.3 is therefore not signed
+off.** Flat timing of the changed top in both modes at SS and FF,
+every own check and the hand-off (45 of 45 files) passed. Releases 1.0 and
+1.1 still rebuild byte for byte from main (`make layouts eco`, run r19).
+
+**Release 1.2** is the 1.1 GHz grade without spares, built from commit
+`0641624` with `make release-1100` there (run r16,
+`runs/r16_release_1_2.rst`). The spared base of release 1.3 replaces it as
+the grade's database, so main no longer builds it; its commit does.
 
 **Release 1.1** is built from commit `60e12a0`. It adds the read-only
 register `FAN_STALL_COUNT` (0x024), the count of cycles in which the front
@@ -36,6 +49,7 @@ end waits on `fan_ready`, by a functional ECO on the routed 1.0 top. The
 every 1.0 cell locked (*Sutri-PFU specification*, section "Release 1.1: the
 fan stall counter").
 One `make release` in a fresh clone of it with an empty `build/` (run r14,
+now `make release-1.1`,
 `runs/r14_release_1_1.rst`) rebuilt 1.0, applied the ECO and gave SIGNOFF
 PASS with `--release` for both partitions, the 1.0 top and the ECO's top
 (`signoff/sutri_pfu_eco.toml`). Flat timing of the ECO's top in both modes at
@@ -45,8 +59,9 @@ add the records of r14 and fold the two solves of the IR model
 (`scripts/ir_model.tcl`, outside `make signoff`) into one procedure.
 
 **Release 1.0** is built from commit `b195908` (run r11,
-`runs/r11_release.rst`). `make` still rebuilds its databases exactly, and
-`make handoff-1.0` its hand-off.
+`runs/r11_release.rst`). `make layouts eco` on main still rebuilds the
+databases of releases 1.0 and 1.1 byte for byte (run r19), and `make
+handoff-1.0` the 1.0 hand-off.
 
 ## Targets and results
 
@@ -88,33 +103,40 @@ cover section, each level's busiest window (*Partition budgets*, section
 at one node, which run r13 shows to be conservative here by about half a
 point.
 
-### The 1.1 GHz grade (release 1.2)
+### Release 1.3, the 1.1 GHz grade's spared base and its metal change
 
-Figures come from the grade's release run r16 (commit `0641624`), except
-where a row names another run. The 1.0 GHz table above is unchanged.
+Figures come from release run r19 (commit `2f2dbb2`, with the changed top's
+first record rows of `42555fc`), except where a row names another run.
+Release 1.2's figures are in `runs/r16_release_1_2.rst`, and the 1.0 GHz
+table above is unchanged.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk` setup at SS (0.909 ns), 5% OCV, extracted | slack >= 0 | bank +34.4 ps, cover +34.7 ps, top +22.7 ps |
-| hold at FF | slack >= 0 | bank +9.0 ps, cover +9.5 ps, top +10.0 ps |
-| flat timing across the levels, `func` | no failing path at SS and FF | setup +20.7 ps (SS), hold +9.1 ps (FF) |
-| flat timing across the levels, `shift` | no failing path at SS and FF | setup +161.4 ps (SS), hold +9.1 ps (FF) |
+| `clk` setup at SS (0.909 ns), 5% OCV, extracted | slack >= 0 | bank +35.2 ps, cover +42.3 ps, base top +36.2 ps, changed top +36.2 ps |
+| hold at FF | slack >= 0 | bank +8.7 ps, cover +9.7 ps, base and changed top +9.2 ps |
+| flat timing of the changed top with the partitions, `func` | no failing path at SS and FF | setup +30.2 ps (SS), hold +9.0 ps (FF) |
+| flat timing of the changed top with the partitions, `shift` | no failing path at SS and FF | setup +161.4 ps (SS), hold +9.0 ps (FF) |
 | boundary paths, flat against alone | none passes alone and fails flat | 0 of 3,424 |
-| partition port budgets at 0.909 ns | each partition closes against its own | all ports (*Partition budgets*, section "The 1.1 GHz grade") |
-| stencil rate at 32 lanes, cover rate, latency, compositor bus | as at 1.0 GHz | same RTL and bench: 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles, 3 cycles |
+| spares | every level, 2% of its cells, on a grid and beside the logic that changes most (*Sutri-PFU top floorplan*) | clusters of 14: bank 16, cover 32, top 38; 1,876 spare cells in the unit (r17) |
+| utilization at the routed layout, with the spares | bank 54%, cover 58% (+-2) | 53.65%, 57.41% (r17) |
+| metal change: cells added, removed, moved, resized | 0 each, goals set from the patch | 0, 0, 0, 0; 3 spares used (r19) |
+| metal change: nets rerouted | at most 13, from the patch | 11 (r19) |
+| slew, capacitance, fanout of the changed top | Liberty and SDC limits | **missed**: 0.2675 ns against 0.2 ns at `spare_015_ao22/B2` at SS, the change's long wire (r19, `signoff/pending`) |
+| metal change: masks | as few as the routing allows | M1 to M5 and V1 to V4 change, M6 to M9 and V5 to V8 kept (r18, *Sutri-PFU specification*, section "Release 1.3") |
+| change's own paths, extracted | slack >= 0 | setup +95.5 ps (SS), hold +23.4 ps (FF) at the worst pin (r18) |
+| function of 1.3 | bench, mutants, coverage | 11 runs pass, mutants 27 of 30 (19 of 20 control), lines 100%, branches 99.52% (CI) |
+| stencil rate at 32 lanes, cover rate, latency, compositor bus | as at 1.0 GHz | same RTL and bench: 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles (12 at 16 lanes), 3 cycles |
 | outline, bank / cover / top | as at 1.0 GHz | 5,617.4 / 7,203.7 / 57,079 um2 |
-| utilization at the routed layout | bank 54%, cover 58% (+-2) | 53.2%, 56.8% |
 | plain channels | <= 12 um | all six 11.976 um |
-| SLVT share | <= 35% | bank 12.4%, cover 15.2%, top 9.2%, all 11.8% |
-| power at TT, busiest window | estimate | bank 52.11 mW each, cover 9.52 mW, unit 255.47 mW |
-| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.616 / 0.672%, cover 0.417 / 0.395%, top 1.581 / 1.520%, bank plus top 2.196 / 2.192%, cover plus top 1.997 / 1.916% |
-| scan | chains <= 400 flops, in one level and domain | 52 chains, longest 388, all shift |
-| scan hold | fixed at its cause (chain order), not by delay cells | hold cells bank / cover / top 606 / 911 / 4,443, of them on scan inputs 17 / 37 / 282, against 164 / 2,378 / 1,560 at 1.0 GHz (run r15) |
-| hand-off views | every listed view present | 45 of 45 files |
+| SLVT share | <= 35% | bank 16.5%, cover 13.2%, top 13.0%, all 14.5% |
+| power at TT, busiest window | estimate | bank 52.20 mW each, cover 9.52 mW, unit 255.15 mW |
+| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.628 / 0.640%, cover 0.406 / 0.419%, top 1.580 / 1.520%, bank plus top 2.209 / 2.161%, cover plus top 1.987 / 1.939% |
+| scan | chains <= 400 flops, in one level and domain | 52 chains, longest 390, all shift, through 105 lock-up latches at the top |
+| scan hold | fixed at its cause | top hold cells 4,443 to 2,998, of them on scan inputs 282 to 89, with 105 lock-up latches; bank 683 / 14, cover 966 / 45 (r17) |
+| hand-off views | every listed view present | 45 of 45 files, the top's from the changed top |
 
-The grade's bench, mutants and coverage are release 1.1's (same RTL, same
-bench), which CI runs once. The own checks' fault entries run in the 1.0 GHz
-configurations, on the same scripts.
+CI runs the changed top's bench, mutants and coverage, and those of release
+1.1, which the spared base shares (same RTL and bench), once.
 
 ## Building and testing
 
@@ -124,15 +146,16 @@ which judges every level. `build/` is made by the flow and never committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: the ECO's patches applied, bench, mutants and coverage at every level and of the ECO's top (which the 1.1 GHz grade shares, so CI runs them once), the bench at 16 lanes, the bank of each grade through placement with its floorplan check and equivalence proof, and the early constraint check (with the lock) of every level of both grades |
+| `bash .ci/run` | the test command: the patches of releases 1.1 and 1.3 applied, bench, mutants and coverage at every level, of the ECO's top and of release 1.3's changed top, the bench at 16 lanes, the bank of each grade through placement with its floorplan check and equivalence proof, and the early constraint check (with the lock) of every level of both grades. The grade's base shares release 1.1's RTL and bench, so CI runs their function checks once |
 | `make layouts` | every level of release 1.0 from RTL to GDS, partitions first |
 | `make eco` | the ECO of release 1.1 on the routed 1.0 top, to GDS, in `build/eco/` |
-| `make signoff` | every released design: `make signoff-1000` (`make layouts` and `make eco`, the sign-off of both partitions, the 1.0 top and the ECO's top, flat timing and the own checks of both tops), then `make signoff-1100` (the grade's layouts, the sign-off of its three levels, its flat timing and own checks). The two parts take about two hours and one hour; either can run alone |
-| `make release RUN=rNN` | `make signoff-1000` with the command's release bars, then `make handoff` and the timing excerpts of run rNN (release 1.1) |
-| `make layouts-1100` | the 1.1 GHz grade from RTL to GDS in `build/1100/`, from the RTL with `eco/` applied to a copy |
-| `make release-1100 RUN=rNN` | `make signoff-1100` with the release bars, `make handoff-1100` into `build/1100/handoff/` (`flow/handoff_1100.txt`) and the grade's timing excerpts (release 1.2) |
+| `make signoff` | the current releases: `make signoff-1000` (`make layouts` and `make eco`, the sign-off of both partitions, the 1.0 top and the ECO's top, flat timing and the own checks of both tops), then `make signoff-1.3` (the grade's spared base from RTL to GDS and its metal change, the sign-off of both partitions, of the base top and the changed top side by side, flat timing and the own checks of both tops). The two parts take about two hours each and can run alone, in one session each |
+| `make release RUN=rNN` | release 1.3: `make signoff-1.3` with the command's release bars, `make handoff-1.3` into `build/1100/handoff/` (`flow/handoff_1.3.txt`) and the timing excerpts of run rNN |
+| `make release-1.1 RUN=rNN` | release 1.1: `make signoff-1000` with the release bars, then `make handoff` and its timing excerpts |
+| `make layouts-1100` | the 1.1 GHz grade's spared base from RTL to GDS in `build/1100/`, from the RTL with `eco/` applied to a copy |
+| `make in-1100 DO=metal` | release 1.3's change on the base's routed top, to GDS, in `build/1100/metal/`; `DO=spare-map` lists the spares of every level and draws the changed top with them |
 | `make in-1100 DO="..."` | any other target in the grade, for example `make in-1100 DO="LEVEL=sutri_bank place"` |
-| `make hold-cells` | hold cells at every level of both grades, and how many delay only a scan input (run r15) |
+| `make hold-cells` | hold cells at every level of both grades, and how many delay only a scan input (runs r15 and r17) |
 | `make handoff` | abstracts, Liberty, netlists, SPEF, GDS and stand-alone SDC of the ECO's top and the partitions, and the flat timing, in `build/handoff/` as `flow/handoff.txt` lists them (`make handoff-1.0`: the 1.0 files) |
 | `make bench` | the eleven bench runs on the simulator and on Verilator |
 | `bash tests/run_lanes16.sh` | the bench with 16 lanes per bank |
@@ -145,11 +168,11 @@ which judges every level. `build/` is made by the flow and never committed.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file, with our models of the register file macros in `macro_models/` |
-| `eco/` | the patches of release 1.1 to the RTL, bench and reference model |
+| `eco/` | the patches of release 1.1 to the RTL, bench and reference model, and release 1.3's in `eco/metal/` |
 | `model/` | reference model and the protocol models (`murphi/`) |
 | `tb/`, `tests/` | self-checking top-level testbench, run scripts, own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's file), with the clock periods of both grades in `clock_periods.sdc` |
-| `flow/` | layout scripts: `lib/` for the steps, one folder of settings per level with the grade's differences in `grade_1100.tcl`, `eco/` for the ECO of release 1.1 |
+| `flow/` | layout scripts: `lib/` for the steps, one folder of settings per level with the grade's differences in `grade_1100.tcl`, `eco/` for the ECO of release 1.1, `metal/` for the metal change of release 1.3 |
 | `signoff/` | sign-off configurations, the locked limits and open items |
 | `doc/` | specification, interface, design review, budgets, floorplan, verification, model check, integration |
 | `runs/` | the table of runs and a record of each run that decided something |
