@@ -48,8 +48,12 @@ more. Neither was made in this session, and the item stands in
 
 The record failure was a fault of the rows. The working run that wrote
 them had ``--only`` without the ``levels`` check, so its power was the top's
-own (36.8 mW) without the partitions. The row was recorded again by a
-working run with ``--only power,levels --record`` and now matches. Every
+own (36.8 mW) without the partitions. A run with ``--only power,levels``
+in the working build could not find the partitions' runs on their GDS,
+which the merge's fix had written again, and gave the same 36.8 mW. The row
+was then recorded in the release clone, after the release's runs, where
+the partitions' runs judged that GDS: ``power_mw=255.15``, now in
+``runs/signoff.csv``. Every
 other check of the changed top passed, ``frozen`` and ``goals`` among them:
 
 ::

@@ -139,7 +139,7 @@ sutri_pfu_1100_metal,exceptions,6
 sutri_pfu_1100_metal,hold_slack_ns,0.009179
 sutri_pfu_1100_metal,max_delays_ns,0.227
 sutri_pfu_1100_metal,period_ns,0.909
-sutri_pfu_1100_metal,power_mw,36.8164
+sutri_pfu_1100_metal,power_mw,255.155
 sutri_pfu_1100_metal,setup_slack_ns,0.036225
 sutri_pfu_1100_metal,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100_metal,synth_cells,18128
