@@ -994,8 +994,10 @@ The change on the routed base top is a scripted stage in ``flow/metal/``:
    partly on M4 and M5 in the base, so their old branches come out there.
    M6 to M9 and V5 to V8 stay as they are.
 
-The change is signed off with a ``[frozen]`` table that keeps the base
-layers, ports, pins, pin order, outline and clock tree of the base top's
-routed DEF, and every layer from V5 up. Its goals were set from the patch
+The change's sign-off configuration has a ``[frozen]`` table that keeps
+the base layers, ports, pins, pin order, outline and clock tree of the base
+top's routed DEF, and every layer from V5 up. Its goals were set from the patch
 before sign-off: no cell added, removed, moved or resized, and at most 13
-nets rerouted. Run r18 records the change, and run r19 the release.
+nets rerouted. Run r18 records the change, and run r19 the release, in
+which the changed top still misses one slew limit at the far end of the
+change's long wire (``signoff/pending``).
