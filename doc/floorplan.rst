@@ -499,14 +499,36 @@ median (run r17).
      - paint control; output control and sequencer
    * - ``sutri_pfu``
      - 26,559
-     - 38 (26 + 4 + 4 + 4)
-     - 532
-     - 56.7
+     - 40 (26 + 4 + 4 + 4, and 2 in the strips)
+     - 560
+     - 56.7 in run r17, before the strip clusters
      - 17.9
      - configuration registers; counters; fan link control
 
-With its four copies, the banks carry 64 clusters, so the unit holds 134
-clusters and 1,876 spare cells. Utilization with the spares in is 53.65%
+A fix that takes a signal from one band to the other drives about 280 um
+of wire from a spare buffer beside its source. At SS a ``BUFx2`` reaches
+the far end of that much wire with 0.27 ns of slew, against the limit of
+0.2 ns (run r19), so such a wire needs a second buffer halfway. The banks
+and the row channel hold none of the top's cells, so the top also has a
+cluster in each strip, above and below the column channel, at the middle
+of the strip. These two have no flop, because the strips hold only the
+layer pipe. They are added after global route and repair, with every other
+cell locked while they are legalized, so that the placement, the clock
+tree and the repaired netlist stay those of the base. Added at placement
+with the others, they moved the pile of repeaters at the crossing enough
+to put two tracks of global route over capacity there, in a trial layout
+of the working build that has no run record. Each of the two holds a
+``BUFx6f`` in place of the flop. The metal change's search buffers a wire
+again wherever it is longer than 160 um, at the free spare buffer within
+that length that is nearest the wire's end, the strongest first. With a
+``BUFx2`` as the repeater, release 1.3's wire still reached its end with
+0.207 ns at SS in the flow's own extraction, so the strip clusters got the
+stronger buffer. That layout has not yet been signed off, and the figures
+below of the top's clusters count the two strip clusters but were not
+measured on a layout.
+
+With its four copies, the banks carry 64 clusters, so the unit holds 136
+clusters and 1,904 spare cells. Utilization with the spares in is 53.65%
 for the bank (53.17% in release 1.2) and 57.41% for the cover (56.83%), each
 within two points of its target (run r17).
 

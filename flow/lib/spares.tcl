@@ -163,8 +163,12 @@ proc spare_nearest_flop {flops x y} {
 }
 
 # One cluster in two rows centred on (x, y), each cell in its row's
-# orientation. Legalization later moves the cells to free sites nearby.
-proc add_spare_cluster {index x y flops} {
+# orientation, of the kinds and masters in cluster (spare_cluster unless
+# given). Legalization later moves the cells to free sites nearby.
+proc add_spare_cluster {index x y flops {cluster {}}} {
+    if {![llength $cluster]} {
+        set cluster $::spare_cluster
+    }
     set block [ord::get_db_block]
     set prefix spare_[format %03d $index]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -188,7 +192,7 @@ proc add_spare_cluster {index x y flops} {
 
     set low [odb::dbNet_create $block ${prefix}_low]
     set reference [spare_nearest_flop $flops $x $y]
-    set lines [list [lrange $::spare_cluster 0 15] [lrange $::spare_cluster 16 end]]
+    set lines [list [lrange $cluster 0 15] [lrange $cluster 16 end]]
     foreach line $lines offset {0 1} {
         set row [lindex $rows [expr {min($first + $offset, [llength $rows] - 1)}] 1]
         set width 0
@@ -258,4 +262,37 @@ proc add_spares {boxes} {
     }
     global_connect
     puts "spares: [llength $points] clusters, [expr {[llength $points] * $cluster_size}] cells"
+}
+
+# Clusters at points {x y} in microns of a placed and repaired level,
+# numbered after the clusters that it has, each without a flop and with a
+# strong buffer that repeats a long wire. Every other cell is locked while
+# they are legalized, so that they take free sites nearby and nothing else
+# moves.
+proc add_repeater_spares {points} {
+    set cluster {}
+    foreach {kind master_name} $::spare_cluster {
+        if {$kind ne "flop"} { lappend cluster $kind $master_name }
+    }
+    lappend cluster repeat BUFx6f_ASAP7_75t_L
+    set block [ord::get_db_block]
+    set index 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_tie$} [$inst getName]]} { incr index }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach point $points {
+        add_spare_cluster $index {*}$point {} $cluster
+        incr index
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    puts "spares: [llength $points] clusters without a flop at $points"
 }

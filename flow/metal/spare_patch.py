@@ -111,6 +111,12 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def drive_strength(master):
+    """The kit's drive multiple in a cell name (6 for BUFx6f)."""
+    match = re.search(r"x(\d+)", master)
+    return int(match.group(1)) if match else 0
+
+
 def microns(dbu):
     return f"{dbu / MICRON:.1f}"
 
@@ -651,7 +657,8 @@ class Fix:
 class Mapper:
     """Places a fix on free spares, nearest first, and writes its edits."""
 
-    def __init__(self, spares, cells, routed, locations, far, critical):
+    def __init__(self, spares, cells, routed, locations, far, critical, repeat):
+        self.repeat_length = repeat
         self.free = defaultdict(list)
         for spare in spares:
             self.free[spare.master].append(spare)
@@ -715,7 +722,10 @@ class Mapper:
             fix.wire += self.reach(net, spare.location) + distance(spare.location, consumer)
             fix.sources.add(net)
             output = self.wire_spare(fix, spare, [(self.cells[master].inputs[0], net)])
-            return output, f"{spare.name}:{node[0]}({net})"
+            text = f"{spare.name}:{node[0]}({net})"
+            if far:
+                output, text = self.repeat(fix, spare.location, output, text, consumer, taken, served)
+            return output, text
 
         # a gate, nearest to its consumer and its known inputs
         master, inputs = node[1], node[2]
@@ -742,6 +752,30 @@ class Mapper:
                 connections.append((pin, net))
         output = self.wire_spare(fix, spare, connections)
         return output, f"{spare.name}:{master}(" + ", ".join(texts) + ")"
+
+    def repeat(self, fix, place, net, text, consumer, taken, served):
+        """Spare buffers along a wire longer than the repeat length: each
+        time the free one within that length that leaves the least way to
+        the consumer, the strongest of those at one place. A wire that no
+        such buffer shortens has no mapping."""
+        buffers = [master for master, cell in self.cells.items() if cell.is_buffer]
+        while distance(place, consumer) > self.repeat_length:
+            candidates = [spare for master in buffers for spare in self.free.get(master, ())
+                          if spare.name not in taken
+                          and distance(place, spare.location) <= self.repeat_length
+                          and distance(spare.location, consumer) < distance(place, consumer)]
+            if not candidates:
+                raise LookupError(f"no free buffer repeats the {microns(distance(place, consumer))} um "
+                                  f"from ({microns(place[0])}, {microns(place[1])}) to {served}")
+            spare = min(candidates, key=lambda spare: (distance(spare.location, consumer),
+                                                       -drive_strength(spare.master), spare.name))
+            taken.add(spare.name)
+            fix.pins += 1
+            fix.used.append((spare, distance(spare.location, place), f"a repeater toward {served}"))
+            net = self.wire_spare(fix, spare, [(self.cells[spare.master].inputs[0], net)])
+            text = f"{spare.name}:buf({text})"
+            place = spare.location
+        return net, text
 
     def wire_spare(self, fix, spare, connections):
         output = f"{spare.name}_out"
@@ -779,6 +813,8 @@ def main():
     parser.add_argument("--check", help="verify this edits file instead of making one")
     parser.add_argument("--rounds", type=int, default=32)
     parser.add_argument("--far", type=float, default=40.0, help="um beyond which a source is buffered at its driver")
+    parser.add_argument("--repeat", type=float, default=160.0,
+                        help="um of wire beyond which a buffered source is repeated by another spare buffer")
     parser.add_argument("--critical", help="nets whose driver must not take a new load, one a line")
     parser.add_argument("--max-gates", type=int, default=4)
     parser.add_argument("--depth", type=int, default=2, help="gate levels behind a register where a fix may enter")
@@ -855,7 +891,7 @@ def main():
         if "delay" not in kinds[master]:
             cells[master] = Cell(master, directions, functions)
     log("spare masters: " + ", ".join(f"{master} ({' '.join(sorted(kinds[master]))})" for master in cells))
-    mapper = Mapper(spares, cells, routed, locations, args.far * MICRON, critical)
+    mapper = Mapper(spares, cells, routed, locations, args.far * MICRON, critical, args.repeat * MICRON)
     if mapper.buffer is None or mapper.inverter is None:
         fail("the spares have no buffer or no inverter")
 

@@ -36,6 +36,14 @@ set channel_max_density 25
 set spare_share 2.0
 set spare_hot_share 0.33
 set spare_skip_logic u_layer_pipe.*
+
+# A wire from a spare buffer in one band to the other was 276 um long and
+# reached the far gate with 0.27 ns of slew at SS, against 0.2. Each strip
+# therefore holds one more cluster above the column channel, halfway across
+# the die, whose buffer repeats such a wire. These two have no flop, since
+# the strips hold only the layer pipe, and they are added after global route
+# and repair (see the route step).
+set spare_strip_repeaters 1
 set spare_hot_logic {
     {u_config.s_axi_* u_config.g_slot*}
     {u_counters.*}

@@ -96,6 +96,31 @@ if {$overflow > $route_overflow_allowed} {
     error "global route: $overflow tracks over capacity after repair"
 }
 
+# repeater spares
+# A metal change that takes a signal from one band to the other needs a
+# buffer halfway. The clusters above and below the column channel, in the
+# strips, go in only now, so that the placement, the tree and the repair
+# above stay as they were.
+if {[info exists spare_strip_repeaters] && $spare_strip_repeaters} {
+    source flow/lib/spares.tcl
+    set geometry [partition_geometry]
+    lassign [dict get $geometry crossing] crossing_left - crossing_right
+    set points {}
+    foreach strip {north_strip south_strip} {
+        lassign [dict get $geometry $strip] strip_bottom strip_top
+        lappend points [list [expr {($crossing_left + $crossing_right) / 2.0}] [expr {($strip_bottom + $strip_top) / 2.0}]]
+    }
+    global_route -start_incremental
+    add_repeater_spares $points
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $congestion_report
+    set overflow [report_overflow $congestion_report $build_dir/reports/groute_overflow.txt]
+    puts "congestion: $overflow tracks over the adjusted capacity with the repeater spares"
+    if {$overflow > $route_overflow_allowed} {
+        error "global route: $overflow tracks over capacity with the repeater spares"
+    }
+}
+
 save_stage groute
 report_stage groute global_routing
 

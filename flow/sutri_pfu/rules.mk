@@ -50,7 +50,7 @@ $(eval $(call top_stage,place,scan,flow/sutri_pfu/place.tcl flow/lib/chains.tcl 
 $(eval $(call top_stage,resize,place,flow/lib/resize.tcl flow/lib/report.tcl,$(B)/sutri_pfu/place.odb))
 $(eval $(call top_stage,detail,resize,flow/lib/detail.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/resize.odb))
 $(eval $(call top_stage,cts,detail,flow/sutri_pfu/clock.tcl flow/lib/clocks.tcl flow/lib/vt.tcl flow/lib/report.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/detail.odb))
-$(eval $(call top_stage,groute,cts,flow/sutri_pfu/route.tcl flow/lib/ports.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/cts.odb))
+$(eval $(call top_stage,groute,cts,flow/sutri_pfu/route.tcl flow/lib/spares.tcl flow/lib/ports.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/cts.odb))
 $(eval $(call top_stage,droute,groute,flow/lib/droute.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/groute.odb))
 $(eval $(call top_stage,final,droute,flow/lib/final.tcl flow/lib/clocks.tcl flow/lib/report.tcl,$(B)/sutri_pfu/droute.odb))
 
