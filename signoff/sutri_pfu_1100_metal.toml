@@ -21,8 +21,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Goals set from the patch before sign-off: no cell added, removed, moved
-# or resized, and at most 13 nets rerouted, one for each of the 3 spares'
-# outputs, the 3 tie nets that lose pins, the 5 existing nets that feed a
+# or resized, and at most 15 nets rerouted, one for each of the 4 spares'
+# outputs, the 4 tie nets that lose pins, the 5 existing nets that feed a
 # spare input and the 2 cell inputs moved to a spare's output.
 [[goal]]
 figure = "cells_added"
@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 15
 
 [[mode]]
 name = "func"
