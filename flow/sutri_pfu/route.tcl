@@ -67,6 +67,16 @@ proc report_overflow {report file} {
     return $total
 }
 
+# an incremental route, which must end within the allowed overflow
+proc end_incremental_route {report file allowed when} {
+    global_route -end_incremental -congestion_report_file $report
+    set overflow [report_overflow $report $file]
+    puts "congestion: $overflow tracks over the adjusted capacity $when"
+    if {$overflow > $allowed} {
+        error "global route: $overflow tracks over capacity $when"
+    }
+}
+
 set congestion_report $build_dir/reports/groute_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion
@@ -89,12 +99,7 @@ buffer_bare_ports $port_buffer
 global_connect
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion_report
-set overflow [report_overflow $congestion_report $build_dir/reports/groute_overflow.txt]
-puts "congestion: $overflow tracks over the adjusted capacity after repair"
-if {$overflow > $route_overflow_allowed} {
-    error "global route: $overflow tracks over capacity after repair"
-}
+end_incremental_route $congestion_report $build_dir/reports/groute_overflow.txt $route_overflow_allowed "after repair"
 
 # repeater spares
 # A metal change that takes a signal from one band to the other needs a
@@ -113,12 +118,8 @@ if {[info exists spare_strip_repeaters] && $spare_strip_repeaters} {
     global_route -start_incremental
     add_repeater_spares $points
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $congestion_report
-    set overflow [report_overflow $congestion_report $build_dir/reports/groute_overflow.txt]
-    puts "congestion: $overflow tracks over the adjusted capacity with the repeater spares"
-    if {$overflow > $route_overflow_allowed} {
-        error "global route: $overflow tracks over capacity with the repeater spares"
-    }
+    end_incremental_route $congestion_report $build_dir/reports/groute_overflow.txt $route_overflow_allowed \
+        "with the repeater spares"
 }
 
 save_stage groute
