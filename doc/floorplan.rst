@@ -407,7 +407,7 @@ things differ, each found at a global route of the grade (run r15):
 Scan chains in every level take the flops of one clock net after another,
 so a chain crosses from one branch of the clock tree to another only a few
 times. The grade's top after routing, with the spares of release 1.3 in
-(run r17; the cells are too small to see at this scale):
+(run r20; the cells are too small to see at this scale):
 
 .. image:: images/sutri_pfu_1100_final.png
    :width: 100%
@@ -501,7 +501,7 @@ median (run r17).
      - 26,559
      - 40 (26 + 4 + 4 + 4, and 2 in the strips)
      - 560
-     - 56.7 in run r17, before the strip clusters
+     - 59.2
      - 17.9
      - configuration registers; counters; fan link control
 
@@ -523,9 +523,9 @@ again wherever it is longer than 160 um, at the free spare buffer within
 that length that is nearest the wire's end, the strongest first. With a
 ``BUFx2`` as the repeater, release 1.3's wire still reached its end with
 0.207 ns at SS in the flow's own extraction, so the strip clusters got the
-stronger buffer. That layout has not yet been signed off, and the figures
-below of the top's clusters count the two strip clusters but were not
-measured on a layout.
+stronger buffer. With the ``BUFx6f`` the worst slew of the changed top is
+0.1917 ns at SS, at the repeater's own input (run r20). The figures of the
+top's clusters in the table above come from the layout of run r20.
 
 With its four copies, the banks carry 64 clusters, so the unit holds 136
 clusters and 1,904 spare cells. Utilization with the spares in is 53.65%
@@ -547,8 +547,8 @@ is low) wherever a scan chain steps from one clock net to another, 105 in
 all, clocked like the flop before it. That step then has half a period for
 hold, whatever the skew between the two branches of the tree.
 
-The spares of the top after release 1.3's change (run r18, ``make in-1100
-DO=spare-map``), drawn larger than they are, in blue, and the three that
+The spares of the top after release 1.3's change (run r20, ``make in-1100
+DO=spare-map``), drawn larger than they are, in blue, and the four that
 the change used in red:
 
 .. image:: images/sutri_pfu_1100_spares.png
@@ -564,6 +564,7 @@ registers. Three layouts that were meant to give more room there each
 moved a track of the top's global route over its capacity to another spot,
 and were taken back. The lock-up latches took 1,244 hold cells out of the
 east band and 423 out of the hub's fence at the row channel's mouth,
-which lowered the cell density there from 77% to 67%. Release 1.3's
-change routed with no violation (run r18).
+which lowered the cell density there from 77% to 67%. The strip clusters
+of run r20 changed none of these figures by more than 1.5 points. Release
+1.3's change routed with no violation (runs r18 and r20).
 

@@ -119,14 +119,14 @@ The insertion delays of the unit's tree are these:
    * - ``clk``
      - 0.909 ns
      - 10 ns
-     - 323.2 / 237.0 / 188.1 ps
+     - 323.3 / 237.1 / 188.2 ps
    * - ``cfg_clk``
      - 1.818 ns
      - 10 ns
-     - 343.1 / 250.8 / 197.1 ps
+     - 342.9 / 250.7 / 197.0 ps
 
 They are the figures ``clock_arrival_<clock>_func_<corner>_ns`` of release
-run r19's sign-off of the changed top
+run r20's sign-off of the changed top
 (``build/1100/signoff/sutri_pfu_1100_metal/report.json``). The unit's power
 at TT over the stencil burst is 255.15 mW and the top's static drop 1.580%
 of its 2% on the worse rail, both as for the spared base.
@@ -146,8 +146,8 @@ and draws the changed top with its spares:
 .. image:: images/sutri_pfu_1100_spares.png
    :width: 100%
 
-The picture shows the top after release 1.3 (run r18), spares in blue and
-the three that the change used in red. The top's clusters:
+The picture shows the top after release 1.3 (run r20), spares in blue and
+the four that the change used in red. The top's clusters:
 
 .. list-table::
    :header-rows: 1
@@ -309,14 +309,34 @@ the three that the change used in red. The top's clusters:
      - (20.2, 140.4)
      - fan link control
      - ``spare_037_buf``
+   * - ``spare_038``
+     - (134.8, 160.0)
+     - north strip repeater
+     - ``spare_038_repeat``
+   * - ``spare_039``
+     - (134.8, 9.0)
+     - south strip repeater
+     - free
 
 Grid clusters 0 to 25 cover the west band and the band east of the banks.
-The partitions' spares serve only a change inside a partition, which would
-be a metal change of that partition's own layout and views. A change that
-takes a signal across the die, as release 1.3's ``STATUS`` bit does, needs
-a spare buffer beside the far driver, and its wire then crosses the row
-channel's west mouth. Release 1.3's long wire runs on M4 and M5 (run r18),
-so the next such wire can expect the masks from M1 to M5 to change.
+Clusters 38 and 39 stand in the north and south strips above and below the
+column channel, half way between the two bands. They have no flop, and
+carry a ``BUFx6f`` (kind ``repeat``) as well as the ``BUFx2``, to repeat a
+wire that crosses the die. The partitions' spares serve only a change
+inside a partition, which would be a metal change of that partition's own
+layout and views.
+
+A change that takes a signal across the die, as release 1.3's ``STATUS``
+bit does, needs a spare buffer beside the far driver and a repeater on
+the way. A ``BUFx2`` alone drove release 1.3's 276 um wire to 0.2675 ns of
+slew at SS against the limit of 0.2 ns (run r19). With ``spare_038_repeat``
+half way the worst slew of the changed top is 0.1917 ns (run r20). The
+metal search repeats any buffered wire longer than 160 um at the nearest
+free spare buffer (``flow/metal/spare_patch.py --repeat``), so a second
+change across the die can take ``spare_039_repeat`` in the south strip.
+Release 1.3's long wire runs on M4 and M5 and crosses the row channel's
+west mouth (run r18), so the next such wire can expect the masks from M1 to
+M5 to change.
 
 Hand-off
 --------

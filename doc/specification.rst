@@ -981,7 +981,10 @@ The change on the routed base top is a scripted stage in ``flow/metal/``:
    wire. Each gate is mapped onto a free spare of its kind, the nearest
    first. A source net more than 40 um from its spare gate is isolated by a
    spare buffer beside its driver, so that the long wire does not load the
-   driver's own paths. The rewired netlist is then simulated again against
+   driver's own paths. A buffered wire longer than 160 um is repeated at
+   the free spare buffer within that length that is nearest its end, the
+   strongest first, such as the ``BUFx6f`` of the clusters in the north and
+   south strips. The rewired netlist is then simulated again against
    the patched synthesis at every register input and output.
 #. The spares' inputs are taken off their tie nets and joined to the
    fix's nets, and the changed cell inputs move to the spares' outputs. No
@@ -997,7 +1000,8 @@ The change on the routed base top is a scripted stage in ``flow/metal/``:
 The change's sign-off configuration has a ``[frozen]`` table that keeps
 the base layers, ports, pins, pin order, outline and clock tree of the base
 top's routed DEF, and every layer from V5 up. Its goals were set from the patch
-before sign-off: no cell added, removed, moved or resized, and at most 13
-nets rerouted. Run r18 records the change, and run r19 the release, in
-which the changed top still misses one slew limit at the far end of the
-change's long wire (``signoff/pending``).
+before sign-off: no cell added, removed, moved or resized, and at most 15
+nets rerouted. Run r18 records the change and run r19 its first release,
+in which a ``BUFx2`` alone drove the change's 276 um wire and missed the
+slew limit at its far end. The strip clusters' repeater closed that item,
+and run r20 is the release.

@@ -620,8 +620,8 @@ the next flop's gate, one whose output drives nothing and one whose clock
 is tied high each made it fail. The spare flops are in the chains like any
 other, so the same check shifts through them. The metal change itself is
 verified by its own stage against the patched synthesis on 33 rounds of
-65,536 random patterns (run r18), and by sign-off's equivalence check on
-the changed top's netlist.
+65,536 random patterns (runs r18 and r20), and by sign-off's equivalence
+check on the changed top's netlist.
 
 What is not checked
 -------------------

@@ -431,3 +431,43 @@ ran); area is the die.
      - 
      - 
      - ``r19_release_1_3.rst``
+   * - r20
+     - bank, cover, base top, 1.1 GHz spared, strip repeaters
+     - release sign-off, PASS at every level
+     - +35.2 / +42.3 / +35.7 (sign-off)
+     - 0
+     - +8.7 / +9.7 / +9.2
+     - 0
+     - 0
+     - 57,079
+     - ``r20_release_1_3.rst``
+   * - r20
+     - changed top (release 1.3)
+     - release sign-off, PASS
+     - +35.7 (sign-off)
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 57,079
+     - ``r20_release_1_3.rst``
+   * - r20
+     - all, flat, 1.3
+     - flat timing of the changed top, both modes, SS and FF
+     - +30.2
+     - 0
+     - +9.0
+     - 
+     - 
+     - 
+     - ``timing_excerpts_1_3.rst``
+   * - r20
+     - 1.0 and 1.1
+     - ``make layouts eco`` in a fresh clone, byte for byte equal to r14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r20_release_1_3.rst``

@@ -143,3 +143,7 @@ in the working build:
 The whole sign-off of the change is run r19's. Not checked here: the
 equivalence proof (release r19 runs it), and a second change on the same
 base, which the next metal change would be.
+
+Run r20 changed the fix for ``rdata[2]``: the long wire is repeated by a
+``BUFx6f`` spare in the north strip, so the change uses 4 spares and
+reroutes 13 nets against a bound of 15.

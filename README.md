@@ -14,7 +14,7 @@ again as a 1.1 GHz grade, as three hardened levels: the top `sutri_pfu`, the ban
 changes. The RTL is frozen, and *Sutri-PFU specification* (`doc/`)
 is the plan, with the outlines fixed at freeze.
 
-![The routed top of the 1.1 GHz grade's spared base (run r17): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_final.png)
+![The routed top of the 1.1 GHz grade's spared base (run r20): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_final.png)
 
 **Release 1.3** is the 1.1 GHz grade laid out again with spare cells at
 every level and lock-up latches in the top's scan chains, the spared base,
@@ -22,19 +22,20 @@ and one metal-only change on its routed top: a `COMMIT` write without
 `s_axi_wstrb[0]` is answered SLVERR, and `STATUS` bit 2 shows a full fan
 queue (*Sutri-PFU specification*, section "Release 1.3: spares and a
 metal-only change"). The change's RTL and bench are patches in
-`eco/metal/`, and `flow/metal/` maps it onto 3 free spares and reroutes
-11 nets, with no cell added, removed, moved or resized. One `make release` in a fresh clone of commit `2f2dbb2`
-with an empty `build/` (run r19, `runs/r19_release_1_3.rst`) gave SIGNOFF
-PASS with `--release` for `sutri_bank_1100`, `sutri_cover_1100` and the
-spared base `sutri_pfu_1100`. The changed top `sutri_pfu_1100_metal` passed
-29 checks, `frozen` and `goals` among them, and failed two. The slew at the
-far end of the change's 276 um wire is 0.2675 ns against 0.2 ns at SS,
-which stands in `signoff/pending`, and the record check failed on a power
-row that the first working run had written without the partitions, which
-has since been recorded again. **Release 1.3 is therefore not signed
-off.** Flat timing of the changed top in both modes at SS and FF,
-every own check and the hand-off (45 of 45 files) passed. Releases 1.0 and
-1.1 still rebuild byte for byte from main (`make layouts eco`, run r19).
+`eco/metal/`, and `flow/metal/` maps it onto 4 free spares, one of them a
+`BUFx6f` repeater in the north strip, and reroutes 13 nets, with no cell
+added, removed, moved or resized. One `make release` in a fresh clone of
+commit `a08c60e` with an empty `build/` (run r20,
+`runs/r20_release_1_3.rst`) gave SIGNOFF PASS with `--release` at every
+level: `sutri_bank_1100`, `sutri_cover_1100`, the spared base
+`sutri_pfu_1100` and the changed top `sutri_pfu_1100_metal`. Flat timing
+of the changed top in both modes at SS and FF, every own check and the
+hand-off (45 of 45 files) passed. **Release 1.3 is signed off**, and no
+item is open, so `signoff/` holds no pending list. The first release run,
+r19, had missed one slew limit at the far end of the change's 276 um wire,
+which a spare `BUFx2` drove alone (`runs/r19_release_1_3.rst`). Releases
+1.0 and 1.1 still rebuild byte for byte from main (`make layouts eco`, run
+r20).
 
 **Release 1.2** is the 1.1 GHz grade without spares, built from commit
 `0641624` with `make release-1100` there (run r16,
@@ -60,7 +61,7 @@ add the records of r14 and fold the two solves of the IR model
 
 **Release 1.0** is built from commit `b195908` (run r11,
 `runs/r11_release.rst`). `make layouts eco` on main still rebuilds the
-databases of releases 1.0 and 1.1 byte for byte (run r19), and `make
+databases of releases 1.0 and 1.1 byte for byte (run r20), and `make
 handoff-1.0` the 1.0 hand-off.
 
 ## Targets and results
@@ -105,25 +106,25 @@ point.
 
 ### Release 1.3, the 1.1 GHz grade's spared base and its metal change
 
-Figures come from release run r19 (commit `2f2dbb2`, with the changed top's
-first record rows of `42555fc`), except where a row names another run.
+Figures come from release run r20 (commit `a08c60e`), except where a row
+names another run.
 Release 1.2's figures are in `runs/r16_release_1_2.rst`, and the 1.0 GHz
 table above is unchanged.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk` setup at SS (0.909 ns), 5% OCV, extracted | slack >= 0 | bank +35.2 ps, cover +42.3 ps, base top +36.2 ps, changed top +36.2 ps |
+| `clk` setup at SS (0.909 ns), 5% OCV, extracted | slack >= 0 | bank +35.2 ps, cover +42.3 ps, base top +35.7 ps, changed top +35.7 ps |
 | hold at FF | slack >= 0 | bank +8.7 ps, cover +9.7 ps, base and changed top +9.2 ps |
 | flat timing of the changed top with the partitions, `func` | no failing path at SS and FF | setup +30.2 ps (SS), hold +9.0 ps (FF) |
-| flat timing of the changed top with the partitions, `shift` | no failing path at SS and FF | setup +161.4 ps (SS), hold +9.0 ps (FF) |
+| flat timing of the changed top with the partitions, `shift` | no failing path at SS and FF | setup +157.7 ps (SS), hold +9.0 ps (FF) |
 | boundary paths, flat against alone | none passes alone and fails flat | 0 of 3,424 |
-| spares | every level, 2% of its cells, on a grid and beside the logic that changes most (*Sutri-PFU top floorplan*) | clusters of 14: bank 16, cover 32, top 38; 1,876 spare cells in the unit (r17) |
-| utilization at the routed layout, with the spares | bank 54%, cover 58% (+-2) | 53.65%, 57.41% (r17) |
-| metal change: cells added, removed, moved, resized | 0 each, goals set from the patch | 0, 0, 0, 0; 3 spares used (r19) |
-| metal change: nets rerouted | at most 13, from the patch | 11 (r19) |
-| slew, capacitance, fanout of the changed top | Liberty and SDC limits | **missed**: 0.2675 ns against 0.2 ns at `spare_015_ao22/B2` at SS, the change's long wire (r19, `signoff/pending`) |
-| metal change: masks | as few as the routing allows | M1 to M5 and V1 to V4 change, M6 to M9 and V5 to V8 kept (r18, *Sutri-PFU specification*, section "Release 1.3") |
-| change's own paths, extracted | slack >= 0 | setup +95.5 ps (SS), hold +23.4 ps (FF) at the worst pin (r18) |
+| spares | every level, 2% of its cells, on a grid and beside the logic that changes most (*Sutri-PFU top floorplan*) | clusters of 14: bank 16, cover 32, top 40, two of them strip repeaters; 1,904 spare cells in the unit |
+| utilization at the routed layout, with the spares | bank 54%, cover 58% (+-2) | 53.65%, 57.41% |
+| metal change: cells added, removed, moved, resized | 0 each, goals set from the patch | 0, 0, 0, 0; 4 spares used |
+| metal change: nets rerouted | at most 15, from the patch | 13 |
+| slew, capacitance, fanout of the changed top | Liberty and SDC limits | worst slew 0.1917 ns against 0.2 ns at `spare_038_repeat/A` at SS, the change's long wire (0.2675 ns at `spare_015_ao22/B2` without the repeater, r19) |
+| metal change: masks | as few as the routing allows | M1 to M5 and V1 to V4 change, M6 to M9 and V5 to V8 kept (*Sutri-PFU specification*, section "Release 1.3") |
+| change's own paths, extracted | slack >= 0 | setup +101.0 ps (SS), hold +23.4 ps (FF) at the worst pin, in the flow's own extraction |
 | function of 1.3 | bench, mutants, coverage | 11 runs pass, mutants 27 of 30 (19 of 20 control), lines 100%, branches 99.52% (CI) |
 | stencil rate at 32 lanes, cover rate, latency, compositor bus | as at 1.0 GHz | same RTL and bench: 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles (12 at 16 lanes), 3 cycles |
 | outline, bank / cover / top | as at 1.0 GHz | 5,617.4 / 7,203.7 / 57,079 um2 |
@@ -149,7 +150,7 @@ which judges every level. `build/` is made by the flow and never committed.
 | `bash .ci/run` | the test command: the patches of releases 1.1 and 1.3 applied, bench, mutants and coverage at every level, of the ECO's top and of release 1.3's changed top, the bench at 16 lanes, the bank of each grade through placement with its floorplan check and equivalence proof, and the early constraint check (with the lock) of every level of both grades. The grade's base shares release 1.1's RTL and bench, so CI runs their function checks once |
 | `make layouts` | every level of release 1.0 from RTL to GDS, partitions first |
 | `make eco` | the ECO of release 1.1 on the routed 1.0 top, to GDS, in `build/eco/` |
-| `make signoff` | the current releases: `make signoff-1000` (`make layouts` and `make eco`, the sign-off of both partitions, the 1.0 top and the ECO's top, flat timing and the own checks of both tops), then `make signoff-1.3` (the grade's spared base from RTL to GDS and its metal change, the sign-off of both partitions, of the base top and the changed top side by side, flat timing and the own checks of both tops). The two parts take about two hours each and can run alone, in one session each |
+| `make signoff` | the current releases: `make signoff-1000` (`make layouts` and `make eco`, the sign-off of both partitions, the 1.0 top and the ECO's top, flat timing and the own checks of both tops), then `make signoff-1.3` (the grade's spared base from RTL to GDS and its metal change, the sign-off of both partitions, of the base top and the changed top side by side, flat timing and the own checks of both tops). The two parts can run alone. Release run r20's `make release`, the 1.3 part with the hand-off, took 36 minutes on 15 cores |
 | `make release RUN=rNN` | release 1.3: `make signoff-1.3` with the command's release bars, `make handoff-1.3` into `build/1100/handoff/` (`flow/handoff_1.3.txt`) and the timing excerpts of run rNN |
 | `make release-1.1 RUN=rNN` | release 1.1: `make signoff-1000` with the release bars, then `make handoff` and its timing excerpts |
 | `make layouts-1100` | the 1.1 GHz grade's spared base from RTL to GDS in `build/1100/`, from the RTL with `eco/` applied to a copy |
@@ -173,7 +174,7 @@ which judges every level. `build/` is made by the flow and never committed.
 | `tb/`, `tests/` | self-checking top-level testbench, run scripts, own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's file), with the clock periods of both grades in `clock_periods.sdc` |
 | `flow/` | layout scripts: `lib/` for the steps, one folder of settings per level with the grade's differences in `grade_1100.tcl`, `eco/` for the ECO of release 1.1, `metal/` for the metal change of release 1.3 |
-| `signoff/` | sign-off configurations, the locked limits and open items |
+| `signoff/` | sign-off configurations and the locked limits, with `pending` listing open items while there are any |
 | `doc/` | specification, interface, design review, budgets, floorplan, verification, model check, integration |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | tool commands, the synthesis script and equivalence job, tool versions and notes |
