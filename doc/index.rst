@@ -15,3 +15,4 @@ engine, built in ASAP7 at 1.0 GHz.
    floorplan
    model_check
    verification
+   releases

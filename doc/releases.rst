@@ -1,0 +1,210 @@
+Release history
+===============
+
+Sutri-PFU was first released at 1.0 GHz. Release 1.1 added one register to
+the routed 1.0 top by a functional ECO, and release 1.2 built that function
+again as a 1.1 GHz grade of the same chip. Release 1.3 lays the grade out
+again with spare cells and makes one metal-only change on it
+(*Sutri-PFU specification*, section "Release 1.3: spares and a metal-only
+change"), and its spared base is now the grade's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 12 52
+
+   * - Release
+     - ``clk``
+     - Commit
+     - Release run
+     - Built on main
+   * - 1.0
+     - 1.0 GHz
+     - ``b195908``
+     - r11
+     - ``make layouts``, byte for byte (run r20)
+   * - 1.1
+     - 1.0 GHz
+     - ``60e12a0``
+     - r14
+     - ``make layouts eco``, byte for byte (run r20)
+   * - 1.2
+     - 1.1 GHz
+     - ``0641624``
+     - r16
+     - no, built from its commit with ``make release-1100``
+   * - 1.3
+     - 1.1 GHz
+     - ``a08c60e``
+     - r20
+     - ``make release``
+
+Release 1.0
+-----------
+
+Release 1.0 is the frozen RTL hardened in three levels, the top
+``sutri_pfu``, the bank partition ``sutri_bank`` (placed four times) and the
+cover partition ``sutri_cover``. It is built from commit ``b195908``, and
+run r11 is its release run. On main, ``make layouts eco`` still rebuilds the
+databases of releases 1.0 and 1.1 byte for byte (run r20), and
+``make handoff-1.0`` rebuilds the 1.0 hand-off.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``FAN_STALL_COUNT`` (0x024), which
+counts the cycles in which the front end waits on ``fan_ready``
+(*Sutri-PFU specification*, section "Release 1.1: the fan stall counter").
+The register came after 1.0 had been signed off, so it was made as a
+functional ECO on the routed 1.0 top. The 1.0 RTL and bench stay as they
+are, and the change is a patch in ``eco/``. ``flow/eco/`` brings the patched
+cones into the rebuilt 1.0 database with every 1.0 cell locked.
+
+The release is built from commit ``60e12a0``. In run r14, one
+``make release`` (now ``make release-1.1``) in a fresh clone of that commit
+with an empty ``build/`` rebuilt 1.0, applied the ECO and gave SIGNOFF PASS
+with ``--release`` for both partitions, the 1.0 top and the ECO's top
+(``signoff/sutri_pfu_eco.toml``). Flat timing of the ECO's top in both modes
+at SS and FF, the project's own checks and the hand-off passed. No item was
+left open, so ``signoff/`` held no pending list. The commits after
+``60e12a0`` add the records of r14 and fold the two solves of the IR model
+(``scripts/ir_model.tcl``, outside ``make signoff``) into one procedure.
+
+Targets and results at 1.0 GHz
+------------------------------
+
+Figures of the top and of flat timing come from run r14 (release 1.1), and
+those of the partitions, which the ECO does not touch, from run r11. The
+record of each run, the summary lines of each level's sign-off
+(``runs/signoff/``) and the worst paths of r14 (``runs/timing_excerpts.rst``)
+are kept in ``runs/``. Timing, power and drop that touch the register files
+rest on their typical-only model, derated by 10%, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Target
+     - Limit
+     - Measured
+   * - ``clk`` setup at SS, 5% OCV, extracted
+     - slack >= 0
+     - bank +41.0 ps, cover +63.7 ps (r11), top +43.2 ps (r14)
+   * - hold at FF
+     - slack >= 0
+     - bank +9.9 ps, cover +7.7 ps (r11), top +9.5 ps (r14)
+   * - flat timing across the levels, ``func``
+     - no failing path at SS and FF
+     - setup +34.2 ps (SS), hold +7.4 ps (FF) (r14)
+   * - flat timing across the levels, ``shift``
+     - no failing path at SS and FF
+     - setup +183.0 ps (SS), hold +7.4 ps (FF) (r14)
+   * - boundary paths, flat against alone
+     - none passes alone and fails flat
+     - 0 of 3,424 (r14)
+   * - ECO of release 1.1
+     - goals set from the patch: added <= 1,020, removed <= 175, moved 0,
+       rerouted <= 1,386
+     - 633 added, 175 removed, 0 moved, 1,197 nets rerouted (r14)
+   * - stencil rate at 32 lanes
+     - >= 950 blocks/kcycle
+     - 1000 over the workload's stencil burst
+   * - cover pass with ``pix_ready`` high
+     - 8 pixels a beat, bench floor 800 beats/kcycle
+     - 844 beats/kcycle over the cover section
+   * - fan accepted to first block written
+     - <= 15 cycles
+     - 11 (12 at 16 lanes), RTL
+   * - compositor bus
+     - exactly 3 cycles
+     - 3, RTL and routed netlists
+   * - cells, bank / cover / top
+     - 20,000 / 18,000 / 17,000 planned
+     - 9,177 / 20,944 (r11) / 17,395 (r14) synthesized, as sign-off counts
+       them (macros and partitions left out)
+   * - outline, bank / cover / top
+     - fixed at freeze
+     - 5,617.4 / 7,203.7 / 57,079 um2
+   * - utilization at the routed layout
+     - bank 54%, cover 58% (+-2)
+     - 52.1%, 58.9%
+   * - plain channels
+     - <= 12 um
+     - all six 11.976 um
+   * - SLVT share
+     - <= 35%
+     - bank 15.5%, cover 2.3%, top 9.1%, all 10.1%
+   * - layers
+     - partitions M1-M6, top M1-M7
+     - as limited
+   * - power at TT, busiest window
+     - estimate
+     - bank 47.27 mW each, cover 8.68 mW (r11), unit 230.89 mW (r14)
+   * - static IR drop, VDD / VSS
+     - 1% partition, 2% top, 3% summed
+     - bank 0.800 / 0.603%, cover 0.325 / 0.312% (r11), top 1.926 / 1.905%,
+       bank plus top 2.726 / 2.508%, cover plus top 2.251 / 2.217% (r14)
+   * - scan
+     - chains <= 400 flops, in one level and domain
+     - 52 chains, longest 388, all shift (r14)
+   * - hand-off views
+     - every listed view present
+     - 45 of 45 files (r14)
+
+The bank's power comes from the stencil burst and the cover's from the
+cover section, each level's busiest window (*Partition budgets*, section
+"Power"). In the cover section each pass of 512 beats follows its path's
+128 stencil blocks (run r10). The top's drop takes each partition's current
+at one node, which run r13 shows to be conservative here by about half a
+point.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 GHz grade without spares (*Sutri-PFU
+specification*, section "The 1.1 GHz grade (release 1.2)"). It is built from
+commit ``0641624`` with ``make release-1100`` there, and run r16 is its
+release run. The spared base of release 1.3 replaced it as the grade's
+database, so main no longer builds it. Its commit does.
+
+The figures below are from run r16, and the limits are those of 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Target
+     - Limit
+     - Measured
+   * - ``clk`` setup at SS (0.909 ns), 5% OCV, extracted
+     - slack >= 0
+     - bank +34.4 ps, cover +34.7 ps, top +22.7 ps
+   * - hold at FF
+     - slack >= 0
+     - bank +9.0 ps, cover +9.5 ps, top +10.0 ps
+   * - flat timing across the levels, ``func``
+     - no failing path at SS and FF
+     - setup +20.7 ps (SS), hold +9.1 ps (FF)
+   * - flat timing across the levels, ``shift``
+     - no failing path at SS and FF
+     - setup +161.4 ps (SS), hold +9.1 ps (FF)
+   * - boundary paths, flat against alone
+     - none passes alone and fails flat
+     - 0 of 3,424
+   * - utilization at the routed layout
+     - bank 54%, cover 58% (+-2)
+     - 53.17%, 56.83%
+   * - SLVT share
+     - <= 35%
+     - all 11.8%
+   * - power at TT, busiest window
+     - estimate
+     - unit 255.47 mW
+   * - static IR drop, VDD / VSS
+     - 2% top, 3% summed
+     - top 1.581% (VDD), bank plus top 2.196 / 2.192%
+   * - scan
+     - chains <= 400 flops, in one level and domain
+     - longest chain bank 378, cover 388, top 388
+   * - hand-off views
+     - every listed view present
+     - 45 of 45 files
