@@ -5,7 +5,7 @@
 # constraints and the layout scripts, which read their grade's settings.
 B := build
 GRADE ?= 1000
-GRADE_SUFFIX = $(if $(filter 1000,$(GRADE)),,_$(GRADE))
+GRADE_SUFFIX = $(if $(filter 1000,$(GRADE)),,_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
 BUILD_ROOT = $(B)
 
 include tools/tools.mk
@@ -21,7 +21,7 @@ RTL_COMMON := rtl/sutri_pkg.sv rtl/sutri_sram_128x64.sv rtl/sutri_sram_64x64.sv 
 RTL_sutri_bank ?= $(RTL_COMMON) $(wildcard rtl/sutri_bank*.sv)
 RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
-export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS GRADE BUILD_ROOT
+export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS GRADE DERIVATIVE BUILD_ROOT
 
 .PHONY: signoff-1000 layouts-1100 signoff-1100 checks-1100 checks-metal-1100 flat-timing-1100 early-1100 in-1100 signoff-1.3 handoff-1.3 release-1.3 release-1.1
 .PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-1.0 handoff-files signoff release
@@ -40,7 +40,8 @@ endef
 # clock periods of every grade, and a level's settings: its 1.0 GHz files
 # and, in a grade, that grade's differences
 PERIODS := constraints/clock_periods.sdc
-level_settings = $(filter-out flow/$(1)/grade_%,$(wildcard flow/$(1)/*.tcl)) $(wildcard flow/$(1)/grade_$(GRADE).tcl)
+level_settings = $(filter-out flow/$(1)/grade_% flow/$(1)/derivative_%,$(wildcard flow/$(1)/*.tcl)) \
+    $(wildcard flow/$(1)/grade_$(GRADE).tcl $(if $(DERIVATIVE),flow/$(1)/derivative_$(DERIVATIVE).tcl))
 
 define level_rules
 $(B)/$(1)/stamp/synth.sha: FORCE
@@ -253,15 +254,17 @@ handoff-files: $(filter-out $(B)/flat/% $(B)/flat_eco/% $(B)/flat_metal/%,$(HAND
 
 # Sign-off of the current releases: release 1.1 at 1.0 GHz with its base
 # (release 1.0), then release 1.3, the 1.1 GHz grade's spared base and its
-# metal change. Each run signs off its partitions first (side by side),
-# then its tops, then runs flat timing and the project's own checks; each
-# run must end in PASS, or in OPEN with every miss listed. The two halves
-# run alone as signoff-1000 and signoff-1.3.
+# metal change, then release 2.0, the 3:2 derivative, whose bank is 1.3's
+# and signed off with it. Each run signs off its partitions first (side by
+# side), then its tops, then runs flat timing and the project's own checks;
+# each run must end in PASS, or in OPEN with every miss listed. The parts
+# run alone as signoff-1000, signoff-1.3 and signoff-2.0.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff-1000
 	$(MAKE) signoff-1.3
+	$(MAKE) signoff-2.0 SIGNOFF_BANK=0
 
 signoff-1000: layouts eco
 	$(MAKE) -j 2 signoff-sutri_bank signoff-sutri_cover
@@ -280,9 +283,9 @@ signoff-%:
 
 # A release: sign-off at the release bars, where nothing may be open, then
 # the hand-off and the timing excerpts of the run named in RUN. make release
-# makes the newest, 1.3; release-1.1 remakes release 1.1 at 1.0 GHz.
+# makes the newest, 2.0; release-1.3 and release-1.1 remake the others.
 # Release 1.2 is made from its own commit, 0641624 (make release-1100).
-release: release-1.3
+release: release-2.0
 
 release-1.1:
 	test -n "$(RUN)" || { echo "FAIL release-1.1: name the run, as in make release-1.1 RUN=r14"; exit 1; }
@@ -345,3 +348,64 @@ early-1100:
 	  GRADE=1100 signoff run signoff/$${level}_1100.toml --early $(B_1100)/$$level/synth/$$level.v > $(B_1100)/early_$$level.log 2>&1; \
 	  tail -1 $(B_1100)/early_$$level.log; tail -1 $(B_1100)/early_$$level.log | grep -q "^SIGNOFF PARTIAL" || exit 1; \
 	done
+
+# The 3:2 derivative, release 2.0: release 1.3's function with its register
+# change synthesized in (the RTL with eco/ and eco/metal/ applied to a
+# copy), built at the grade in build/3x2. The bank is the grade's, reused
+# as built in build/1100; the cover and the top are laid out again with the
+# settings in each level's derivative_3x2.tcl. make in-3x2 DO="..." runs
+# any other target in the derivative.
+B_3X2 := build/3x2
+IN_3X2 = $(MAKE) B=$(B_3X2) GRADE=1100 DERIVATIVE=3x2 \
+    RTL_sutri_pfu="$(patsubst rtl/%,$(B_3X2)/metal/src/rtl/%,$(RTL_sutri_pfu))"
+
+.PHONY: bank-3x2 layouts-3x2 in-3x2 flat-timing-3x2 checks-3x2 early-3x2 signoff-2.0 handoff-2.0 release-2.0
+
+bank-3x2:
+	$(IN_1100) LEVEL=sutri_bank final views
+	mkdir -p $(B_3X2)
+	ln -sfn ../1100/sutri_bank $(B_3X2)/sutri_bank
+
+layouts-3x2: bank-3x2
+	$(IN_3X2) LEVEL=sutri_cover final views
+	$(IN_3X2) LEVEL=sutri_pfu final views
+
+in-3x2:
+	$(IN_3X2) $(DO)
+
+flat-timing-3x2: layouts-3x2
+	$(IN_3X2) flat-timing
+
+# The bank's sign-off is the grade's own run, in build/1100/signoff.
+checks-3x2:
+	$(IN_3X2) checks CHECK_RTL=$(B_3X2)/metal/src/rtl \
+	  SIGNOFF_REPORTS="sutri_bank=$(B_1100)/signoff/sutri_bank_1100/report.json sutri_cover=$(B_3X2)/signoff/sutri_cover_1100_3x2/report.json sutri_pfu=$(B_3X2)/signoff/sutri_pfu_1100_3x2/report.json"
+
+# Release 2.0's sign-off: the bank once for both releases (make signoff has
+# already run it for 1.3 and passes SIGNOFF_BANK=0), the cover beside it,
+# then the top, flat timing and the own checks.
+SIGNOFF_BANK ?= 1
+signoff-2.0: layouts-3x2
+	$(MAKE) -j 2 $(if $(filter 1,$(SIGNOFF_BANK)),bank-signoff-1100) cover-signoff-3x2
+	$(IN_3X2) signoff-sutri_pfu_1100_3x2
+	$(IN_3X2) flat-timing
+	$(MAKE) checks-3x2
+
+.PHONY: bank-signoff-1100 cover-signoff-3x2
+bank-signoff-1100:
+	$(IN_1100) signoff-sutri_bank_1100
+
+cover-signoff-3x2:
+	$(IN_3X2) signoff-sutri_cover_1100_3x2
+
+handoff-2.0: layouts-3x2
+	$(IN_3X2) flat-timing
+	$(IN_3X2) handoff-files HANDOFF_LIST=flow/handoff_2.0.txt
+
+release-2.0:
+	test -n "$(RUN)" || { echo "FAIL release-2.0: name the run, as in make release RUN=r24"; exit 1; }
+	$(MAKE) signoff-2.0 SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-2.0
+	ln -sfn ../../1100/signoff/sutri_bank_1100 $(B_3X2)/signoff/sutri_bank_1100_3x2
+	$(IN_3X2) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_3x2 EXCERPT_FLAT=$(B_3X2)/flat \
+	  EXCERPT_OUTPUT=runs/timing_excerpts_2_0.rst

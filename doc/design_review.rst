@@ -201,3 +201,55 @@ bank's long edge, the edge pin counts, the queue at full and empty, each
 reset alone, the clear after reset, count wrap, the SLVT cap, the scan chain
 count and the IR split, which is tight inside a bank at about 4.5 to 7 mV of
 its 7 mV.
+
+The 3:2 derivative
+------------------
+
+The derivative's first sizing was reviewed in one more round by a reader
+who was given the requirements, the plan and the released design's
+floorplan, budgets and integration pages, and who worked the sizing and
+the reused bank's budgets through the second chip's slot. The plan was
+corrected for both findings before layout. The derivative's floorplan
+keeps the corrected plan's arrangement of partitions, bands and strips,
+so it needed no further round. What the trial layouts changed inside that
+arrangement (pin spans, a keep-out, the configuration block left
+unfenced) is given in *Sutri-PFU top floorplan*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - With the cover about 159 um tall between the strips, the north strip
+       over it is 18 um high. Over x = 238.7 to 291.5 um that leaves about
+       837 um2 of rows, of which the third bus stage takes 221 um2, against
+       about 2,000 um2 of configuration, counter and AXI4-Lite cells at
+       release 1.3's fill. A shorter, wider cover that frees the band leaves
+       a west band of about 13 um, too narrow for a queue macro and its halo
+       beside the hub.
+     - serious
+     - The configuration block stands in the north strip over bank 1 and
+       the cover channel, 31 um high there, under its AXI4-Lite pins. The
+       cover's paint and credit pins sit at the west end of its north edge,
+       and its budgets are derived from the new distances.
+     - the derivative's placement and global route with no overflow (runs
+       r21 and r23), the cover's budgets in its own sign-off and in flat
+       timing (run r24)
+   * - D2
+     - A goal on the die's area alone (57,000 to 57,160 um2 in the grade)
+       accepts both the grade's 337.872 x 168.936 um and the slot's
+       292.6 x 195.1 um, so a build that kept the 2:1 derivation would sign
+       off 45 um wider than the slot.
+     - serious
+     - The derivative's limits hold the die's width (292.3 to 292.6 um),
+       height (194.9 to 195.1 um) and area (57,030 to 57,090 um2). The
+       cover's outline joins its limits once the derivative's floorplan is
+       frozen.
+     - the goals of the top's sign-off, and the slot check of
+       ``make checks-3x2`` with its fault entry ``die_off_slot``, which puts
+       the grade's die in the derivative's place (run r24)

@@ -79,6 +79,26 @@ sutri_cover_1100,setup_slack_ns,0.03468
 sutri_cover_1100,synth_cells,21179
 sutri_cover_1100,timed_endpoints,19258
 sutri_cover_1100,wire_length_um,114158
+sutri_cover_1100_3x2,bench_bank_lanes,32
+sutri_cover_1100_3x2,bench_cover_beats_per_kcycle,843
+sutri_cover_1100_3x2,bench_cover_end_ns,15353
+sutri_cover_1100_3x2,bench_cover_start_ns,8733
+sutri_cover_1100_3x2,bench_cycles,16950
+sutri_cover_1100_3x2,bench_stencil_blocks_per_kcycle,1000
+sutri_cover_1100_3x2,bench_stencil_end_ns,6014
+sutri_cover_1100_3x2,bench_stencil_start_ns,1032
+sutri_cover_1100_3x2,cell_area_um2,3903.75
+sutri_cover_1100_3x2,core_area_um2,6765.12
+sutri_cover_1100_3x2,die_area_um2,7201.35
+sutri_cover_1100_3x2,excepted_endpoints,0
+sutri_cover_1100_3x2,exceptions,4
+sutri_cover_1100_3x2,hold_slack_ns,0.00795
+sutri_cover_1100_3x2,period_ns,0.909
+sutri_cover_1100_3x2,power_mw,9.70137
+sutri_cover_1100_3x2,setup_slack_ns,0.032101
+sutri_cover_1100_3x2,synth_cells,21179
+sutri_cover_1100_3x2,timed_endpoints,19314
+sutri_cover_1100_3x2,wire_length_um,116290
 sutri_pfu,bench_bank_lanes,32
 sutri_pfu,bench_cover_beats_per_kcycle,844
 sutri_pfu,bench_cover_end_ns,16872

@@ -86,11 +86,49 @@ foreach first $partitions {
     }
 }
 
+# The die against the slot that the level's locked limits give as goals on
+# its width, height and area, where they hold any, and its aspect against
+# the slot's, to 1%. LIMITS names the limits file.
+if {[info exists ::env(LIMITS)]} {
+    set channel [open $::env(LIMITS)]
+    set limits [read $channel]
+    close $channel
+    set die [$block getDieArea]
+    set measured [dict create \
+        die_width_um [ord::dbu_to_microns [$die dx]] \
+        die_height_um [ord::dbu_to_microns [$die dy]] \
+        die_area_um2 [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
+    set slot {}
+    foreach goal [lrange [split $limits "\["] 1 end] {
+        if {![regexp {figure\s*=\s*"(die_\w+)"} $goal -> figure]} continue
+        if {![regexp {min\s*=\s*([0-9.]+)} $goal -> low] || ![regexp {max\s*=\s*([0-9.]+)} $goal -> high]} {
+            error "channels: the goal on $figure in $::env(LIMITS) has no min and max"
+        }
+        dict set slot $figure [list $low $high]
+        set value [dict get $measured $figure]
+        puts [format "slot %s: %.3f, goal %s to %s" $figure $value $low $high]
+        if {$value < $low || $value > $high} {
+            puts [format "FAIL slot %s is %.3f, outside %s to %s" $figure $value $low $high]
+            incr faults
+        }
+    }
+    if {![dict exists $slot die_width_um] || ![dict exists $slot die_height_um]} {
+        error "channels: $::env(LIMITS) holds no goal on the die's width and height"
+    }
+    set slot_aspect [expr {[lindex [dict get $slot die_width_um] 1] / [lindex [dict get $slot die_height_um] 1]}]
+    set aspect [expr {[dict get $measured die_width_um] / [dict get $measured die_height_um]}]
+    puts [format "slot aspect: die %.4f, slot %.4f" $aspect $slot_aspect]
+    if {abs($aspect / $slot_aspect - 1.0) > 0.01} {
+        puts [format "FAIL slot aspect %.4f is over 1%% from the slot's %.4f" $aspect $slot_aspect]
+        incr faults
+    }
+}
+
 # two between the bank columns, two between the rows, two to the cover
 if {$channels != 6} {
     error "channels: found $channels channels between the partitions, not 6"
 }
 if {$faults} {
-    error "channels: $faults channels over $widest um"
+    error "channels: $faults faults"
 }
 puts "channels: passed ($database)"

@@ -68,12 +68,13 @@ check-utilization-%:
 	  || { grep -E "utilization|Error" $(CHECKS)/utilization_$*.log; exit 1; }
 	@grep "^utilization" $(CHECKS)/utilization_$*.log
 
-# plain channels at the top
+# plain channels at the top, and in a derivative the die against its slot
 check-channels:
 	@mkdir -p $(CHECKS)
-	STAGE=$(CHANNEL_STAGE) DATABASE=$(CHANNEL_DATABASE) $(LAYOUT) scripts/check_channels.tcl > $(CHECKS)/channels.log 2>&1 \
-	  || { grep -E "^channel|FAIL|Error" $(CHECKS)/channels.log; exit 1; }
-	@grep -E "^channel" $(CHECKS)/channels.log
+	STAGE=$(CHANNEL_STAGE) DATABASE=$(CHANNEL_DATABASE) $(if $(DERIVATIVE),LIMITS=signoff/sutri_pfu$(GRADE_SUFFIX).limits.toml) \
+	  $(LAYOUT) scripts/check_channels.tcl > $(CHECKS)/channels.log 2>&1 \
+	  || { grep -E "^(channel|slot)|FAIL|Error" $(CHECKS)/channels.log; exit 1; }
+	@grep -E "^(channel|slot)" $(CHECKS)/channels.log
 
 # top's pins on their planned edges, as the integration notes' table
 check-pins:

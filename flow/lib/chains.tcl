@@ -154,3 +154,201 @@ proc stitch_chains {count} {
         puts "scan chain $chain: [llength $members] flops"
     }
 }
+
+# The element that a net passes the scan bit to: a flop's scan input, a
+# lock-up latch or a scan output, looked for through the buffers that
+# repair put on the way.
+proc scan_successor {chain net} {
+    set found {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending branch]
+        if {[dict exists $seen $branch]} continue
+        dict set seen $branch 1
+        foreach bterm [$branch getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$branch getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $pin eq "D" && [string match lockup_* [$inst getName]]} {
+                lappend found [list latch $inst]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    if {![llength $found]} {
+        error "scan chain $chain: no scan input behind net [$net getName]"
+    }
+    if {[llength $found] > 1} {
+        error "scan chain $chain: net [$net getName] forks to [lmap item $found { [lindex $item 1] getName }]"
+    }
+    return [lindex $found 0]
+}
+
+# A chain as it stands, as segments between its lock-up latches. Each
+# segment is its flops and the pin that its last flop feeds.
+proc chain_segments {chain} {
+    set block [ord::get_db_block]
+    set net [[port_net $block "scan_in\[$chain\]"] getNet]
+    if {$net eq "NULL"} {
+        error "scan chain $chain: no net on scan_in\[$chain\]"
+    }
+    set segments {}
+    set flops {}
+    set seen [dict create]
+    while 1 {
+        lassign [scan_successor $chain $net] kind element
+        if {[dict exists $seen $element]} {
+            error "scan chain $chain: loop back to [$element getName]"
+        }
+        dict set seen $element 1
+        switch $kind {
+            flop {
+                lappend flops $element
+                set net [[$element findITerm QN] getNet]
+                if {$net eq "NULL"} {
+                    error "scan chain $chain: [$element getName] drives no net from QN"
+                }
+            }
+            latch {
+                lappend segments [list $flops [$element findITerm D]]
+                set flops {}
+                set net [[$element findITerm Q] getNet]
+                if {$net eq "NULL"} {
+                    error "scan chain $chain: [$element getName] drives no net from Q"
+                }
+            }
+            port {
+                if {[$element getName] ne "scan_out\[$chain\]"} {
+                    error "scan chain $chain: ends at [$element getName]"
+                }
+                lappend segments [list $flops $element]
+                return $segments
+            }
+        }
+    }
+}
+
+proc leaf_steps {flops} {
+    set steps 0
+    foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+            incr steps
+        }
+    }
+    return $steps
+}
+
+# The tree splits a clock net's flops over many leaf buffers, and a shift
+# step between two leaves rests on their skew, which hold repair then pays
+# for. With scan_order_after_tree clock_leaf, each segment between lock-up
+# latches takes the flops of one leaf after another, leaves in the order in
+# which their first flop comes. Every chain keeps its flops, its length and
+# its latches, and no chain ends on a synchronizer's first stage.
+proc order_chains_by_clock_leaf {} {
+    if {![info exists ::scan_order_after_tree] || $::scan_order_after_tree ne "clock_leaf"} {
+        return
+    }
+    set block [ord::get_db_block]
+    set first [expr {[info exists ::scan_first_chain] ? $::scan_first_chain : 0}]
+    # A partition sets a count of chains, the top a count for each clock.
+    set count 0
+    if {[llength $::scan_chains] == 1} {
+        set count $::scan_chains
+    } else {
+        foreach {clock chains} $::scan_chains {
+            incr count $chains
+        }
+    }
+    set total_flops 0
+    set total_before 0
+    set total_after 0
+
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        set segments [chain_segments $chain]
+        set stale {}
+        set flops {}
+        set orders {}
+        set before 0
+        set after 0
+        foreach segment $segments {
+            lassign $segment members end
+            set groups [dict create]
+            foreach flop $members {
+                dict lappend groups [[$flop findITerm CLK] getNet] $flop
+            }
+            set order [concat {*}[dict values $groups]]
+
+            # No chain may end on a synchronizer's first stage. The last flop
+            # that is not one moves to the end instead, which keeps its leaf
+            # whole where it shares the last leaf.
+            if {$segment eq [lindex $segments end] && [string match *_sync.stage1* [[lindex $order end] getName]]} {
+                set index [expr {[llength $order] - 1}]
+                while {$index > 0 && [string match *_sync.stage1* [[lindex $order $index] getName]]} {
+                    incr index -1
+                }
+                if {$index == 0} {
+                    error "scan chain $chain: no flop but synchronizer first stages to end on"
+                }
+                set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+            }
+            incr before [leaf_steps $members]
+            incr after [leaf_steps $order]
+            lappend flops {*}$order
+            lappend orders $order
+
+            # relink where the predecessor changes
+            set position [dict create]
+            set index 0
+            foreach flop $members {
+                dict set position $flop [incr index]
+            }
+            foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+                if {[dict get $position $flop] == [dict get $position $previous] + 1} continue
+                set scan_input [$flop findITerm SI]
+                lappend stale [[$scan_input getNet] getName]
+                $scan_input disconnect
+                $scan_input connect [[$previous findITerm QN] getNet]
+            }
+            if {[lindex $order end] ne [lindex $members end]} {
+                lappend stale [[$end getNet] getName]
+                $end disconnect
+                $end connect [[[lindex $order end] findITerm QN] getNet]
+            }
+        }
+
+        # Buffers that served only a moved link are left without loads.
+        foreach name [lsort -unique $stale] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                remove_unloaded $net
+            }
+        }
+
+        # check the new links
+        set walked [lmap segment [chain_segments $chain] { lindex $segment 0 }]
+        if {$walked ne $orders} {
+            error "scan chain $chain: relinked chain differs from its new order"
+        }
+
+        set leaves [llength [lsort -unique [lmap flop $flops { [$flop findITerm CLK] getNet }]]]
+        puts "scan chain $chain: [llength $flops] flops, $leaves leaves, steps between leaves $before before, $after after"
+        incr total_flops [llength $flops]
+        incr total_before $before
+        incr total_after $after
+    }
+    puts "scan chains $first to [expr {$first + $count - 1}]: $total_flops flops,\
+        steps between leaves $total_before before, $total_after after"
+}

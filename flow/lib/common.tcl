@@ -51,6 +51,13 @@ if {$grade ne "1000"} {
     source flow/$level/grade_$grade.tcl
 }
 
+# A derivative for another slot adds its own differences, for the levels
+# that it lays out again.
+set derivative [expr {[info exists ::env(DERIVATIVE)] ? $::env(DERIVATIVE) : ""}]
+if {$derivative ne "" && [file exists flow/$level/derivative_$derivative.tcl]} {
+    source flow/$level/derivative_$derivative.tcl
+}
+
 # Options that only the installed layout tool knows come from the file that
 # LAYOUT_OPTIONS names, and are empty elsewhere.
 proc tool_options {step} {
@@ -125,4 +132,14 @@ proc save_stage {name} {
 proc set_wire_values {} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    # A level may set values fitted to sign-off's extraction: wire_layer_rc
+    # (layer, then resistance and capacitance per um), wire_signal_rc and
+    # wire_clock_rc, in the units of setRC.tcl.
+    if {[info exists ::wire_layer_rc]} {
+        foreach {layer values} $::wire_layer_rc {
+            set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+        }
+        set_wire_rc -signal -resistance [lindex $::wire_signal_rc 0] -capacitance [lindex $::wire_signal_rc 1]
+        set_wire_rc -clock -resistance [lindex $::wire_clock_rc 0] -capacitance [lindex $::wire_clock_rc 1]
+    }
 }

@@ -4,6 +4,7 @@ set corners {SS FF}
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
+source flow/lib/chains.tcl
 source flow/lib/vt.tcl
 source flow/lib/report.tcl
 load_stage detail
@@ -17,6 +18,7 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     {*}[tool_options cts]
 set ::clock_tree_built 1
+order_chains_by_clock_leaf
 estimate_parasitics -placement
 read_constraints constraints/$level.sdc
 

@@ -56,8 +56,9 @@ proc place_on_tracks {inst x y orientation} {
 }
 
 # partitions
-# The cover stands on the south strip at the east band. The bank columns are
-# set from it westward, so that whatever width is left forms the west band.
+# The cover stands on the south strip at the east band, or at cover_bottom
+# where a derivative sets it. The bank columns are set from it westward, so
+# that whatever width is left forms the west band.
 set banks [instances_of sutri_bank]
 set cover [instances_of sutri_cover]
 if {[llength $banks] != 4 || [llength $cover] != 1} {
@@ -65,7 +66,7 @@ if {[llength $banks] != 4 || [llength $cover] != 1} {
 }
 
 set cover_x [expr {$die_width - $east_band_width - $cover_width}]
-set cover_y $strip_height
+set cover_y [expr {[info exists cover_bottom] ? $cover_bottom : $strip_height}]
 place_on_tracks $cover $cover_x $cover_y R0
 lassign [box_um $cover] cover_x
 
@@ -108,7 +109,7 @@ foreach {name width} [list \
 # fan pins.
 set queue_macros [instances_of fakeregfile_64x64]
 set queue_height [lindex [master_size fakeregfile_64x64] 1]
-set queue_y [expr {$core_margin + $bus_pin_span + $macro_halo}]
+set queue_y [expr {[info exists queue_bottom] ? $queue_bottom : $core_margin + $bus_pin_span + $macro_halo}]
 foreach macro $queue_macros {
     place_on_tracks $macro $core_margin $queue_y MY
     set queue_y [expr {$queue_y + $queue_height + 2 * $macro_halo}]
@@ -144,6 +145,22 @@ if {[info exists bus_turn_keepout]} {
     set right [expr {$core_margin + $width}]
     create_blockage -region [list $left [expr {$south_top - $height}] $right $south_top]
     create_blockage -region [list $left $north_bottom $right [expr {$north_bottom + $height}]]
+}
+
+# Where a derivative sets cover_corner_keepout {west east}, global
+# placement keeps the north strip free of cells over that reach on either
+# side of the cover's west edge, above the cover, where the strip narrows
+# and the bus and the configuration block's wires to the cover crowd
+# together. The keep-out is soft, since the rows' taps stand in it.
+if {[info exists cover_corner_keepout]} {
+    lassign $cover_corner_keepout west east
+    lassign [box_um $cover] cover_left - - cover_top
+    # from the first whole row above the cover's halo, whose end caps stand
+    # beside the halo
+    set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+    set bottom [expr {$core_margin + (ceil(($cover_top + $partition_halo - $core_margin) / $row_height) + 1) * $row_height}]
+    create_blockage -soft -region [list [expr {$cover_left - $west}] $bottom \
+        [expr {$cover_left + $east}] [expr {$die_height - $core_margin}]]
 }
 
 tapcell -distance 25 \

@@ -54,13 +54,38 @@ proc fence {name instances left bottom right top} {
 # strip and stage 3 at the east pins, so each of its two long hops is about
 # half the die.
 set site_width 0.054
+lassign [dict get $geometry cover] - cover_bottom - cover_top
 foreach half {north south} {
-    lassign [dict get $geometry ${half}_strip] bottom top
-    set bottom [expr {max($bottom + $partition_halo, $core_margin)}]
-    set top [expr {min($top - $partition_halo, $die_height - $core_margin)}]
+    lassign [dict get $geometry ${half}_strip] strip_bottom strip_top
     foreach stage {1 2 3} {
+        set bottom [expr {max($strip_bottom + $partition_halo, $core_margin)}]
+        set top [expr {min($strip_top - $partition_halo, $die_height - $core_margin)}]
+        # Stage 3 stands at the east pins, over or under the cover, where a
+        # derivative's strip can be lower than over the banks.
+        if {$stage == 3 && $half eq "north"} {
+            set bottom [expr {max($bottom, $cover_top + $partition_halo)}]
+        } elseif {$stage == 3} {
+            set top [expr {min($top, $cover_bottom - $partition_halo)}]
+        }
         set flops [instances_named "u_layer_pipe.${half}_stage${stage}*"]
-        set width [expr {[cell_area $flops] / ($top - $bottom) / $pipe_fill}]
+        # Where a derivative sets pipe_fence_inverters, the inverters that
+        # turn the flops' QN round join the fence, since beside the cover
+        # there is no room round it for them.
+        if {[info exists pipe_fence_inverters] && $pipe_fence_inverters} {
+            foreach flop $flops {
+                set net [[$flop findITerm QN] getNet]
+                if {$net eq "NULL"} continue
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+                        lappend flops $inst
+                    }
+                }
+            }
+        }
+        # pipe_fill is one figure for every stage, or one for each stage
+        set fill [expr {[llength $pipe_fill] > 1 ? [lindex $pipe_fill [expr {$stage - 1}]] : $pipe_fill}]
+        set width [expr {[cell_area $flops] / ($top - $bottom) / $fill}]
         set width [expr {ceil($width / $site_width) * $site_width}]
         switch $stage {
             1 { set left $core_margin }
@@ -102,6 +127,12 @@ if {[info exists channel_max_density]} {
         [expr {$cover_left - $partition_halo}] $crossing_top] -max_density $channel_max_density]
     lappend channel_caps [create_blockage -region [list $crossing_left $south_top $crossing_right $north_bottom] \
         -max_density $channel_max_density]
+    # A derivative whose configuration block stands at the head of the
+    # cover channel caps that channel too, or the block spills down it.
+    if {[info exists config_width]} {
+        lappend channel_caps [create_blockage -region [list [expr {$cover_left - $channel_width}] $south_top \
+            $cover_left $north_bottom] -max_density $channel_max_density]
+    }
 }
 
 global_placement -timing_driven -density $place_density
@@ -116,8 +147,12 @@ foreach cap $channel_caps {
 if {[info exists spare_share]} {
     lassign [dict get $geometry west_band] - west_band_right
     lassign [dict get $geometry cover] cover_left
-    add_spares [list [list 0 0 [expr {$west_band_right - $partition_halo}] $die_height] \
+    set spare_boxes [list [list 0 0 [expr {$west_band_right - $partition_halo}] $die_height] \
         [list [expr {$cover_left - $partition_halo}] 0 $die_width $die_height]]
+    if {[info exists config_width]} {
+        lappend spare_boxes [config_region]
+    }
+    add_spares $spare_boxes
 }
 
 # scan chains

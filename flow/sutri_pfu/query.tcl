@@ -30,3 +30,15 @@ proc partition_geometry {} {
         west_band [list 0 $west_x] \
         cover [list $cover_x $cover_y $cover_right $cover_top]
 }
+
+# The configuration block of a derivative that sets config_width: the north
+# strip's rows against the cover channel's east side, over bank 1
+proc config_region {} {
+    global config_width partition_halo die_height core_margin
+    set geometry [partition_geometry]
+    lassign [dict get $geometry cover] cover_left
+    lassign [dict get $geometry north_strip] strip_bottom
+    set right [expr {$cover_left - $partition_halo}]
+    list [expr {$right - $config_width}] [expr {$strip_bottom + $partition_halo}] \
+        $right [expr {$die_height - $core_margin}]
+}

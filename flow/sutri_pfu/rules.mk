@@ -18,7 +18,8 @@ $(B)/sutri_pfu/boxes/%.sv: rtl/%.sv
 	sed 's/^module $*\b/(* blackbox *)\nmodule $*/' $< > $@
 
 # In the grade the top's RTL is the patched copy, made first.
-$(B)/sutri_pfu/stamp/synth.sha: FORCE $(if $(filter $(B)/eco/%,$(RTL_sutri_pfu)),$(B)/eco/src/applied.txt)
+$(B)/sutri_pfu/stamp/synth.sha: FORCE $(if $(filter $(B)/eco/%,$(RTL_sutri_pfu)),$(B)/eco/src/applied.txt) \
+    $(if $(filter $(B)/metal/%,$(RTL_sutri_pfu)),$(B)/metal/src/applied.txt)
 	$(call stamp,echo grade $(GRADE); cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc $(PERIODS); $(TOOL_VERSIONS))
 
 $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
@@ -31,7 +32,8 @@ $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
 
 # layout stages: the top's own scripts where it differs from a partition
 TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/sutri_pfu/setup.tcl flow/sutri_pfu/query.tcl \
-              constraints/sutri_pfu*.sdc $(PERIODS) tools/tools.mk $(wildcard flow/sutri_pfu/grade_$(GRADE).tcl)
+              constraints/sutri_pfu*.sdc $(PERIODS) tools/tools.mk $(wildcard flow/sutri_pfu/grade_$(GRADE).tcl) \
+              $(if $(DERIVATIVE),$(wildcard flow/sutri_pfu/derivative_$(DERIVATIVE).tcl))
 define top_stage
 $(B)/sutri_pfu/stamp/$(1).sha: $(B)/sutri_pfu/stamp/$(2).sha FORCE
 	$$(call stamp,cat $$< $(3) $$(TOP_COMMON) $$(TOP_VIEWS))
@@ -49,7 +51,7 @@ $(eval $(call top_stage,scan,floorplan,flow/lib/scan.tcl,$(B)/sutri_pfu/floorpla
 $(eval $(call top_stage,place,scan,flow/sutri_pfu/place.tcl flow/lib/chains.tcl flow/lib/spares.tcl flow/lib/report.tcl,$(B)/sutri_pfu/scan.odb))
 $(eval $(call top_stage,resize,place,flow/lib/resize.tcl flow/lib/report.tcl,$(B)/sutri_pfu/place.odb))
 $(eval $(call top_stage,detail,resize,flow/lib/detail.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/resize.odb))
-$(eval $(call top_stage,cts,detail,flow/sutri_pfu/clock.tcl flow/lib/clocks.tcl flow/lib/vt.tcl flow/lib/report.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/detail.odb))
+$(eval $(call top_stage,cts,detail,flow/sutri_pfu/clock.tcl flow/lib/clocks.tcl flow/lib/chains.tcl flow/lib/vt.tcl flow/lib/report.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/detail.odb))
 $(eval $(call top_stage,groute,cts,flow/sutri_pfu/route.tcl flow/lib/spares.tcl flow/lib/ports.tcl flow/lib/vt.tcl flow/lib/report.tcl,$(B)/sutri_pfu/cts.odb))
 $(eval $(call top_stage,droute,groute,flow/lib/droute.tcl $(LAYOUT_OPTIONS),$(B)/sutri_pfu/groute.odb))
 $(eval $(call top_stage,final,droute,flow/lib/final.tcl flow/lib/clocks.tcl flow/lib/report.tcl,$(B)/sutri_pfu/droute.odb))
