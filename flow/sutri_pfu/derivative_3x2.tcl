@@ -26,16 +26,15 @@ set config_width 56.0
 # global routes left one or two tracks over there, 8 to 12 um below the
 # die's edge, among cells of the configuration block. The strip stays free
 # of cells from 4 um west of that edge to 8 um east of it. A keep-out to
-# 32 um east pushed the third stage's port buffers down beside the cover,
-# and their wires left 59 tracks over.
+# 32 um east left the third stage too little room round its fence.
 set cover_corner_keepout {4.0 8.0}
 
 # compositor pins
 # The strips over the banks are 31 um high, so each half's pins take 30 um
 # of the west edge, level with their strip. On the east edge the strips
-# over the cover are 18.2 um high and the pins take 16.5 um there: the bits
-# whose pins stood beside the cover climbed to the third stage in the
-# 8.6 um east band and left up to 134 tracks over there.
+# over the cover are 18.2 um high and the pins take 16.5 um there, so
+# that no bit climbs to the third stage up the 8.6 um east band beside the
+# cover, where the first routes overflowed.
 set bus_pin_span 30.0
 set bus_out_pin_span 16.5
 

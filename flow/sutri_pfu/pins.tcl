@@ -53,9 +53,8 @@ if {[info exists pixel_pins_face_cover]} {
 set_io_pin_constraint -pin_names [get_ports pix_*] -region right:$pixel_low-$pixel_high
 
 # AXI4-Lite and its clock and reset, over the config registers: above the
-# cover, or over the configuration block where a derivative places one.
-# That block is long and low, so its clock enters at the middle, where the
-# tree's root then stands.
+# cover, or over the configuration block where a derivative places one,
+# with its clock in the middle of them.
 if {[info exists config_width]} {
     lassign [config_region] axi_left - axi_right
     place_pin -pin_name cfg_clk -layer M7 -location [list [expr {($axi_left + $axi_right) / 2}] $die_height] \
