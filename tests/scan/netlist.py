@@ -4,7 +4,9 @@ import re
 from typing import NamedTuple
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rdata_out"}
-PASS_CELLS = re.compile(r"^(BUF|INV|HB)")
+PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINVDC)")
+# Repair may also use the kit's clock inverter as a data inverter.
+INVERTING = ("INV", "CKINVDC")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(SDF|DFF)")
 LATCH = re.compile(r"^D[HL]L")
@@ -227,7 +229,7 @@ class Chains:
             cell, driver, pin = source
             if not (PASS_CELLS.match(cell) and pin == "Y"):
                 return f"{driver}/{pin}", inverted
-            net, inverted = inputs.get((driver, "A")), inverted ^ cell.startswith("INV")
+            net, inverted = inputs.get((driver, "A")), inverted ^ cell.startswith(INVERTING)
         raise NetlistError(f"{name}: no head found on the clock of {instance}")
 
     def check_lockup(self, name, chain, latch, cell, launch):
@@ -295,7 +297,7 @@ class Chains:
                     elif PASS_CELLS.match(cell) and pin == "A":
                         output = drivers.get((instance, "Y"))
                         if output is not None:
-                            frontier.append((output, parity ^ cell.startswith("INV")))
+                            frontier.append((output, parity ^ cell.startswith(INVERTING)))
             if len(steps) != 1:
                 where = f"after {length} flops" if length else "at its input"
                 if not steps:
