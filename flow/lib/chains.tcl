@@ -256,7 +256,7 @@ proc leaf_steps {flops} {
 # for. With scan_order_after_tree clock_leaf, each segment between lock-up
 # latches takes the flops of one leaf after another, leaves in the order in
 # which their first flop comes. Every chain keeps its flops, its length and
-# its latches, and no chain ends on a synchronizer's first stage.
+# its latches, and no segment ends on a synchronizer's first stage.
 proc order_chains_by_clock_leaf {} {
     if {![info exists ::scan_order_after_tree] || $::scan_order_after_tree ne "clock_leaf"} {
         return
@@ -291,10 +291,11 @@ proc order_chains_by_clock_leaf {} {
             }
             set order [concat {*}[dict values $groups]]
 
-            # No chain may end on a synchronizer's first stage. The last flop
-            # that is not one moves to the end instead, which keeps its leaf
-            # whole where it shares the last leaf.
-            if {$segment eq [lindex $segments end] && [string match *_sync.stage1* [[lindex $order end] getName]]} {
+            # No segment may end on a synchronizer's first stage, since its
+            # output would then feed a lock-up latch or a chain's end. The
+            # last flop that is not one moves to the end instead, which
+            # keeps its leaf whole where it shares the last leaf.
+            if {[string match *_sync.stage1* [[lindex $order end] getName]]} {
                 set index [expr {[llength $order] - 1}]
                 while {$index > 0 && [string match *_sync.stage1* [[lindex $order $index] getName]]} {
                     incr index -1

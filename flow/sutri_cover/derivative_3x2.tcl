@@ -13,10 +13,12 @@ set die_height 158.76
 # Pixels leave over the part of the east edge that faces the top's pixel
 # pins, below the north compositor pins. Paint and credits sit at the west
 # end of the north edge, beside the configuration block over the cover
-# channel.
+# channel, from 6 um east of the corner: from 1 um, their wires turned down
+# where the north strip narrows over that corner, and the top's global
+# route had a track over there.
 set coverage_pin_span [list [expr {$die_height / 2 - 15}] [expr {$die_height / 2 + 15}]]
 set pixel_pin_span [list [expr {$die_height / 2 - 55}] [expr {$die_height / 2 + 55}]]
-set paint_pin_span {1 30}
+set paint_pin_span {6 36}
 
 # floorplan targets held by the CI check
 set corner_pins {pnt_* crd_*}

@@ -155,11 +155,7 @@ if {[info exists bus_turn_keepout]} {
 if {[info exists cover_corner_keepout]} {
     lassign $cover_corner_keepout west east
     lassign [box_um $cover] cover_left - - cover_top
-    # from the first whole row above the cover's halo, whose end caps stand
-    # beside the halo
-    set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
-    set bottom [expr {$core_margin + (ceil(($cover_top + $partition_halo - $core_margin) / $row_height) + 1) * $row_height}]
-    create_blockage -soft -region [list [expr {$cover_left - $west}] $bottom \
+    create_blockage -soft -region [list [expr {$cover_left - $west}] [expr {$cover_top + $partition_halo}] \
         [expr {$cover_left + $east}] [expr {$die_height - $core_margin}]]
 }
 
