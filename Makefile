@@ -359,7 +359,7 @@ B_3X2 := build/3x2
 IN_3X2 = $(MAKE) B=$(B_3X2) GRADE=1100 DERIVATIVE=3x2 \
     RTL_sutri_pfu="$(patsubst rtl/%,$(B_3X2)/metal/src/rtl/%,$(RTL_sutri_pfu))"
 
-.PHONY: bank-3x2 layouts-3x2 in-3x2 flat-timing-3x2 checks-3x2 early-3x2 signoff-2.0 handoff-2.0 release-2.0
+.PHONY: spare-map-3x2 bank-3x2 layouts-3x2 in-3x2 flat-timing-3x2 checks-3x2 early-3x2 signoff-2.0 handoff-2.0 release-2.0
 
 bank-3x2:
 	$(IN_1100) LEVEL=sutri_bank final views
@@ -409,3 +409,11 @@ release-2.0:
 	ln -sfn ../../1100/signoff/sutri_bank_1100 $(B_3X2)/signoff/sutri_bank_1100_3x2
 	$(IN_3X2) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_3x2 EXCERPT_FLAT=$(B_3X2)/flat \
 	  EXCERPT_OUTPUT=runs/timing_excerpts_2_0.rst
+
+# the derivative's spares at every level, with their places
+spare-map-3x2:
+	@mkdir -p $(B_3X2)/spares
+	python3 scripts/spare_map.py sutri_bank=$(B_1100)/sutri_bank/final.def sutri_cover=$(B_3X2)/sutri_cover/final.def \
+	  sutri_pfu=$(B_3X2)/sutri_pfu/final.def --lef $(filter-out $(B)/%,$(SPARE_LEFS)) \
+	  $(B_3X2)/sutri_bank/views/sutri_bank.lef $(B_3X2)/sutri_cover/views/sutri_cover.lef --map $(B_3X2)/spares/map.csv \
+	  | tee $(B_3X2)/spares/summary.txt
