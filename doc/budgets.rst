@@ -195,6 +195,109 @@ The minimum delays and the loads stay as above, since hold does not depend
 on the period. Flat timing of the grade's assembled top then checks the same
 crossings with both sides' real paths.
 
+The 3:2 derivative
+------------------
+
+The derivative reuses the grade's bank with its budgets as they stand, so
+the new top must meet the bank's ``bc_``, ``cov_`` and ``rst_n`` budgets
+unchanged. The cover is laid out again, and its budgets are derived anew
+from the derivative's distances (*Sutri-PFU top floorplan*, section "The
+3:2 derivative"). The top's own port budgets are the grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top path in the grade
+     - Top path in the derivative
+     - Top estimate
+     - Max delay
+   * - cover ``cov0_*`` to ``cov3_*``
+     - crossing to the cover's west edge, 105 um
+     - crossing along the row channel to the middle of the cover's west
+       edge, 105 to 117 um
+     - 65 to 70 ps
+     - 600 ps in
+   * - cover ``pnt_*``
+     - walker 300 um, config registers beside the cover
+     - walker in the west band to the west end of the cover's north edge,
+       about 295 um; configuration block 10 to 60 um
+     - 377 ps
+     - 500 ps in
+   * - cover ``crd_*``
+     - 300 um to the walker
+     - about 295 um to the walker
+     - 337 ps
+     - 500 ps out
+   * - cover ``pix_*``
+     - one buffer to the east pins, 8.6 um
+     - the same, straight across the 8.6 um east band
+     - 505 ps with the 450 ps outside
+     - 550 ps both ways
+   * - cover ``rst_n``, ``scan_en``, ``test_mode``
+     - tree over about 200 um
+     - tree over about 230 um from the west band
+     - 330 ps
+     - 400 ps in
+   * - cover ``scan_in``, ``scan_out``
+     - up to 170 um to the north pins
+     - up to 340 um from the cover's south edge to the north pins over the
+       west band
+     - 300 ps for the top's route at about 330 ps
+     - 500 ps both ways
+
+No top path in the derivative is longer than the grade's estimate allowed
+for, except the cover's scan chain ends, whose route to the top's scan pins
+over the west band doubles. Their budget stays at 500 ps, because in
+``func`` they are timed only with ``scan_en`` free in the flow's
+constraints, and flat timing with both sides' real paths closes them: the
+paths into the cover's scan inputs keep 106 ps or more in the derivative's
+flat timing at SS (run r23). So the cover's budgets keep the grade's values, and their
+minimum delays, drivers and loads too. The cover closes them alone in its
+own sign-off, and flat timing of the assembled derivative checks every
+crossing with both sides' real paths.
+
+The bank's budgets hold in the derivative unchanged. Flat timing gives the
+worst paths across the banks' pins (``scripts/bank_budgets.py``, release
+1.3's run r20 against the derivative's run r23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank pins
+     - Check
+     - Release 1.3 (ps)
+     - Derivative (ps)
+   * - ``bc_*`` in
+     - setup, ``func``, SS
+     - +268.7
+     - +253.3
+   * - ``cov_*`` out
+     - setup, ``func``, SS
+     - +246.7
+     - +351.3
+   * - ``rst_n`` in
+     - setup, ``func``, SS
+     - +272.9
+     - +383.6
+   * - ``bc_*`` in
+     - hold, FF
+     - +107.8
+     - +75.6
+   * - ``cov_*`` out
+     - hold, FF
+     - +71.5
+     - +78.3
+   * - ``rst_n`` in
+     - hold, FF
+     - +109.7
+     - +60.3
+
+The broadcast loses 15 ps of setup because the hub stands 7 um further west
+at the row channel's mouth (x = 27.8 against 35.1 um), and hold margins
+move by up to 49 ps with the new tree, but every group keeps at least
+60 ps of hold and 253 ps of setup.
+
 Outlines
 --------
 

@@ -211,9 +211,12 @@ floorplan, budgets and integration pages, and who worked the sizing and
 the reused bank's budgets through the second chip's slot. The plan was
 corrected for both findings before layout. The derivative's floorplan
 keeps the corrected plan's arrangement of partitions, bands and strips,
-so it needed no further round. What the trial layouts changed inside that
-arrangement (pin spans, a keep-out, the configuration block left
-unfenced) is given in *Sutri-PFU top floorplan*.
+so it needed no further round. Trial layouts with a 44 um north strip and
+an 18 um south strip (run r21) were not kept, since they left that
+arrangement. What the trials changed inside the arrangement (pin
+spans, keep-outs, fence fill, the configuration block left unfenced, the
+paint pins 6 um from the cover's corner) is given in *Sutri-PFU top
+floorplan*.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +240,10 @@ unfenced) is given in *Sutri-PFU top floorplan*.
        the cover channel, 31 um high there, under its AXI4-Lite pins. The
        cover's paint and credit pins sit at the west end of its north edge,
        and its budgets are derived from the new distances.
-     - the derivative's placement and global route with no overflow (runs
-       r21 and r23), the cover's budgets in its own sign-off and in flat
-       timing (run r24)
+     - the derivative's placement and global route (runs r21 and r23;
+       the configuration block fits, and the route ends two tracks over on
+       two gcell edges, a listed miss), the cover's budgets in its own
+       sign-off and in flat timing (run r24)
    * - D2
      - A goal on the die's area alone (57,000 to 57,160 um2 in the grade)
        accepts both the grade's 337.872 x 168.936 um and the slot's

@@ -568,3 +568,192 @@ which lowered the cell density there from 77% to 67%. The strip clusters
 of run r20 changed none of these figures by more than 1.5 points. Release
 1.3's change routed with no violation (runs r18 and r20).
 
+
+The 3:2 derivative
+------------------
+
+The derivative fits the unit into the second chip's slot of 292.6 x
+195.1 um. We derive it from the data flow in the same way as the grade and
+keep the plan's arrangement: fan link, queue and edge setup in the west
+band, the broadcast forking at the crossing of the bank channels, coverage
+east to the cover, pixels out of the cover's east edge, and the compositor
+bus in two strips. The grade's bank is reused as it is. The settings are in
+``flow/sutri_pfu/derivative_3x2.tcl`` and ``flow/sutri_cover/derivative_3x2.tcl``,
+and the layout steps are the grade's.
+
+Outline and partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is the whole slot, so its height fixes the strips. The bank column
+(2 x 60.48 + 11.976 = 132.936 um) is centred on it, which leaves 31.08 um
+for each strip over and under the banks. The cover is centred as well, and
+its height then follows from the strips at the east end. Those strips carry
+half the bus each and its third stage, and we keep them at the grade's
+18 um, where trial layouts of the grade already ran a track over, which
+leaves 158.76 um for the cover (588 rows). At the grade's area of
+7,200 um2 the cover is 45.36 um wide (840 sites). From the east: the pin
+band (8.64 um), the cover, one channel (11.976 um), the two bank columns
+with their channel (197.736 um), and 28.90 um for the west band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Orientation
+     - Lower left (um)
+   * - ``u_bank0``
+     - north-west
+     - R0
+     - (28.896, 103.536)
+   * - ``u_bank1``
+     - north-east
+     - MY
+     - (133.752, 103.536)
+   * - ``u_bank2``
+     - south-west
+     - MX
+     - (28.896, 31.080)
+   * - ``u_bank3``
+     - south-east
+     - R180
+     - (133.752, 31.080)
+   * - ``u_cover``
+     - east
+     - R0
+     - (238.608, 18.192)
+   * - queue macros
+     - west edge
+     - MY, pins east
+     - (1.080, 42.144) and (1.080, 72.336)
+
+The partitions go on tracks as in the grade: each is moved by less than
+half a pitch so that its pins land on the top's M4 and M5 tracks, and the
+channels stay 11.976 um, half an M4 pitch under 12 um. The crossing of the
+channels is at x = 121.8 to 133.8 um, y = 91.6 to 103.5 um.
+
+Strips and bands
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Height or width
+     - M4 + M6 tracks
+     - Holds
+   * - strips over the banks
+     - 31.08 um
+     - 647 + 485
+     - half the bus each, its first and second stages, and in the north the
+       configuration block
+   * - strips over and under the cover
+     - 18.17 um
+     - 378 + 284
+     - half the bus each and its third stage
+   * - west band
+     - 28.90 um
+     - (full height)
+     - queue macros, hub fence, fan link, edge setup, walker
+   * - east pin band
+     - 8.64 um
+     - (full height)
+     - pixel pins and their wires
+
+The configuration registers, the AXI4-Lite slave and the counters stand in
+the north strip over bank 1 and the cover channel (finding D1 of *Sutri-PFU
+design review*), under the AXI4-Lite pins, which take the 56 um of the
+north edge west of the cover channel's east side with ``cfg_clk`` in their
+middle. The block is not fenced. Only the registers keep their names in the
+netlist, and fences round them alone, from 45 x 29 to 85 x 42 um, stretched
+the logic between them so far that global route overflowed by 14,000 to
+48,000 tracks (run r21). Left to global placement, the block settles under
+its pins between x = 170 and 272 um.
+
+The cover's paint and credit pins sit on the first 30 um of its north
+edge, beside the block. Where the north strip narrows over the cover's west
+edge, the strip is kept free of cells from 4 um west of that edge to 8 um
+east of it, because the bus and the paint wires meet there. The row
+channel, the column channel and the cover channel are capped at 25% during
+global placement, as in the grade.
+
+Layer pipe
+~~~~~~~~~~
+
+Each half's stages stand as in the grade: stage 1 at the west pins, stage 2
+at the middle of the die and stage 3 at the east pins, each hop about half
+the die (about 130 to 140 um). Stage 3 stands over or under the cover,
+where the strip is 18 um high. Every fence also holds the inverters that
+turn its flops' outputs round, since over the cover there is no room round
+the fence for them. The first stages are filled to 30% and the others to
+40%, and the first 1.3 um of each strip's core stays free of cells, for the
+wires from the pins to the flops and their hold cells.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um from the die's lower left corner)
+   * - west
+     - ``cmp_in`` bits 272 to 543, south strip
+     - y = 1.1 to 31.1
+   * - west
+     - ``fan_*``, above the queue macros
+     - y = 101.4 to 163.0
+   * - west
+     - ``cmp_in`` bits 0 to 271, north strip
+     - y = 164.0 to 194.0
+   * - east
+     - ``cmp_out`` bits 272 to 543, under the cover
+     - y = 1.1 to 17.6
+   * - east
+     - ``pix_*``, level with the cover's own pixel pins
+     - y = 42.6 to 152.6
+   * - east
+     - ``cmp_out`` bits 0 to 271, over the cover
+     - y = 177.5 to 194.0
+   * - north
+     - ``clk`` over the column channel, ``rst_n`` within 6 um of it
+     - x = 127.8
+   * - north
+     - ``s_axi_*``, ``cfg_clk``, ``cfg_rst_n``
+     - x = 181.5 to 237.5
+   * - north
+     - ``scan_*``, ``test_mode``
+     - x = 1.1 to 75.3
+
+The cover's pins face its neighbours: coverage over 30 um in the middle of
+its west edge, level with the row channel, with ``clk`` and ``rst_n``;
+pixels over 110 um of its east edge; paint and credits on the first 30 um
+of its north edge; scan on its south edge.
+
+Grid and clock
+~~~~~~~~~~~~~~
+
+The grid is the grade's: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
+at 5.4 um from an offset of 3.8 um, and M8 and M9 at 6.4 um over the whole
+die, with M5 straps over the queue macros. The strips are taller than in
+the grade and their track budget above already allows for these straps.
+
+``clk`` enters over the column channel and its tree is built as in the
+grade, with each partition's clock pin driven ahead of the top's registers
+by the insertion delay of its timing view. The reused bank's views give
+157.3 ps at SS and 95.1 ps at FF, the cover's 195.2 and 113.9 ps. The
+mean arrival at the top's registers is 373.7 ps at SS, and every partition
+pin and queue macro clock pin is within 4.1 ps of it after the tree (run
+r23). ``cfg_clk`` has its own tree from the middle of the AXI4-Lite pins,
+delayed at its root by seven buffers to meet ``clk``'s mean.
+
+The routed top of the derivative (run r23; the cells are too small to see
+at this scale):
+
+.. image:: images/sutri_pfu_1100_3x2_final.png
+   :width: 100%
+
+The cover's outline, 45.36 x 158.76 um, is frozen with this floorplan and
+is held by goals on its width, height and area in its sign-off
+configuration.

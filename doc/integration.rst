@@ -338,6 +338,71 @@ Release 1.3's long wire runs on M4 and M5 and crosses the row channel's
 west mouth (run r18), so the next such wire can expect the masks from M1 to
 M5 to change.
 
+Release 2.0, the 3:2 derivative
+-------------------------------
+
+Release 2.0 is the unit for the second chip's slot of 292.6 x 195.1 um
+(*Sutri-PFU specification*, section "The 3:2 derivative (release 2.0)").
+Its function, registers, ports and port budgets are release 1.3's, with
+the register change built into the netlist rather than made on spares.
+For the chip it differs from release 1.3 in this:
+
+* The outline is 292.6 x 195.1 um, and the pins stand on the same edges
+  at other places (table below). The top's LEF, GDS and timing models are
+  the derivative's own.
+* The bank partition is release 1.3's, with its abstract, timing views and
+  GDS, so a chip that holds both units can share one bank cell. The cover
+  is laid out again in a 45.36 x 158.76 um outline and has its own views.
+* ``make handoff-2.0`` delivers every view in ``build/3x2/handoff/`` as
+  ``flow/handoff_2.0.txt`` lists them, the bank's from ``build/1100/``.
+
+Pins of release 2.0, printed by ``scripts/pin_table.py`` from
+``build/3x2/sutri_pfu/final.def`` of run r24:
+
+===========================================================  =====  ======  =========  =======  ====
+Interface                                                    Edge   Layers  From (um)  To (um)  Pins
+===========================================================  =====  ======  =========  =======  ====
+compositor in, ``cmp_in_data[271:0]``                        west   M4, M6  174.924    193.932  272
+fan link, ``fan_*``                                          west   M4, M6  101.484    163.020  130
+compositor in, ``cmp_in_data[511:272]``, ``cmp_in_side``     west   M4, M6  1.168      20.172   272
+scan, ``scan_*``, ``test_mode``                              north  M5, M7  1.164      75.280   106
+``clk``                                                      north  M7      127.760    127.760  1
+``rst_n``                                                    north  M5      133.740    133.740  1
+AXI4-Lite, ``s_axi_*``                                       north  M5, M7  181.548    237.516  112
+``cfg_clk``                                                  north  M7      209.552    209.552  1
+``cfg_rst_n``                                                north  M7      223.248    223.248  1
+compositor out, ``cmp_out_data[271:0]``                      east   M4, M6  177.552    193.932  272
+pixel link, ``pix_*``                                        east   M4, M6  42.636     152.464  290
+compositor out, ``cmp_out_data[511:272]``, ``cmp_out_side``  east   M4, M6  1.168      17.552   272
+===========================================================  =====  ======  =========  =======  ====
+
+The supply pins are the M9 stripes over the whole die:
+
+===  =====  ===========  =====  ==========  ==========  ==========  =========
+Net  Layer  Stripes      Count  Width (um)  Pitch (um)  First (um)  Last (um)
+===  =====  ===========  =====  ==========  ==========  ==========  =========
+VDD  M9     vertical, x  45     1.600       6.400       5.280       286.880
+VSS  M9     vertical, x  46     1.600       6.400       2.080       290.080
+===  =====  ===========  =====  ==========  ==========  ==========  =========
+
+Spares
+~~~~~~
+
+Every level of release 2.0 carries spare clusters of 14 cells as in
+release 1.3, and none is used. ``make spare-map-3x2`` lists them with their
+places in ``build/3x2/spares/``:
+
+::
+
+   level                  clusters  cells  used
+   sutri_bank                   16    224     0
+   sutri_cover                  28    392     0
+   sutri_pfu                    38    532     0   (two of them strip repeaters with a BUFx6f)
+
+The cover's grid search found 18 windows with logic in its tall outline
+where 23 were wanted, so it holds 28 clusters, 1.75% of its cells, against
+the plan's 2% (33 clusters).
+
 Hand-off
 --------
 

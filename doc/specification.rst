@@ -1005,3 +1005,57 @@ nets rerouted. Run r18 records the change and run r19 its first release,
 in which a ``BUFx2`` alone drove the change's 276 um wire and missed the
 slew limit at its far end. The strip clusters' repeater closed that item,
 and run r20 is the release.
+
+The 3:2 derivative (release 2.0)
+--------------------------------
+
+A second chip gives the unit a slot of 292.6 x 195.1 um, a 3:2 rectangle
+with the long side east to west, on the same edges as release 1.3: fan link
+and compositor bus in on the west, pixels and the bus out on the east, AXI4-Lite,
+clocks, resets and scan on the north. Release 2.0 is the unit built for that
+slot at the 1.1 GHz grade, with release 1.3's function. Both releases are
+current, since they serve different slots, and both are built from main:
+release 1.3 in ``build/1100/`` and release 2.0 in ``build/3x2/``.
+
+What is reused and what is laid out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - function
+     - release 1.3's, with its register change synthesized in: the RTL with
+       the patches of ``eco/`` and then ``eco/metal/`` applied to a copy in
+       ``build/3x2/metal/src/``
+   * - bank, ``sutri_bank_1100``
+     - reused as release 1.3 signed it off: its layout, abstract, timing
+       views and port budgets, read from ``build/1100/sutri_bank/``
+       (``build/3x2/sutri_bank`` links to it), and one sign-off for both
+       releases
+   * - cover, ``sutri_cover_1100_3x2``
+     - the same RTL laid out again in a 45.36 x 158.76 um outline at 58%
+       utilization, with pins for its new neighbours and spares by the
+       grade's plan; port budgets derived from the derivative's floorplan
+       (*Partition budgets*, section "The 3:2 derivative")
+   * - top, ``sutri_pfu_1100_3x2``
+     - floorplanned anew from the same data flow (*Sutri-PFU top
+       floorplan*, section "The 3:2 derivative"), with spares, strip
+       repeaters, lock-up latches and chains in clock-leaf order
+   * - constraints, clocks, modes, port budgets of the top
+     - the grade's, unchanged
+
+The derivative's differences are settings files of their own,
+``flow/sutri_cover/derivative_3x2.tcl`` and
+``flow/sutri_pfu/derivative_3x2.tcl``, read after the grade's by the same
+layout steps. The top's limits hold the die within the slot by goals on its
+width (292.3 to 292.6 um), height (194.9 to 195.1 um) and area (57,030 to
+57,090 um2). The cover's outline was frozen after its first routed layout
+and is held by goals on its width, height and area in its sign-off
+configuration.
+
+Two flow settings are new in the derivative's top and do not change what
+the unit does. The scan chains are put in order of their clock leaf once
+the tree is built, so that a shift step rarely crosses between leaves, and
+the placement and global-route estimates of wire resistance and capacitance
+are fitted to sign-off's extraction of release 1.3's top.

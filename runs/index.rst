@@ -471,3 +471,33 @@ ran); area is the die.
      - 
      - 
      - ``r20_release_1_3.rst``
+   * - r21
+     - ``sutri_pfu_1100_3x2``
+     - floorplan trials to global route, 22 layouts
+     - 
+     - 
+     - 
+     - 0 to 197,353
+     - 
+     - 57,086
+     - ``r21_derivative_floorplan.rst``
+   * - r22
+     - ``sutri_cover_1100_3x2``
+     - final, sign-off with ``--record``
+     - +27.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,201.4
+     - ``r22_derivative_cover.rst``
+   * - r23
+     - ``sutri_pfu_1100_3x2``
+     - final, flat timing, sign-off with ``--record``
+     - +24.8
+     - 0
+     - +10.2
+     - 2
+     - 0
+     - 57,086
+     - ``r23_derivative_top.rst``

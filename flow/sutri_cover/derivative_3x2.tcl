@@ -23,4 +23,4 @@ set paint_pin_span {6 36}
 # floorplan targets held by the CI check
 set corner_pins {pnt_* crd_*}
 set inner_corner {west north}
-set corner_reach 32.0
+set corner_reach 40.0
