@@ -150,6 +150,10 @@ timing-excerpts:
 fault-moved-bank:
 	$(LAYOUT) tests/faults/move_bank.tcl
 
+# The derivative's top with the grade's 2:1 die, for the slot check
+fault-grade-die:
+	$(LAYOUT) tests/faults/grade_die.tcl
+
 # The summed IR drop on bad copies of the sign-off reports: the bank's VDD
 # drop raised to 1.5%, the bank's ir check ended in an error, and no top
 # report. The target passes when the check passes on the reports as they
@@ -168,7 +172,7 @@ define ir_fault
 	  || { cat $(IR_FAULTS)/$(1).log; echo "FAIL ir faults: $(1) fails without '$(3)'"; exit 1; }
 endef
 
-.PHONY: fault-moved-bank check-ir-faults
+.PHONY: fault-moved-bank fault-grade-die check-ir-faults
 check-ir-faults:
 	@mkdir -p $(IR_FAULTS)
 	python3 scripts/check_targets.py ir $(SIGNOFF_REPORTS) > $(IR_FAULTS)/clean.log \

@@ -140,10 +140,10 @@ what = "latch"
 names = ["lockup_*"]
 reason = "lock-up latches where a scan chain steps from one clock net to another; they pass only the scan shift path, half a period after the launching edge"
 
-# The slot check fails on the grade's 2:1 die put in the derivative's place.
+# The slot check fails on the derivative's top given the grade's 2:1 die.
 [[fault]]
 name = "die_off_slot"
-build = "cp build/1100/sutri_pfu/final.odb build/3x2/sutri_pfu/final.odb"
+build = "make fault-grade-die"
 command = "make in-3x2 DO=check-channels"
 says = "FAIL slot die_width_um"
-needs = ["build/1100/sutri_pfu/final.odb", "build/3x2/sutri_pfu/final.odb"]
+needs = ["build/3x2/sutri_pfu/final.odb"]
