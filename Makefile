@@ -392,7 +392,9 @@ signoff-2.0: layouts-3x2
 	$(MAKE) checks-3x2
 
 .PHONY: bank-signoff-1100 cover-signoff-3x2
+# The bank's sign-off reads the grade's patched copy of the RTL and bench.
 bank-signoff-1100:
+	$(IN_1100) eco-src
 	$(IN_1100) signoff-sutri_bank_1100
 
 cover-signoff-3x2:
