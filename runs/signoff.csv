@@ -159,7 +159,7 @@ sutri_pfu_1100_3x2,exceptions,6
 sutri_pfu_1100_3x2,hold_slack_ns,0.010188
 sutri_pfu_1100_3x2,max_delays_ns,0.227
 sutri_pfu_1100_3x2,period_ns,0.909
-sutri_pfu_1100_3x2,power_mw,44.4189
+sutri_pfu_1100_3x2,power_mw,253.234
 sutri_pfu_1100_3x2,setup_slack_ns,0.028091
 sutri_pfu_1100_3x2,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100_3x2,synth_cells,18128
