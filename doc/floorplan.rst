@@ -668,10 +668,12 @@ middle. The block is not fenced. Only the registers keep their names in the
 netlist, and fences round them alone, from 45 x 29 to 85 x 42 um, stretched
 the logic between them so far that global route overflowed by 14,000 to
 48,000 tracks (run r21). Left to global placement, the block settles under
-its pins between x = 170 and 272 um.
+its pins, between x = 172 and 285 um, partly over the cover's west end
+(the 5% to 95% spread of its registers, run r23).
 
-The cover's paint and credit pins sit on the first 30 um of its north
-edge, beside the block. Where the north strip narrows over the cover's west
+The cover's paint and credit pins sit on its north edge from 6 to 36 um,
+beside the block. From the corner itself, their wires turned down where
+the north strip narrows and left a track over there. Where the north strip narrows over the cover's west
 edge, the strip is kept free of cells from 4 um west of that edge to 8 um
 east of it, because the bus and the paint wires meet there. The row
 channel, the column channel and the cover channel are capped at 25% during
@@ -685,7 +687,7 @@ at the middle of the die and stage 3 at the east pins, each hop about half
 the die (about 130 to 140 um). Stage 3 stands over or under the cover,
 where the strip is 18 um high. Every fence also holds the inverters that
 turn its flops' outputs round, since over the cover there is no room round
-the fence for them. The first stages are filled to 30% and the others to
+the fence for them. The first stages are filled to 25% and the others to
 40%, and the first 1.3 um of each strip's core stays free of cells, for the
 wires from the pins to the flops and their hold cells.
 
@@ -697,7 +699,7 @@ Pins
 
    * - Edge
      - Pins
-     - Span (um from the die's lower left corner)
+     - Region allowed (um from the die's lower left corner)
    * - west
      - ``cmp_in`` bits 272 to 543, south strip
      - y = 1.1 to 31.1
@@ -728,8 +730,9 @@ Pins
 
 The cover's pins face its neighbours: coverage over 30 um in the middle of
 its west edge, level with the row channel, with ``clk`` and ``rst_n``;
-pixels over 110 um of its east edge; paint and credits on the first 30 um
-of its north edge; scan on its south edge.
+pixels over 110 um of its east edge; paint and credits from 6 to 36 um
+along its north edge; scan on its south edge. The pins as placed are in
+*Sutri-PFU integration notes*, section "Release 2.0, the 3:2 derivative".
 
 Grid and clock
 ~~~~~~~~~~~~~~

@@ -356,6 +356,16 @@ For the chip it differs from release 1.3 in this:
 * ``make handoff-2.0`` delivers every view in ``build/3x2/handoff/`` as
   ``flow/handoff_2.0.txt`` lists them, the bank's from ``build/1100/``.
 
+The insertion delays of release 2.0's tree, the figures
+``clock_arrival_<clock>_func_<corner>_ns`` of release run r24's sign-off of
+``sutri_pfu_1100_3x2``, are 336.9 / 249.0 / 199.0 ps for ``clk`` and
+358.2 / 261.9 / 206.3 ps for ``cfg_clk`` at SS / TT / FF, about 14 ps later
+than release 1.3's. The periods, modes and clock rules are the grade's. The
+unit's power at TT over the stencil burst is 253.23 mW, and the top's static
+drop 1.581% of its 2% on the worse rail. The cover's budgets are in
+*Partition budgets*, section "The 3:2 derivative", and stand in its
+hand-off constraints.
+
 Pins of release 2.0, printed by ``scripts/pin_table.py`` from
 ``build/3x2/sutri_pfu/final.def`` of run r24:
 

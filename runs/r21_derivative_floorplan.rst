@@ -121,3 +121,21 @@ Then with the plan's arrangement
      - 1 to 2 / 1 to 2
      - one track over at the corner where the north strip narrows over
        the cover's west edge, and at the south first stage's east edge
+   * - 23
+     - the cover's paint pins from 6 um east of its corner
+     - 0 / 3
+     - the corner clear; the south first stage's east edge remains
+   * - 24
+     - first stages at 25%
+     - 2 / 2
+     - one track at the south first stage's east edge and one in the
+       north strip over the cover; kept (run r23)
+
+Trial 24 first ended with no track over, in a run made while another
+layout ran beside it. Run again alone with the same settings, and at 4
+and at 6 threads, it ended with two every time, byte for byte the same;
+the first result could not be repeated and is not counted. With each of
+trials 20 to 24 moving a single track rather than removing it, the
+derivative's settings let detailed routing start from up to two tracks
+over (``route_overflow_allowed``), and the target of no overflow is
+listed as missed.
