@@ -501,3 +501,23 @@ ran); area is the die.
      - 0
      - 57,086
      - ``r23_derivative_top.rst``
+   * - r24
+     - release 2.0, every level
+     - ``make release`` in a fresh clone, sign-off with ``--release``
+     - +28.1
+     - 0
+     - +8.7
+     - 2
+     - 0
+     - 57,086
+     - ``r24_release_2_0.rst``
+   * - r24
+     - 1.0, 1.1 and 1.3
+     - ``make layouts eco``, ``layouts-1100`` and the metal change in a fresh clone, byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r24_release_2_0.rst``

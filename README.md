@@ -11,9 +11,51 @@ at 1.0 GHz and as a 1.1 GHz grade, in three hardened levels (top
 18 SRAM macros, from frozen RTL planned in *Sutri-PFU specification*
 (`doc/`).
 
-![The routed top of the 1.1 GHz grade's spared base (run r20): four banks, the cover in the east band, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_final.png)
+![The routed top of release 2.0, the 3:2 derivative (run r24): four banks, the tall cover at the east end, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_3x2_final.png)
 
 ## Targets and results
+
+Two releases are current, both built from main at the 1.1 GHz grade:
+release 2.0 for the second chip's 292.6 x 195.1 um slot (3:2), and release
+1.3 for the first chip's 2:1 slot.
+
+### Release 2.0, the 3:2 derivative
+
+Release 2.0 has release 1.3's function with its register change
+synthesized in, reuses release 1.3's bank as signed off, lays the cover
+out again in a 45.36 x 158.76 um outline, and floorplans the top anew
+(*Sutri-PFU specification*, section "The 3:2 derivative (release 2.0)").
+
+**Every level of release 2.0 is signed off.** Release run r24 gave SIGNOFF
+PASS with `--release` for the bank (29 checks), the cover (28) and the top
+(31, die goals, levels and the slot check's fault entry among them), after
+a first attempt whose top failed only the record of its power figure.
+The bank is release 1.3's, signed off once for
+both releases. The global route of the top ends one track over capacity on
+two gcell edges, against the target of none (detailed routing clean), and
+the cover holds 28 spare clusters (1.75%) against the plan's 2%; both are
+listed as misses in run r24's record. Figures are from release run r24
+unless a row names another run.
+
+| Target | Limit | Measured |
+|---|---|---|
+| `clk` setup at SS (0.909 ns), hold at FF, 5% OCV, extracted | slack >= 0 | setup bank +35.2, cover +31.9, top +28.1 ps; hold +8.7, +10.0, +10.2 ps |
+| flat timing with the partitions' parasitics | no failing path at SS and FF, none failing only flat | setup +13.8 ps `func`, +174.3 ps `shift` (SS), hold +9.0 ps (FF), 0 of 3,424 boundary paths (r23) |
+| the reused bank's budgets in the new top | met unchanged | worst flat slack across `bc_` / `cov_` / `rst_n` pins: setup +253.3 / +351.3 / +383.6 ps, hold +75.6 / +78.3 / +60.3 ps (release 1.3: +268.7 / +246.7 / +272.9 and +107.8 / +71.5 / +109.7) (r23) |
+| die within the slot | width 292.3 to 292.6, height 194.9 to 195.1 um, 57,030 to 57,090 um2, 3:2 | 292.6 x 195.1 um, 57,086 um2, aspect 1.4997 |
+| cover outline, utilization at the routed layout | frozen after the first routed layout, 58% (+-2) | 45.36 x 158.76 um, 58.33% (bank 53.65%) |
+| plain channels | <= 12 um | all six 11.976 um |
+| global route of the top | no overflow | 2 tracks over on 2 gcell edges, detailed routing 0 violations (miss, r21 and r23) |
+| spares | 2% of each level's cells | bank 16, cover 28 (1.75%, miss), top 38 clusters of 14, none used |
+| scan | chains <= 400 flops in one level and domain, hold at its cause | 52 chains at the top, longest 390, all shift; chains in clock-leaf order: top hold cells on scan inputs 305 to 71 (r23) |
+| wire estimates against sign-off's extraction | closure predicts sign-off | long nets' slew at global route 1.060 to 1.001 of sign-off's, setup estimate -0.3 to +9.6 ps against +29.4 (r23) |
+| SLVT share | <= 35% | bank 16.5%, cover 14.5%, top 9.4%, all 13.7% |
+| power at TT, busiest window | estimate | bank 52.20 mW each, cover 9.73 mW, unit 253.23 mW |
+| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.628 / 0.640%, cover 0.396 / 0.449%, top 1.581 / 1.521% |
+| function, rates, latency, bus | as release 1.3 | bench, mutants 27 of 30 (19 of 20 control), lines 100%, branches 99.52%; 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles, 3 cycles |
+| hand-off views | every listed view present | 45 of 45 files (`make handoff-2.0` on the released layouts) |
+
+### Release 1.3
 
 Release 1.3 is the 1.1 GHz grade for the first chip's 2:1 slot, laid out
 again with spares at every level and lock-up latches in the top's scan
@@ -58,13 +100,15 @@ which judges every level. `build/` is never committed.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | CI: bench, mutants and coverage of every level and both changed tops, 16-lane bench, each grade's bank to placement with its checks, early constraint checks with the lock |
+| `bash .ci/run` | CI: bench, mutants and coverage of every level and both changed tops, 16-lane bench, each grade's bank and the derivative's cover to placement with their floorplan checks, early constraint checks of every level of both grades and of the derivative, with the lock. Release 2.0's function is release 1.3's RTL and bench, so CI runs them once (12 minutes, run r24) |
 | `make layouts` | release 1.0, every level to GDS |
 | `make eco` | release 1.1's ECO on the routed 1.0 top, in `build/eco/` |
-| `make signoff` | `make signoff-1000` (1.0, 1.1) then `make signoff-1.3`, each also alone |
-| `make release RUN=rNN` | release 1.3, `make signoff-1.3` with release bars and `make handoff-1.3` |
+| `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, then `make signoff-2.0` without the bank, which 1.3's part signed off; each part also runs alone. Measured by part in their release runs, with layouts, hand-off and excerpts: 1.0 and 1.1 127 minutes (r14), 1.3 36 minutes (r20), 2.0 36 minutes to the top's sign-off, without flat timing, checks and hand-off (r24, first attempt); the whole target was not run in one go |
+| `make release RUN=rNN` | release 2.0: `make signoff-2.0` with release bars, `make handoff-2.0` into `build/3x2/handoff/` and the timing excerpts |
+| `make release-1.3 RUN=rNN` | release 1.3, `make signoff-1.3` with release bars and `make handoff-1.3` |
 | `make release-1.1 RUN=rNN` | release 1.1, `make signoff-1000` with release bars and `make handoff` |
 | `make layouts-1100` | the grade's spared base to GDS in `build/1100/` |
+| `make layouts-3x2` | release 2.0 to GDS in `build/3x2/`, on the grade's bank; `make in-3x2 DO="..."` runs any target there, `make checks-3x2`, `make flat-timing-3x2`, `make spare-map-3x2` |
 | `make in-1100 DO="..."` | a target in the grade: `DO=metal` (release 1.3's change to GDS), `DO=spare-map` (spares drawn), `DO="LEVEL=sutri_bank place"` |
 | `make hold-cells` | hold cells of both grades, and those on scan inputs (r15, r17) |
 | `make handoff` | release 1.1's hand-off (`make handoff-1.0` for 1.0) |
@@ -83,7 +127,7 @@ which judges every level. `build/` is never committed.
 | `model/` | reference model, protocol models in `murphi/` |
 | `tb/`, `tests/` | testbench, run scripts, own checks |
 | `constraints/` | SDC by level and mode, periods in `clock_periods.sdc` |
-| `flow/` | layout scripts, steps in `lib/`, settings per level, `eco/` and `metal/` changes |
+| `flow/` | layout scripts, steps in `lib/`, settings per level with the grade's (`grade_1100.tcl`) and the derivative's (`derivative_3x2.tcl`) differences, `eco/` and `metal/` changes |
 | `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification and design documents, release history |
 | `runs/` | table of runs and their records |
