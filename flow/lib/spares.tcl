@@ -81,10 +81,24 @@ proc spare_grid {cells boxes count} {
         set area [expr {$area + ($right - $left) * ($top - $bottom)}]
     }
     set pitch [expr {sqrt($area / $count)}]
+    set enough {}
     for {set step 0} {$step < 8} {incr step} {
         set windows [spare_windows $cells $boxes $pitch]
         if {[llength $windows] >= $count && [llength $windows] <= $count * 1.1} break
+        if {[llength $windows] >= $count && (![llength $enough] || [llength $windows] < [llength [lindex $enough 1]])} {
+            set enough [list $pitch $windows]
+        }
         set pitch [expr {$pitch * sqrt(double([llength $windows]) / $count)}]
+    }
+    # In a tall, narrow outline the column count jumps as the pitch
+    # rounds, and the search can swing between too few windows and too
+    # many. It then takes the fullest windows of the closest grid that
+    # had enough.
+    if {[llength $windows] < $count && [llength $enough]} {
+        lassign $enough pitch windows
+    }
+    if {[llength $windows] < $count} {
+        puts "spares: only [llength $windows] windows with logic for $count clusters"
     }
     set windows [lrange [lsort -real -decreasing -index 0 $windows] 0 [expr {$count - 1}]]
     puts [format "spares: grid pitch %.1f um, %d windows with logic" $pitch [llength $windows]]
