@@ -47,6 +47,22 @@ proc buffer_bare_ports {master_name} {
         lassign [$bterm getFirstPinLocation] found x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        # Where a level sets port_buffers_join_fences, a buffer whose cells
+        # inside all stand in one fence joins that fence, so that it is
+        # legalized beside its port and not at the fence's far edge.
+        if {[info exists ::port_buffers_join_fences] && $::port_buffers_join_fences} {
+            set groups {}
+            foreach iterm [$inner getITerms] {
+                set group [[$iterm getInst] getGroup]
+                if {[$iterm getInst] ne $buffer && $group ne "NULL"} {
+                    lappend groups [$group getName]
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1} {
+                [$block findGroup [lindex $groups 0]] addInst $buffer
+            }
+        }
         incr added
     }
     global_connect

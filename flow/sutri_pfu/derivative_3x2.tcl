@@ -21,13 +21,16 @@ set cover_bottom [expr {($die_height - $cover_height) / 2}]
 # tracks there, however large the fence.
 set config_width 56.0
 
-# The strip narrows from 31 to 18 um over the cover's west edge, where the
-# bus and the wires to the cover's paint pins crowd together. The first
-# global routes left one or two tracks over there, 8 to 12 um below the
-# die's edge, among cells of the configuration block. The strip stays free
-# of cells from 4 um west of that edge to 8 um east of it. A keep-out to
-# 32 um east left the third stage too little room round its fence.
-set cover_corner_keepout {4.0 8.0}
+# The strip narrows from 31 to 18 um over the cover's west edge, and every
+# bus bit and every wire to the cover's paint pins passes that corner. With
+# the keep-out only 8 um east of the corner, the configuration block's slot
+# registers spread over the cover after the paint pins, and their own
+# wires and clock-gate trees took about 250 of the 700 wires that crossed
+# x = 241 um (run r25). The strip over the cover stays free of cells from
+# 4 um west of that edge to 26 um east of it, which leaves 9.5 um in front
+# of the third stage's fence for its hold and repair cells. A keep-out to
+# 32 um east left the third stage too little room.
+set cover_corner_keepout {4.0 26.0}
 
 # compositor pins
 # The strips over the banks are 31 um high, so each half's pins take 30 um
@@ -100,12 +103,11 @@ set wire_layer_rc {
 set wire_signal_rc {2.97e-2 0.165}
 set wire_clock_rc {2.48e-2 0.135}
 
-# global route
-# The derivative's global route ends one track over capacity on one or two
-# gcell edges, at the east edge of the south first stage or where the
-# north strip narrows over the cover, and which of them moves with every
-# change to the floorplan; on this layout, one at each, with or without the
-# 10% reserve. Detailed routing starts from up to 2 tracks over and routes
-# them with no violation. The plan's target of no overflow is missed by
-# that much.
-set route_overflow_allowed 2
+# port buffers
+# A bus input's port buffer is placed at its pin and then legalized, and
+# legalization put 371 of the 544 buffers of the first stages at their
+# fences' far edge, 16 um east, so that each bit crossed its fence twice
+# (pin to buffer, back to its hold cell and flop). That left the last
+# tracks over at the south first stage's east edge. Buffers of cells in
+# one fence join it.
+set port_buffers_join_fences 1
