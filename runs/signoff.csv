@@ -27,18 +27,18 @@ sutri_bank_1100,bench_cycles,16950
 sutri_bank_1100,bench_stencil_blocks_per_kcycle,1000
 sutri_bank_1100,bench_stencil_end_ns,6014
 sutri_bank_1100,bench_stencil_start_ns,1032
-sutri_bank_1100,cell_area_um2,1657.12
+sutri_bank_1100,cell_area_um2,1682.63
 sutri_bank_1100,core_area_um2,5290.79
 sutri_bank_1100,die_area_um2,5617.38
 sutri_bank_1100,excepted_endpoints,0
 sutri_bank_1100,exceptions,4
-sutri_bank_1100,hold_slack_ns,0.00902
+sutri_bank_1100,hold_slack_ns,0.008747
 sutri_bank_1100,period_ns,0.909
-sutri_bank_1100,power_mw,52.1121
-sutri_bank_1100,setup_slack_ns,0.034444
+sutri_bank_1100,power_mw,52.2039
+sutri_bank_1100,setup_slack_ns,0.035216
 sutri_bank_1100,synth_cells,9738
-sutri_bank_1100,timed_endpoints,6790
-sutri_bank_1100,wire_length_um,71934.2
+sutri_bank_1100,timed_endpoints,6822
+sutri_bank_1100,wire_length_um,71864.9
 sutri_cover,bench_bank_lanes,32
 sutri_cover,bench_cover_beats_per_kcycle,844
 sutri_cover,bench_cover_end_ns,16872
@@ -87,18 +87,18 @@ sutri_cover_1100_3x2,bench_cycles,16950
 sutri_cover_1100_3x2,bench_stencil_blocks_per_kcycle,1000
 sutri_cover_1100_3x2,bench_stencil_end_ns,6014
 sutri_cover_1100_3x2,bench_stencil_start_ns,1032
-sutri_cover_1100_3x2,cell_area_um2,3899.95
+sutri_cover_1100_3x2,cell_area_um2,3904.84
 sutri_cover_1100_3x2,core_area_um2,6765.12
 sutri_cover_1100_3x2,die_area_um2,7201.35
 sutri_cover_1100_3x2,excepted_endpoints,0
 sutri_cover_1100_3x2,exceptions,4
-sutri_cover_1100_3x2,hold_slack_ns,0.009951
+sutri_cover_1100_3x2,hold_slack_ns,0.00775
 sutri_cover_1100_3x2,period_ns,0.909
-sutri_cover_1100_3x2,power_mw,9.73359
-sutri_cover_1100_3x2,setup_slack_ns,0.031916
+sutri_cover_1100_3x2,power_mw,9.73979
+sutri_cover_1100_3x2,setup_slack_ns,0.034664
 sutri_cover_1100_3x2,synth_cells,21179
-sutri_cover_1100_3x2,timed_endpoints,19314
-sutri_cover_1100_3x2,wire_length_um,115499
+sutri_cover_1100_3x2,timed_endpoints,19324
+sutri_cover_1100_3x2,wire_length_um,115998
 sutri_pfu,bench_bank_lanes,32
 sutri_pfu,bench_cover_beats_per_kcycle,844
 sutri_pfu,bench_cover_end_ns,16872
@@ -151,20 +151,20 @@ sutri_pfu_1100_3x2,bench_cycles,16950
 sutri_pfu_1100_3x2,bench_stencil_blocks_per_kcycle,1000
 sutri_pfu_1100_3x2,bench_stencil_end_ns,6014
 sutri_pfu_1100_3x2,bench_stencil_start_ns,1032
-sutri_pfu_1100_3x2,cell_area_um2,4822.07
+sutri_pfu_1100_3x2,cell_area_um2,4789.63
 sutri_pfu_1100_3x2,core_area_um2,55985.6
 sutri_pfu_1100_3x2,die_area_um2,57086.3
 sutri_pfu_1100_3x2,excepted_endpoints,8
 sutri_pfu_1100_3x2,exceptions,6
-sutri_pfu_1100_3x2,hold_slack_ns,0.010188
+sutri_pfu_1100_3x2,hold_slack_ns,0.009987
 sutri_pfu_1100_3x2,max_delays_ns,0.227
 sutri_pfu_1100_3x2,period_ns,0.909
-sutri_pfu_1100_3x2,power_mw,253.234
-sutri_pfu_1100_3x2,setup_slack_ns,0.028091
+sutri_pfu_1100_3x2,power_mw,253.101
+sutri_pfu_1100_3x2,setup_slack_ns,0.028057
 sutri_pfu_1100_3x2,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100_3x2,synth_cells,18128
 sutri_pfu_1100_3x2,timed_endpoints,24682
-sutri_pfu_1100_3x2,wire_length_um,458587
+sutri_pfu_1100_3x2,wire_length_um,435773
 sutri_pfu_1100_metal,bench_bank_lanes,32
 sutri_pfu_1100_metal,bench_cover_beats_per_kcycle,843
 sutri_pfu_1100_metal,bench_cover_end_ns,15353
