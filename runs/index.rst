@@ -521,3 +521,33 @@ ran); area is the die.
      - 
      - 
      - ``r24_release_2_0.rst``
+   * - r25
+     - ``sutri_cover_1100_3x2``, ``sutri_pfu_1100_3x2``
+     - final, flat timing, sign-off with ``--record``: spares and overflow fixed
+     - +28.1
+     - 0
+     - +7.75
+     - 0
+     - 0
+     - 57,086
+     - ``r25_derivative_fixes.rst``
+   * - r26
+     - release 2.0, every level
+     - ``make release`` in a fresh clone, sign-off with ``--release``
+     - +28.1
+     - 0
+     - +7.75
+     - 0
+     - 0
+     - 57,086
+     - ``r26_release_2_0.rst``
+   * - r26
+     - 1.0, 1.1 and 1.3
+     - ``make layouts eco``, ``layouts-1100`` and the metal change in a fresh clone, byte for byte
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26_release_2_0.rst``

@@ -47,7 +47,11 @@ The second attempt's top then passed every check:
    SIGNOFF PASS sutri_pfu_1100_3x2: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The release run's flat timing, own checks, hand-off and timing excerpts
-were still running when this record was written, so they are not in it.
+were still running when this record was written. They ended after it
+(``make release`` exited with 0 after 33 minutes): flat timing gave the
+lines of run r23, every own check passed, and the hand-off delivered 45 of
+45 files. Run r25 then changed the cover and the top, and run r26 is the
+release of the changed layouts.
 
 Flat timing, the own checks and the hand-off of release 2.0 ran in the
 working build on the same layouts (run r23): flat timing as in r23's
