@@ -251,15 +251,15 @@ for, except the cover's scan chain ends, whose route to the top's scan pins
 over the west band doubles. Their budget stays at 500 ps, because in
 ``func`` they are timed only with ``scan_en`` free in the flow's
 constraints, and flat timing with both sides' real paths closes them: the
-paths into the cover's scan inputs keep 106 ps or more in the derivative's
-flat timing at SS (run r23). So the cover's budgets keep the grade's values, and their
+paths into the cover's scan inputs keep 131 ps or more in the derivative's
+flat timing at SS (run r25). So the cover's budgets keep the grade's values, and their
 minimum delays, drivers and loads too. The cover closes them alone in its
 own sign-off, and flat timing of the assembled derivative checks every
 crossing with both sides' real paths.
 
 The bank's budgets hold in the derivative unchanged. Flat timing gives the
 worst paths across the banks' pins (``scripts/bank_budgets.py``, release
-1.3's run r20 against the derivative's run r23):
+1.3's run r20 against the derivative's run r25):
 
 .. list-table::
    :header-rows: 1
@@ -271,32 +271,32 @@ worst paths across the banks' pins (``scripts/bank_budgets.py``, release
    * - ``bc_*`` in
      - setup, ``func``, SS
      - +268.7
-     - +253.3
+     - +282.3
    * - ``cov_*`` out
      - setup, ``func``, SS
      - +246.7
-     - +351.3
+     - +348.0
    * - ``rst_n`` in
      - setup, ``func``, SS
      - +272.9
-     - +383.6
+     - +246.5
    * - ``bc_*`` in
      - hold, FF
      - +107.8
-     - +75.6
+     - +86.4
    * - ``cov_*`` out
      - hold, FF
      - +71.5
-     - +78.3
+     - +68.4
    * - ``rst_n`` in
      - hold, FF
      - +109.7
-     - +60.3
+     - +71.2
 
-The broadcast loses 15 ps of setup because the hub stands 7 um further west
-at the row channel's mouth (x = 27.8 against 35.1 um), and hold margins
-move by up to 49 ps with the new tree, but every group keeps at least
-60 ps of hold and 253 ps of setup.
+The reset's worst path, to bank 2's clock gates, has 26 ps less setup
+slack than in release 1.3, and hold margins move by up to 38 ps with the
+new tree and routes, but every group keeps at least 68 ps of hold and
+246 ps of setup.
 
 Outlines
 --------

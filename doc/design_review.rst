@@ -214,9 +214,10 @@ keeps the corrected plan's arrangement of partitions, bands and strips,
 so it needed no further round. Trial layouts with a 44 um north strip and
 an 18 um south strip (run r21) were not kept, since they left that
 arrangement. What the trials changed inside the arrangement (pin
-spans, keep-outs, fence fill, the configuration block left unfenced, the
-paint pins 6 um from the cover's corner) is given in *Sutri-PFU top
-floorplan*.
+spans, keep-outs, fence fill, the configuration block left unfenced and
+kept off the strip over the cover, the paint pins 6 um from the cover's
+corner, the bus inputs' buffers in the first stages' fences) is given in
+*Sutri-PFU top floorplan*.
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +241,10 @@ floorplan*.
        the cover channel, 31 um high there, under its AXI4-Lite pins. The
        cover's paint and credit pins sit at the west end of its north edge,
        and its budgets are derived from the new distances.
-     - the derivative's placement and global route (runs r21 and r23;
-       the configuration block fits, and the route ends two tracks over on
-       two gcell edges, a listed miss), the cover's budgets in its own
-       sign-off and in flat timing (run r24)
+     - the derivative's placement and global route (runs r21 and r25;
+       the configuration block stands between x = 160 and 232 um, and the
+       route ends with no track over), the cover's budgets in its own
+       sign-off and in flat timing (runs r25 and r26)
    * - D2
      - A goal on the die's area alone (57,000 to 57,160 um2 in the grade)
        accepts both the grade's 337.872 x 168.936 um and the slot's
@@ -256,4 +257,4 @@ floorplan*.
        frozen.
      - the goals of the top's sign-off, and the slot check of
        ``make checks-3x2`` with its fault entry ``die_off_slot``, which puts
-       the grade's die in the derivative's place (run r24)
+       the grade's die in the derivative's place (runs r24 and r26)

@@ -668,16 +668,20 @@ middle. The block is not fenced. Only the registers keep their names in the
 netlist, and fences round them alone, from 45 x 29 to 85 x 42 um, stretched
 the logic between them so far that global route overflowed by 14,000 to
 48,000 tracks (run r21). Left to global placement, the block settles under
-its pins, between x = 172 and 285 um, partly over the cover's west end
-(the 5% to 95% spread of its registers, run r23).
+its pins, between x = 160 and 232 um (the 5% to 95% spread of its
+registers, run r25).
 
 The cover's paint and credit pins sit on its north edge from 6 to 36 um,
 beside the block. From the corner itself, their wires turned down where
-the north strip narrows and left a track over there. Where the north strip narrows over the cover's west
-edge, the strip is kept free of cells from 4 um west of that edge to 8 um
-east of it, because the bus and the paint wires meet there. The row
-channel, the column channel and the cover channel are capped at 25% during
-global placement, as in the grade.
+the north strip narrows and left a track over there. Over the cover the
+strip is kept free of cells from 4 um west of the cover's west edge to
+26 um east of it, 9.5 um short of the third stage's fence. Every bus bit
+and every paint wire passes that corner, and with a shorter keep-out the
+block's slot registers followed the paint pins east over the cover, where
+their own wires and clock-gate trees took about 270 of the 700 wires
+crossing the 18 um strip (run r25). The row channel, the column channel
+and the cover channel are capped at 25% during global placement, as in the
+grade.
 
 Layer pipe
 ~~~~~~~~~~
@@ -689,7 +693,10 @@ where the strip is 18 um high. Every fence also holds the inverters that
 turn its flops' outputs round, since over the cover there is no room round
 the fence for them. The first stages are filled to 25% and the others to
 40%, and the first 1.3 um of each strip's core stays free of cells, for the
-wires from the pins to the flops and their hold cells.
+wires from the pins to the flops and their hold cells. The buffer that the
+route step puts on each bus input joins its first stage's fence, so that it
+stands beside its pin. Left out of the fence, most of them were legalized at
+its far edge, and each bit crossed the fence twice (run r25).
 
 Pins
 ~~~~
@@ -745,13 +752,13 @@ the grade and their track budget above already allows for these straps.
 ``clk`` enters over the column channel and its tree is built as in the
 grade, with each partition's clock pin driven ahead of the top's registers
 by the insertion delay of its timing view. The reused bank's views give
-157.3 ps at SS and 95.1 ps at FF, the cover's 195.2 and 113.9 ps. The
-mean arrival at the top's registers is 373.7 ps at SS, and every partition
-pin and queue macro clock pin is within 4.1 ps of it after the tree (run
-r23). ``cfg_clk`` has its own tree from the middle of the AXI4-Lite pins,
-delayed at its root by seven buffers to meet ``clk``'s mean.
+157.1 ps at SS and 94.9 ps at FF, the cover's 187.0 and 112.7 ps. The
+mean arrival at the top's registers is 348.1 ps at SS, and every partition
+pin and queue macro clock pin is within 10.4 ps of it after the tree (run
+r25). ``cfg_clk`` has its own tree from the middle of the AXI4-Lite pins,
+delayed at its root by six buffers to meet ``clk``'s mean.
 
-The routed top of the derivative (run r23; the cells are too small to see
+The routed top of the derivative (run r25; the cells are too small to see
 at this scale):
 
 .. image:: images/sutri_pfu_1100_3x2_final.png

@@ -357,17 +357,17 @@ For the chip it differs from release 1.3 in this:
   ``flow/handoff_2.0.txt`` lists them, the bank's from ``build/1100/``.
 
 The insertion delays of release 2.0's tree, the figures
-``clock_arrival_<clock>_func_<corner>_ns`` of release run r24's sign-off of
-``sutri_pfu_1100_3x2``, are 336.9 / 249.0 / 199.0 ps for ``clk`` and
-358.2 / 261.9 / 206.3 ps for ``cfg_clk`` at SS / TT / FF, about 14 ps later
+``clock_arrival_<clock>_func_<corner>_ns`` of release run r26's sign-off of
+``sutri_pfu_1100_3x2``, are 333.0 / 245.7 / 196.3 ps for ``clk`` and
+348.5 / 253.8 / 199.2 ps for ``cfg_clk`` at SS / TT / FF, about 10 ps later
 than release 1.3's. The periods, modes and clock rules are the grade's. The
-unit's power at TT over the stencil burst is 253.23 mW, and the top's static
+unit's power at TT over the stencil burst is 253.10 mW, and the top's static
 drop 1.581% of its 2% on the worse rail. The cover's budgets are in
 *Partition budgets*, section "The 3:2 derivative", and stand in its
 hand-off constraints.
 
 Pins of release 2.0, printed by ``scripts/pin_table.py`` from
-``build/3x2/sutri_pfu/final.def`` of run r24:
+``build/3x2/sutri_pfu/final.def`` of run r26:
 
 ===========================================================  =====  ======  =========  =======  ====
 Interface                                                    Edge   Layers  From (um)  To (um)  Pins
@@ -406,12 +406,8 @@ places in ``build/3x2/spares/``:
 
    level                  clusters  cells  used
    sutri_bank                   16    224     0
-   sutri_cover                  28    392     0
-   sutri_pfu                    38    532     0   (two of them strip repeaters with a BUFx6f)
-
-The cover's grid search found 18 windows with logic in its tall outline
-where 23 were wanted, so it holds 28 clusters, 1.75% of its cells, against
-the plan's 2% (33 clusters).
+   sutri_cover                  33    462     0
+   sutri_pfu                    39    546     0   (two of them strip repeaters with a BUFx6f)
 
 Hand-off
 --------

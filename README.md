@@ -11,7 +11,7 @@ at 1.0 GHz and as a 1.1 GHz grade, in three hardened levels (top
 18 SRAM macros, from frozen RTL planned in *Sutri-PFU specification*
 (`doc/`).
 
-![The routed top of release 2.0, the 3:2 derivative (run r24): four banks, the tall cover at the east end, the fan queue macros on the west edge and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_3x2_final.png)
+![The routed top of release 2.0, the 3:2 derivative (run r25, the layout of release run r26): four banks, the tall cover at the east end, the fan queue macros on the west edge, the configuration block in the north strip over bank 1 and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_3x2_final.png)
 
 ## Targets and results
 
@@ -26,34 +26,32 @@ synthesized in, reuses release 1.3's bank as signed off, lays the cover
 out again in a 45.36 x 158.76 um outline, and floorplans the top anew
 (*Sutri-PFU specification*, section "The 3:2 derivative (release 2.0)").
 
-**Every level of release 2.0 is signed off.** Release run r24 gave SIGNOFF
+**Every level of release 2.0 is signed off.** Release run r26 gave SIGNOFF
 PASS with `--release` for the bank (29 checks), the cover (28) and the top
-(31, die goals, levels and the slot check's fault entry among them), after
-a first attempt whose top failed only the record of its power figure.
-The bank is release 1.3's, signed off once for
-both releases. The global route of the top ends one track over capacity on
-two gcell edges, against the target of none (detailed routing clean), and
-the cover holds 28 spare clusters (1.75%) against the plan's 2%; both are
-listed as misses in run r24's record. Figures are from release run r24
-unless a row names another run.
+(31, die goals, levels and the slot check's fault entry among them), and
+its flat timing, own checks and hand-off passed. The bank is release 1.3's,
+signed off once for both releases. Run r25 closed the two misses of the
+first release run (r24): the top's global route now ends with no track
+over capacity, and the cover holds the plan's 2% of spares. Figures are
+from release run r26 unless a row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk` setup at SS (0.909 ns), hold at FF, 5% OCV, extracted | slack >= 0 | setup bank +35.2, cover +31.9, top +28.1 ps; hold +8.7, +10.0, +10.2 ps |
-| flat timing with the partitions' parasitics | no failing path at SS and FF, none failing only flat | setup +13.8 ps `func`, +174.3 ps `shift` (SS), hold +9.0 ps (FF), 0 of 3,424 boundary paths (r23) |
-| the reused bank's budgets in the new top | met unchanged | worst flat slack across `bc_` / `cov_` / `rst_n` pins: setup +253.3 / +351.3 / +383.6 ps, hold +75.6 / +78.3 / +60.3 ps (release 1.3: +268.7 / +246.7 / +272.9 and +107.8 / +71.5 / +109.7) (r23) |
+| `clk` setup at SS (0.909 ns), hold at FF, 5% OCV, extracted | slack >= 0 | setup bank +35.2, cover +34.7, top +28.1 ps; hold +8.7, +7.75, +10.0 ps |
+| flat timing with the partitions' parasitics | no failing path at SS and FF, none failing only flat | setup +20.6 ps `func`, +172.6 ps `shift` (SS), hold +7.7 ps (FF), 0 of 3,424 boundary paths |
+| the reused bank's budgets in the new top | met unchanged | worst flat slack across `bc_` / `cov_` / `rst_n` pins: setup +282.3 / +348.0 / +246.5 ps, hold +86.4 / +68.4 / +71.2 ps (release 1.3: +268.7 / +246.7 / +272.9 and +107.8 / +71.5 / +109.7) |
 | die within the slot | width 292.3 to 292.6, height 194.9 to 195.1 um, 57,030 to 57,090 um2, 3:2 | 292.6 x 195.1 um, 57,086 um2, aspect 1.4997 |
-| cover outline, utilization at the routed layout | frozen after the first routed layout, 58% (+-2) | 45.36 x 158.76 um, 58.33% (bank 53.65%) |
+| cover outline, utilization at the routed layout | frozen after the first routed layout, 58% (+-2) | 45.36 x 158.76 um, 58.35% (bank 53.65%) |
 | plain channels | <= 12 um | all six 11.976 um |
-| global route of the top | no overflow | 2 tracks over on 2 gcell edges, detailed routing 0 violations (miss, r21 and r23) |
-| spares | 2% of each level's cells | bank 16, cover 28 (1.75%, miss), top 38 clusters of 14, none used |
-| scan | chains <= 400 flops in one level and domain, hold at its cause | 52 chains at the top, longest 390, all shift; chains in clock-leaf order: top hold cells on scan inputs 305 to 71 (r23) |
+| global route of the top | no overflow | 0 tracks over before and after repair, detailed routing 0 violations (r25) |
+| spares | 2% of each level's cells | clusters of 14: bank 16, cover 33 (2.06%), top 39 (two strip repeaters), none used |
+| scan | chains <= 400 flops in one level and domain, hold at its cause | 52 chains at the top, longest 390, all shift; chains in clock-leaf order: top hold cells on scan inputs 305 to 71 (r23), 62 in this layout |
 | wire estimates against sign-off's extraction | closure predicts sign-off | long nets' slew at global route 1.060 to 1.001 of sign-off's, setup estimate -0.3 to +9.6 ps against +29.4 (r23) |
-| SLVT share | <= 35% | bank 16.5%, cover 14.5%, top 9.4%, all 13.7% |
-| power at TT, busiest window | estimate | bank 52.20 mW each, cover 9.73 mW, unit 253.23 mW |
-| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.628 / 0.640%, cover 0.396 / 0.449%, top 1.581 / 1.521% |
+| SLVT share | <= 35% | bank 16.5%, cover 15.2%, top 13.0%, all 15.0% |
+| power at TT, busiest window | estimate | bank 52.20 mW each, cover 9.74 mW, unit 253.10 mW |
+| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.628 / 0.640%, cover 0.379 / 0.389%, top 1.581 / 1.521%, bank plus top 2.209 / 2.162%, cover plus top 1.960 / 1.911% |
 | function, rates, latency, bus | as release 1.3 | bench, mutants 27 of 30 (19 of 20 control), lines 100%, branches 99.52%; 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles, 3 cycles |
-| hand-off views | every listed view present | 45 of 45 files (`make handoff-2.0` on the released layouts) |
+| hand-off views | every listed view present | 45 of 45 files (`make handoff-2.0`) |
 
 ### Release 1.3
 
@@ -103,7 +101,7 @@ which judges every level. `build/` is never committed.
 | `bash .ci/run` | CI: bench, mutants and coverage of every level and both changed tops, 16-lane bench, each grade's bank and the derivative's cover to placement with their floorplan checks, early constraint checks of every level of both grades and of the derivative, with the lock. Release 2.0's function is release 1.3's RTL and bench, so CI runs them once (12 minutes, run r24) |
 | `make layouts` | release 1.0, every level to GDS |
 | `make eco` | release 1.1's ECO on the routed 1.0 top, in `build/eco/` |
-| `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, then `make signoff-2.0` without the bank, which 1.3's part signed off; each part also runs alone. Measured by part in their release runs, with layouts, hand-off and excerpts: 1.0 and 1.1 127 minutes (r14), 1.3 36 minutes (r20), 2.0 36 minutes to the top's sign-off, without flat timing, checks and hand-off (r24, first attempt); the whole target was not run in one go |
+| `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, then `make signoff-2.0` without the bank, which 1.3's part signed off; each part also runs alone. Measured by part in their release runs, with layouts, hand-off and excerpts: 1.0 and 1.1 127 minutes (r14), 1.3 36 minutes (r20), 2.0 33 minutes with the bank and the hand-off (r26); the whole target was not run in one go |
 | `make release RUN=rNN` | release 2.0: `make signoff-2.0` with release bars, `make handoff-2.0` into `build/3x2/handoff/` and the timing excerpts |
 | `make release-1.3 RUN=rNN` | release 1.3, `make signoff-1.3` with release bars and `make handoff-1.3` |
 | `make release-1.1 RUN=rNN` | release 1.1, `make signoff-1000` with release bars and `make handoff` |
