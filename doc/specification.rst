@@ -1054,8 +1054,9 @@ width (292.3 to 292.6 um), height (194.9 to 195.1 um) and area (57,030 to
 and is held by goals on its width, height and area in its sign-off
 configuration.
 
-Two flow settings are new in the derivative's top and do not change what
+Three flow settings are new in the derivative's top and do not change what
 the unit does. The scan chains are put in order of their clock leaf once
-the tree is built, so that a shift step rarely crosses between leaves, and
-the placement and global-route estimates of wire resistance and capacitance
-are fitted to sign-off's extraction of release 1.3's top.
+the tree is built, so that a shift step rarely crosses between leaves, the
+placement and global-route estimates of wire resistance and capacitance
+are fitted to sign-off's extraction of release 1.3's top, and the buffer on
+each compositor input joins its first stage's fence, beside its pin.

@@ -138,4 +138,6 @@ the first result could not be repeated and is not counted. With each of
 trials 20 to 24 moving a single track rather than removing it, the
 derivative's settings let detailed routing start from up to two tracks
 over (``route_overflow_allowed``), and the target of no overflow is
-listed as missed.
+listed as missed. Run r25 later found the two causes, the configuration
+block spreading over the cover and the first stages' port buffers
+legalized at their fences' far edge, and its global route ends with none.
