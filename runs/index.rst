@@ -551,3 +551,13 @@ ran); area is the die.
      - 
      - 
      - ``r26_release_2_0.rst``
+   * - r27
+     - every current release
+     - ``make signoff`` in a fresh clone, 111 minutes (slacks: worst flat timing)
+     - +20.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 
+     - ``r27_make_signoff.rst``

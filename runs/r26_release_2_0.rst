@@ -107,8 +107,8 @@ What was not checked
   its locked limits hold no outline yet.
 * The bank's sign-off is release 1.3's build signed off again in this
   clone; its layout came out byte for byte as release 1.3's.
-* ``make signoff`` as a whole was not run; its three parts were timed in
-  their own release runs (1.0 and 1.1 in r14, 1.3 in r20, 2.0 here).
+* ``make signoff`` as a whole was not part of this run; it ran afterwards
+  from a fresh clone (run r27).
 * As in release 1.3: hold at FF is thin (the cover's +7.75 ps), DRC runs
   on sampled windows, latency is measured on RTL only, scan capture is not
   simulated, and the views have not been placed in a chip.

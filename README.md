@@ -17,7 +17,9 @@ at 1.0 GHz and as a 1.1 GHz grade, in three hardened levels (top
 
 Two releases are current, both built from main at the 1.1 GHz grade:
 release 2.0 for the second chip's 292.6 x 195.1 um slot (3:2), and release
-1.3 for the first chip's 2:1 slot.
+1.3 for the first chip's 2:1 slot. One `make signoff` from a clean checkout
+(run r27) gave SIGNOFF PASS at every level of both, and of releases 1.0
+and 1.1, with flat timing and every own check passing.
 
 ### Release 2.0, the 3:2 derivative
 
@@ -101,7 +103,7 @@ which judges every level. `build/` is never committed.
 | `bash .ci/run` | CI: bench, mutants and coverage of every level and both changed tops, 16-lane bench, each grade's bank and the derivative's cover to placement with their floorplan checks, early constraint checks of every level of both grades and of the derivative, with the lock. Release 2.0's function is release 1.3's RTL and bench, so CI runs them once (12 minutes, run r24) |
 | `make layouts` | release 1.0, every level to GDS |
 | `make eco` | release 1.1's ECO on the routed 1.0 top, in `build/eco/` |
-| `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, then `make signoff-2.0` without the bank, which 1.3's part signed off; each part also runs alone. Measured by part in their release runs, with layouts, hand-off and excerpts: 1.0 and 1.1 127 minutes (r14), 1.3 36 minutes (r20), 2.0 33 minutes with the bank and the hand-off (r26); the whole target was not run in one go |
+| `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, then `make signoff-2.0` without the bank, which 1.3's part signed off; each part also runs alone. One run from a fresh clone took 111 minutes, about 50, 30 and 30 for the three parts, and gave SIGNOFF PASS for all ten configurations with every own script passing (r27) |
 | `make release RUN=rNN` | release 2.0: `make signoff-2.0` with release bars, `make handoff-2.0` into `build/3x2/handoff/` and the timing excerpts |
 | `make release-1.3 RUN=rNN` | release 1.3, `make signoff-1.3` with release bars and `make handoff-1.3` |
 | `make release-1.1 RUN=rNN` | release 1.1, `make signoff-1000` with release bars and `make handoff` |
