@@ -31,3 +31,19 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen after the derivative's first routed layout: 45.36 x 158.76 um
+[[goal]]
+figure = "die_width_um"
+min = 45.3
+max = 45.4
+
+[[goal]]
+figure = "die_height_um"
+min = 158.7
+max = 158.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 7195
+max = 7210
