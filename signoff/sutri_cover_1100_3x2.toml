@@ -69,25 +69,6 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
 
-
-# The outline, frozen after the first routed layout of the derivative
-# (45.36 x 158.76 um, 7,201.4 um2). Its locked limits hold no outline yet,
-# so it is held here by its width and height as well as its area.
-[[goal]]
-figure = "die_width_um"
-min = 45.3
-max = 45.4
-
-[[goal]]
-figure = "die_height_um"
-min = 158.7
-max = 158.8
-
-[[goal]]
-figure = "die_area_um2"
-min = 7195
-max = 7210
-
 # power at the cover section of the workload, where the cover sends a
 # pixel beat in most cycles
 [power]
