@@ -1060,3 +1060,129 @@ the tree is built, so that a shift step rarely crosses between leaves, the
 placement and global-route estimates of wire resistance and capacitance
 are fitted to sign-off's extraction of release 1.3's top, and the buffer on
 each compositor input joins its first stage's fence, beside its pin.
+
+Release 2.1: register file clock gating
+---------------------------------------
+
+Release 2.1 is release 2.0 with the register files clocked only in the
+cycles that use them. The Liberty views of the register files charge
+1.345 pJ on each edge of ``rclk`` and ``wclk`` whether or not the port is
+enabled, so in release 2.0 a bank's four macros drew about 24 mW of its
+52.20 mW in the stencil burst, and the fan queue's two macros drew the same
+per macro while they are used once per fan. Nothing changes at the ports of
+the unit or of the bank (*Sutri-PFU interface*), and the bank keeps its
+outline, pins and port budgets. Its configurations are
+``sutri_bank_1100_lp`` and ``sutri_pfu_1100_3x2_lp``, with the cover
+``sutri_cover_1100_3x2`` reused as release 2.0 signed it off.
+
+The RTL change is a patch of its own, ``eco/gating/rtl.patch``, which make
+applies after the patches of ``eco/`` and ``eco/metal/`` to a copy in
+``build/lp/gating/src/``. The added tests are in ``eco/gating/bench.patch``
+and change no line of the released bench. The build runs in ``build/lp/``.
+
+Clock gates of the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each wrapper (``sutri_sram_128x64``, ``sutri_sram_64x64``) has two
+``sutri_clock_gate`` instances, one for ``rclk`` and one for ``wclk``. The
+read gate is enabled by the wrapper's ``read_en`` and the write gate by its
+``write_en``, which also drive ``ren_in`` and ``wen_in``. Like every other
+gate, both are held open while their domain's reset is asserted and while
+``test_mode`` is 1. The enables are low in reset, so the macros see clock
+edges but neither read nor write, and the counts stay unknown until the
+post-reset clear has written every word.
+
+With the reset released and ``test_mode`` at 0, ``rclk`` of a macro rises at
+the end of exactly the cycles in which its ``read_en`` is 1, and ``wclk`` at
+the end of exactly the cycles in which its ``write_en`` is 1. A test can
+therefore count gated clock pulses and accesses as the same events.
+
+The fan queue reads and writes as before: both macros are written on a push
+(the cycle after a fan is taken on the link) and read on a pop (when the
+queue holds a word and its output is free or taken).
+
+Row accesses in the bank
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Macro r holds row r of every block (8 lanes, lanes 8r to 8r+7). A row is
+used by a block when:
+
+=============  ==========================================================
+Block          Rows used
+=============  ==========================================================
+stencil        each row of the block's half in which at least one lane is
+               covered at the bank's own sample, by the lane tests of the
+               S1 stage (E >= 0 on all three edges, after the top-left rule)
+cover          every row of the block's half
+clear          every row, one word a cycle after a core reset (writes only)
+=============  ==========================================================
+
+At 32 lanes the half is the whole block. At 16 lanes a block takes two
+cycles, rows 0 and 1 and then rows 2 and 3, and each cycle uses rows of its
+own half only.
+
+A used row is written at the end of S2, with its count plus or minus one on
+its covered lanes (stencil) or zero (cover and clear). A used row is read in
+S1 unless it is forwarded. A row that is not used is neither read nor
+written, and its counts are unchanged. A stencil block that covers no sample
+of a bank therefore leaves that bank's macros unclocked, while it still
+passes every stage of the pipeline.
+
+The forward register keeps one row per macro row. Row r of the forward
+register is loaded at the end of S2 only when the block in S2 writes row r,
+and then holds what was written. A row of the block in S1 is forwarded when
+the block in S2 writes the same row at the same word, and only then: that
+row is not read from the macro, and S2 takes the forward register's row. A
+row written two or more cycles earlier is read from the macro, including
+when the block between the two skipped it. At 16 lanes the block in S2
+always works on the other half, so no row is ever forwarded.
+
+Per block and bank, the number of ``wclk`` pulses is the number of used
+rows, and the number of ``rclk`` pulses is the number of used rows less the
+number of forwarded rows.
+
+Example
+~~~~~~~
+
+Blocks X, Y and Z fall on word 9 in consecutive cycles at 32 lanes, and each
+adds one. X covers lanes 5 and 13 (rows 0 and 1), Y covers lane 20 (row 2)
+and Z covers lanes 5 and 21 (rows 0 and 2).
+
+=====  ===============  ======================  =========================
+Block  Rows used        Forwarded rows          Pulses (``rclk``, ``wclk``)
+=====  ===============  ======================  =========================
+X      0, 1             none                    2, 2
+Y      2                none (X wrote 0 and 1)  1, 1
+Z      0, 2             2, from Y               1, 2
+=====  ===============  ======================  =========================
+
+Z's row 0 was last written by X two cycles earlier, so Z reads it from the
+macro and gets X's count of lane 5. Row 0 of the forward register still
+holds what X wrote, but Z never takes it, because Y did not write row 0. A
+cover block right after Z uses all four rows. It takes rows 0 and 2 from the
+forward register and reads rows 1 and 3.
+
+Latency
+~~~~~~~
+
+The latency limit of 15 cycles counts to the cycle in which the fan's first
+block leaves S2 in every bank, whether or not that block uses a row there.
+A first block that covers no sample of a bank writes nothing in it, so a
+measure taken at the macros' write enables would wait for a later block.
+For the fan (0, 32), (64, 0), (64, 32) pixels in the tile, blocks 0 to 6
+cover no sample and the first write comes 18 cycles after the fan is taken,
+while its first block leaves S2 at 11, as every fan does at 32 lanes.
+
+Cost
+~~~~
+
+The row enable is the OR of the row's eight lane tests, which already exist
+for the count update. It lies on the S1 path ahead of the read enable and of
+the read gate's enable, which must settle before the gate's clock edge. The
+bank's synthesis met that path with the lane tests left in S1 (run r28), so
+the lane tests did not have to move into S0. A row test of its own from the
+edge values at the row's ends is not used: it would take about 24 sums of
+37 bits, which the bank's outline at 54% cannot hold, and it is exact only
+at the bank's own sample positions. Each bank gets 8 clock gates for its
+macros and three more for the forward register's rows, and the top 4 for
+the fan queue.
