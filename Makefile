@@ -40,8 +40,10 @@ endef
 # clock periods of every grade, and a level's settings: its 1.0 GHz files
 # and, in a grade, that grade's differences
 PERIODS := constraints/clock_periods.sdc
+# A derivative's variant (3x2_lp) reads its derivative's settings (3x2) first.
 level_settings = $(filter-out flow/$(1)/grade_% flow/$(1)/derivative_%,$(wildcard flow/$(1)/*.tcl)) \
-    $(wildcard flow/$(1)/grade_$(GRADE).tcl $(if $(DERIVATIVE),flow/$(1)/derivative_$(DERIVATIVE).tcl))
+    $(wildcard flow/$(1)/grade_$(GRADE).tcl $(if $(DERIVATIVE),flow/$(1)/derivative_$(DERIVATIVE).tcl)) \
+    $(if $(findstring _,$(DERIVATIVE)),$(wildcard flow/$(1)/derivative_$(firstword $(subst _, ,$(DERIVATIVE))).tcl))
 
 define level_rules
 $(B)/$(1)/stamp/synth.sha: FORCE
@@ -181,6 +183,9 @@ include flow/eco/rules.mk
 # release 1.3: the metal-only change on the grade's spared base
 include flow/metal/rules.mk
 
+# release 2.1: the register file gating patches
+include flow/gating/rules.mk
+
 synth: $(B)/$(LEVEL)/synth/$(LEVEL).v
 floorplan scan place resize detail cts groute droute: %: $(B)/$(LEVEL)/%.odb
 final: $(B)/$(LEVEL)/final.odb $(B)/$(LEVEL)/final.gds
@@ -255,16 +260,18 @@ handoff-files: $(filter-out $(B)/flat/% $(B)/flat_eco/% $(B)/flat_metal/%,$(HAND
 # Sign-off of the current releases: release 1.1 at 1.0 GHz with its base
 # (release 1.0), then release 1.3, the 1.1 GHz grade's spared base and its
 # metal change, then release 2.0, the 3:2 derivative, whose bank is 1.3's
-# and signed off with it. Each run signs off its partitions first (side by
+# and signed off with it, then release 2.1, whose cover is 2.0's and signed
+# off with it. Each run signs off its partitions first (side by
 # side), then its tops, then runs flat timing and the project's own checks;
 # each run must end in PASS, or in OPEN with every miss listed. The parts
-# run alone as signoff-1000, signoff-1.3 and signoff-2.0.
+# run alone as signoff-1000, signoff-1.3, signoff-2.0 and signoff-2.1.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff-1000
 	$(MAKE) signoff-1.3
 	$(MAKE) signoff-2.0 SIGNOFF_BANK=0
+	$(MAKE) signoff-2.1 SIGNOFF_COVER=0
 
 signoff-1000: layouts eco
 	$(MAKE) -j 2 signoff-sutri_bank signoff-sutri_cover
@@ -283,9 +290,10 @@ signoff-%:
 
 # A release: sign-off at the release bars, where nothing may be open, then
 # the hand-off and the timing excerpts of the run named in RUN. make release
-# makes the newest, 2.0; release-1.3 and release-1.1 remake the others.
-# Release 1.2 is made from its own commit, 0641624 (make release-1100).
-release: release-2.0
+# makes the newest, 2.1; release-2.0, release-1.3 and release-1.1 remake the
+# others. Release 1.2 is made from its own commit, 0641624 (make
+# release-1100).
+release: release-2.1
 
 release-1.1:
 	test -n "$(RUN)" || { echo "FAIL release-1.1: name the run, as in make release-1.1 RUN=r14"; exit 1; }
@@ -419,3 +427,67 @@ spare-map-3x2:
 	  sutri_pfu=$(B_3X2)/sutri_pfu/final.def --lef $(filter-out $(B)/%,$(SPARE_LEFS)) \
 	  $(B_3X2)/sutri_bank/views/sutri_bank.lef $(B_3X2)/sutri_cover/views/sutri_cover.lef --map $(B_3X2)/spares/map.csv \
 	  | tee $(B_3X2)/spares/summary.txt
+
+# Release 2.1: release 2.0 with gated register file clocks, built in
+# build/lp from the RTL with the patches of eco/, eco/metal/ and then
+# eco/gating/ applied to a copy. The bank and the top are laid out again
+# with the settings in each level's derivative_3x2_lp.tcl, which the top
+# reads after its derivative_3x2.tcl; the cover is release 2.0's, reused as
+# built in build/3x2. make in-lp DO="..." runs any other target there.
+B_LP := build/lp
+LP_RTL := $(B_LP)/gating/src/rtl
+IN_LP = $(MAKE) B=$(B_LP) GRADE=1100 DERIVATIVE=3x2_lp \
+    RTL_sutri_pfu="$(patsubst rtl/%,$(LP_RTL)/%,$(RTL_sutri_pfu))" \
+    RTL_sutri_bank="$(patsubst rtl/%,$(LP_RTL)/%,$(RTL_sutri_bank))"
+
+.PHONY: cover-lp bank-lp layouts-lp in-lp flat-timing-lp checks-lp signoff-2.1 handoff-2.1 release-2.1 bank-signoff-lp
+
+cover-lp:
+	$(IN_3X2) LEVEL=sutri_cover final views
+	mkdir -p $(B_LP)
+	ln -sfn ../3x2/sutri_cover $(B_LP)/sutri_cover
+
+bank-lp:
+	$(IN_LP) gating-src
+	$(IN_LP) LEVEL=sutri_bank final views
+
+layouts-lp: cover-lp bank-lp
+	$(IN_LP) LEVEL=sutri_pfu final views
+
+in-lp:
+	$(IN_LP) gating-src
+	$(IN_LP) $(DO)
+
+flat-timing-lp: layouts-lp
+	$(IN_LP) flat-timing
+
+checks-lp:
+	$(IN_LP) checks CHECK_RTL=$(LP_RTL) \
+	  SIGNOFF_REPORTS="sutri_bank=$(B_LP)/signoff/sutri_bank_1100_lp/report.json sutri_cover=$(B_3X2)/signoff/sutri_cover_1100_3x2/report.json sutri_pfu=$(B_LP)/signoff/sutri_pfu_1100_3x2_lp/report.json"
+
+# Release 2.1's sign-off: the gated bank, and the cover beside it unless
+# make signoff has already run it for release 2.0 (SIGNOFF_COVER=0), then
+# the top, flat timing and the own checks.
+SIGNOFF_COVER ?= 1
+signoff-2.1: layouts-lp
+	$(MAKE) -j 2 bank-signoff-lp $(if $(filter 1,$(SIGNOFF_COVER)),cover-signoff-3x2)
+	$(IN_LP) signoff-sutri_pfu_1100_3x2_lp
+	$(IN_LP) flat-timing
+	$(MAKE) checks-lp
+
+bank-signoff-lp:
+	$(IN_LP) gating-src
+	$(IN_LP) signoff-sutri_bank_1100_lp
+
+handoff-2.1: layouts-lp
+	$(IN_LP) flat-timing
+	$(IN_LP) handoff-files HANDOFF_LIST=flow/handoff_2.1.txt
+
+release-2.1:
+	test -n "$(RUN)" || { echo "FAIL release-2.1: name the run, as in make release-2.1 RUN=r31"; exit 1; }
+	$(MAKE) signoff-2.1 SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-2.1
+	ln -sfn sutri_bank_1100_lp $(B_LP)/signoff/sutri_bank_1100_3x2_lp
+	ln -sfn ../../3x2/signoff/sutri_cover_1100_3x2 $(B_LP)/signoff/sutri_cover_1100_3x2_lp
+	$(IN_LP) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_3x2_lp EXCERPT_FLAT=$(B_LP)/flat \
+	  EXCERPT_OUTPUT=runs/timing_excerpts_2_1.rst

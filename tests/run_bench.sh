@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Runs every bench test on the simulator or Verilator; exits 1 on any failure.
 # Usage: tests/run_bench.sh [sim|verilator] [FILELIST] [BUILD_DIR]
+# BENCH_EXTRA_RUNS names further runs, separated by commas, that only a
+# patched bench has (as in "+test=rows").
 set -u
 
 simulator=${1:-verilator}
@@ -21,6 +23,10 @@ runs=(
   "+test=empty_path"
   "+test=gradient"
 )
+if [ -n "${BENCH_EXTRA_RUNS:-}" ]; then
+  IFS=, read -r -a extra_runs <<< "$BENCH_EXTRA_RUNS"
+  runs+=("${extra_runs[@]}")
+fi
 
 mkdir -p "$build"
 cd "$root"

@@ -19,7 +19,8 @@ $(B)/sutri_pfu/boxes/%.sv: rtl/%.sv
 
 # In the grade the top's RTL is the patched copy, made first.
 $(B)/sutri_pfu/stamp/synth.sha: FORCE $(if $(filter $(B)/eco/%,$(RTL_sutri_pfu)),$(B)/eco/src/applied.txt) \
-    $(if $(filter $(B)/metal/%,$(RTL_sutri_pfu)),$(B)/metal/src/applied.txt)
+    $(if $(filter $(B)/metal/%,$(RTL_sutri_pfu)),$(B)/metal/src/applied.txt) \
+    $(if $(filter $(B)/gating/%,$(RTL_sutri_pfu)),$(B)/gating/src/applied.txt)
 	$(call stamp,echo grade $(GRADE); cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc $(PERIODS); $(TOOL_VERSIONS))
 
 $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
@@ -33,7 +34,8 @@ $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
 # layout stages: the top's own scripts where it differs from a partition
 TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/sutri_pfu/setup.tcl flow/sutri_pfu/query.tcl \
               constraints/sutri_pfu*.sdc $(PERIODS) tools/tools.mk $(wildcard flow/sutri_pfu/grade_$(GRADE).tcl) \
-              $(if $(DERIVATIVE),$(wildcard flow/sutri_pfu/derivative_$(DERIVATIVE).tcl))
+              $(if $(DERIVATIVE),$(wildcard flow/sutri_pfu/derivative_$(DERIVATIVE).tcl)) \
+              $(if $(findstring _,$(DERIVATIVE)),$(wildcard flow/sutri_pfu/derivative_$(firstword $(subst _, ,$(DERIVATIVE))).tcl))
 define top_stage
 $(B)/sutri_pfu/stamp/$(1).sha: $(B)/sutri_pfu/stamp/$(2).sha FORCE
 	$$(call stamp,cat $$< $(3) $$(TOP_COMMON) $$(TOP_VIEWS))

@@ -1,6 +1,6 @@
 # The derivative's routed top given the grade's 2:1 die (337.872 x 168.936 um), written over its final database
 
-set database build/3x2/sutri_pfu/final.odb
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/3x2/sutri_pfu/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set die [odb::Rect]
