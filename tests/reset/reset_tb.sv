@@ -1,5 +1,6 @@
 // Four-state reset check: with every input known, no control output of the
-// top or of a partition is X or Z once the reset of its domain has acted
+// top or of a partition, and no register file clock, is X or Z once the
+// reset of its domain has acted
 `timescale 1ns / 1ps
 
 module reset_tb;
@@ -27,11 +28,55 @@ module reset_tb;
       dut.u_bank3.cov_valid, dut.u_bank3.cov_pass_start, dut.u_bank3.cov_pass_end, dut.u_bank3.cov_clearing,
       dut.u_cover.crd_return, dut.u_cover.crd_next_free, dut.u_cover.crd_pass_done, dut.u_cover.pix_valid});
 
+  // Clocks of the register file macros, gated from release 2.1 on. The
+  // netlist runs name the macro instances as escaped identifiers of the
+  // level that holds them, so their file lists define BANK_NETLIST (bank
+  // netlists) and TOP_NETLIST (top netlist).
+`ifdef BANK_NETLIST
+  `define BANK_MACRO_CLOCKS(bank) \
+    dut.u_bank``bank.\g_macro[0].u_sram.u_macro .rclk, dut.u_bank``bank.\g_macro[0].u_sram.u_macro .wclk, \
+    dut.u_bank``bank.\g_macro[1].u_sram.u_macro .rclk, dut.u_bank``bank.\g_macro[1].u_sram.u_macro .wclk, \
+    dut.u_bank``bank.\g_macro[2].u_sram.u_macro .rclk, dut.u_bank``bank.\g_macro[2].u_sram.u_macro .wclk, \
+    dut.u_bank``bank.\g_macro[3].u_sram.u_macro .rclk, dut.u_bank``bank.\g_macro[3].u_sram.u_macro .wclk
+`else
+  `define BANK_MACRO_CLOCKS(bank) \
+    dut.u_bank``bank.g_macro[0].u_sram.u_macro.rclk, dut.u_bank``bank.g_macro[0].u_sram.u_macro.wclk, \
+    dut.u_bank``bank.g_macro[1].u_sram.u_macro.rclk, dut.u_bank``bank.g_macro[1].u_sram.u_macro.wclk, \
+    dut.u_bank``bank.g_macro[2].u_sram.u_macro.rclk, dut.u_bank``bank.g_macro[2].u_sram.u_macro.wclk, \
+    dut.u_bank``bank.g_macro[3].u_sram.u_macro.rclk, dut.u_bank``bank.g_macro[3].u_sram.u_macro.wclk
+`endif
+`ifdef TOP_NETLIST
+  `define QUEUE_MACRO_CLOCKS \
+    dut.\u_fan_queue.u_low.u_macro .rclk, dut.\u_fan_queue.u_low.u_macro .wclk, \
+    dut.\u_fan_queue.u_high.u_macro .rclk, dut.\u_fan_queue.u_high.u_macro .wclk
+`else
+  `define QUEUE_MACRO_CLOCKS \
+    dut.u_fan_queue.u_low.u_macro.rclk, dut.u_fan_queue.u_low.u_macro.wclk, \
+    dut.u_fan_queue.u_high.u_macro.rclk, dut.u_fan_queue.u_high.u_macro.wclk
+`endif
+
+  // bank 0 macro 0 rclk and wclk in the top bits, the queue's in the last four
+  logic [35:0] macro_clocks;
+
+  assign macro_clocks = {`BANK_MACRO_CLOCKS(0), `BANK_MACRO_CLOCKS(1), `BANK_MACRO_CLOCKS(2),
+                         `BANK_MACRO_CLOCKS(3), `QUEUE_MACRO_CLOCKS};
+
   int edge_count = 0;
   int checked = 0;
   int errors = 0;
   int beats = 0;
+  int clock_errors = 0;
   string phase = "power-up reset";
+
+  // A gated clock is read while clk is high, where an unknown enable shows.
+  always @(posedge clk) begin
+    #0.25;
+    if (edge_count > ACTED && $isunknown(macro_clocks)) begin
+      clock_errors++;
+      if (clock_errors <= 10)
+        $display("edge %0d (%s): unknown macro clock: %b", edge_count, phase, macro_clocks);
+    end
+  end
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
@@ -171,6 +216,7 @@ module reset_tb;
     axi_read(12'h000);
     repeat (80) @(negedge clk);
 
+    errors += clock_errors;
     $display("reset check: %0d edges checked, %0d pixel beats, %0d errors", checked, beats, errors);
     if (beats == 0) begin
       $display("no pixel beat was sent, so the pixel link was never exercised");
