@@ -135,6 +135,19 @@ if {[info exists channel_max_density]} {
     }
 }
 
+# Where a derivative sets cover_strip_max_density, global placement also
+# fills the north strip over the cover, east of the corner keep-out, no
+# denser than that, in percent. That strip is the bus's and its third
+# stage's alone, and the cap keeps the configuration block from spreading
+# into it after the cover's paint pins.
+if {[info exists cover_strip_max_density]} {
+    lassign [dict get $geometry cover] cover_left - - cover_top
+    lassign $cover_corner_keepout - keepout_east
+    lappend channel_caps [create_blockage -region [list [expr {$cover_left + $keepout_east}] \
+        [expr {$cover_top + $partition_halo}] [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+        -max_density $cover_strip_max_density]
+}
+
 global_placement -timing_driven -density $place_density
 
 foreach cap $channel_caps {

@@ -85,6 +85,10 @@ global_route -congestion_report_file $congestion_report -allow_congestion
 # without overflow.
 set overflow [report_overflow $congestion_report $build_dir/reports/groute_overflow_first.txt]
 puts "congestion: $overflow tracks over the adjusted capacity before repair"
+file delete $build_dir/reports/groute_congestion_first.rpt
+if {[file exists $congestion_report]} {
+    file copy $congestion_report $build_dir/reports/groute_congestion_first.rpt
+}
 
 # repair on the routes
 # The delay cells stay free for hold, as at the clock step.
@@ -94,6 +98,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Where a level sets route_setup_after_hold, a last setup round mends the
+# setup that the hold round took, which happens where a hold cell lands on
+# a net that a long path shares with a short one.
+if {[info exists route_setup_after_hold] && $route_setup_after_hold} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 limit_slvt $slvt_limit 40 -20
 buffer_bare_ports $port_buffer
 global_connect
