@@ -462,7 +462,7 @@ flat-timing-lp: layouts-lp
 	$(IN_LP) flat-timing
 
 checks-lp:
-	$(IN_LP) checks CHECK_RTL=$(LP_RTL) \
+	$(IN_LP) checks check-gating check-gating-mutants CHECK_RTL=$(LP_RTL) \
 	  SIGNOFF_REPORTS="sutri_bank=$(B_LP)/signoff/sutri_bank_1100_lp/report.json sutri_cover=$(B_3X2)/signoff/sutri_cover_1100_3x2/report.json sutri_pfu=$(B_LP)/signoff/sutri_pfu_1100_3x2_lp/report.json"
 
 # Release 2.1's sign-off: the gated bank, and the cover beside it unless
@@ -489,5 +489,18 @@ release-2.1:
 	$(MAKE) handoff-2.1
 	ln -sfn sutri_bank_1100_lp $(B_LP)/signoff/sutri_bank_1100_3x2_lp
 	ln -sfn ../../3x2/signoff/sutri_cover_1100_3x2 $(B_LP)/signoff/sutri_cover_1100_3x2_lp
+	$(MAKE) gated-paths-lp
 	$(IN_LP) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_3x2_lp EXCERPT_FLAT=$(B_LP)/flat \
-	  EXCERPT_OUTPUT=runs/timing_excerpts_2_1.rst
+	  EXCERPT_OUTPUT=runs/timing_excerpts_2_1.rst EXCERPT_EXTRA="$$(ls $(B_LP)/gated_paths/*.rpt)"
+
+# worst paths into the register files' read enables and clock gates of the
+# gated bank and of the top, with their sign-off runs' parasitics
+.PHONY: gated-paths-lp
+gated-paths-lp:
+	rm -rf $(B_LP)/gated_paths && mkdir -p $(B_LP)/gated_paths
+	for level in sutri_bank:sutri_bank_1100_lp sutri_pfu:sutri_pfu_1100_3x2_lp; do \
+	  LEVEL=$${level%%:*} GRADE=1100 BUILD_ROOT=$(B_LP) SIGNOFF_DIR=$(B_LP)/signoff/$${level##*:} OUT_DIR=$(B_LP)/gated_paths \
+	    $(LAYOUT) scripts/gated_paths.tcl > $(B_LP)/gated_paths/$${level%%:*}.log 2>&1 \
+	    || { tail -20 $(B_LP)/gated_paths/$${level%%:*}.log; exit 1; }; \
+	  grep "^gated paths:" $(B_LP)/gated_paths/$${level%%:*}.log; \
+	done

@@ -98,7 +98,8 @@ check-pipe-rtl: $(CHECKS)/rtl.f
 check-pipe-netlist: $(CHECKS)/netlist.f
 	$(call simulate,pipe_netlist,$(SIMULATE_NETLIST),$(CHECKS)/netlist.f,tests/targets/layer_pipe_tb.sv,layer_pipe_tb,PIPE PASS)
 
-# fan to first write latency, at both lane counts
+# fan to the first block's passage through S2 in every bank, at both lane
+# counts
 $(CHECKS)/lanes16.f: $(CHECKS)/rtl.f $(wildcard $(CHECK_RTL)/*.sv $(CHECK_RTL)/macro_models/*.v)
 	rm -rf $(CHECKS)/lanes16 && mkdir -p $(CHECKS)/lanes16
 	cp -r $(CHECK_RTL) $(CHECKS)/lanes16/rtl
@@ -120,14 +121,45 @@ check-scan-%: $(CELL_MODELS)
 	  --macros $(MACRO_MODELS) --simulator "$(SIMULATE_NETLIST)" --work $(CHECKS)/scan_$*
 
 # four-state reset: the RTL, the RTL with the partitions' netlists, and the
-# top's netlist
+# top's netlist. The netlists name the register file macros as escaped
+# identifiers of their level, which the bench reaches through the defines.
 check-reset: check-reset-rtl check-reset-partitions check-reset-netlist
 check-reset-rtl: $(CHECKS)/rtl.f
 	$(call simulate,reset_rtl,$(SIMULATE),$(CHECKS)/rtl.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
-check-reset-partitions: $(CHECKS)/partitions.f
-	$(call simulate,reset_partitions,$(SIMULATE_NETLIST),$(CHECKS)/partitions.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
-check-reset-netlist: $(CHECKS)/netlist.f
-	$(call simulate,reset_netlist,$(SIMULATE_NETLIST),$(CHECKS)/netlist.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
+
+$(CHECKS)/reset_partitions.f: $(CHECKS)/partitions.f FORCE
+	cp $< $@
+	echo +define+BANK_NETLIST >> $@
+
+$(CHECKS)/reset_netlist.f: $(CHECKS)/netlist.f FORCE
+	cp $< $@
+	printf '%s\n' +define+BANK_NETLIST +define+TOP_NETLIST >> $@
+
+check-reset-partitions: $(CHECKS)/reset_partitions.f
+	$(call simulate,reset_partitions,$(SIMULATE_NETLIST),$(CHECKS)/reset_partitions.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
+check-reset-netlist: $(CHECKS)/reset_netlist.f
+	$(call simulate,reset_netlist,$(SIMULATE_NETLIST),$(CHECKS)/reset_netlist.f,tests/reset/reset_tb.sv,reset_tb,RESET PASS)
+
+# Release 2.1: every pulse of the gated register file clocks against the
+# row rule, at both lane counts, and the targeted mutants of that rule.
+# Both need CHECK_RTL at the gated RTL, with its model beside it.
+.PHONY: check-gating check-gating-mutants
+CHECK_MODEL ?= $(patsubst %rtl,%model,$(CHECK_RTL))
+
+$(CHECKS)/gating.f: $(CHECKS)/rtl.f FORCE
+	cp $< $@
+	echo $(CURDIR)/$(CHECK_MODEL)/sutri_model_pkg.sv >> $@
+
+$(CHECKS)/gating_lanes16.f: $(CHECKS)/lanes16.f FORCE
+	cp $< $@
+	echo $(CURDIR)/$(CHECK_MODEL)/sutri_model_pkg.sv >> $@
+
+check-gating: $(CHECKS)/gating.f $(CHECKS)/gating_lanes16.f
+	$(call simulate,gating,$(SIMULATE),$(CHECKS)/gating.f,tests/gating/access_tb.sv,access_tb,ACCESS PASS)
+	$(call simulate,gating_lanes16,$(SIMULATE),$(CHECKS)/gating_lanes16.f,tests/gating/access_tb.sv,access_tb,ACCESS PASS)
+
+check-gating-mutants:
+	SIMULATE="$(SIMULATE)" tests/gating/run_mutants.sh $(patsubst %/rtl,%,$(CHECK_RTL)) $(CHECKS)/gating_mutants
 
 # worst sign-off and flat paths of a run, as a page in runs/
 # (release 1.1: EXCERPT_TOP=sutri_pfu_eco EXCERPT_FLAT=build/flat_eco).
@@ -142,7 +174,7 @@ EXCERPT_OUTPUT ?= runs/timing_excerpts.rst
 timing-excerpts:
 	@test -n "$(RUN)" || { echo "FAIL timing-excerpts: name the run, as in make timing-excerpts RUN=r09"; exit 1; }
 	python3 scripts/timing_excerpts.py --signoff $(B)/signoff --flat $(EXCERPT_FLAT) --top $(EXCERPT_TOP) \
-	  --suffix "$(EXCERPT_SUFFIX)" --run "$(RUN)" --output $(EXCERPT_OUTPUT)
+	  --suffix "$(EXCERPT_SUFFIX)" --run "$(RUN)" --output $(EXCERPT_OUTPUT) $(EXCERPT_EXTRA:%=--extra %)
 
 # Bad inputs of the sign-off configurations' fault entries. This one writes
 # over the top's final database, so it belongs in the copy of the project
@@ -153,6 +185,9 @@ fault-moved-bank:
 # The derivative's top with the grade's 2:1 die, for the slot check
 fault-grade-die:
 	$(LAYOUT) tests/faults/grade_die.tcl
+
+fault-grade-die-lp:
+	DATABASE=build/lp/sutri_pfu/final.odb $(LAYOUT) tests/faults/grade_die.tcl
 
 # The summed IR drop on bad copies of the sign-off reports: the bank's VDD
 # drop raised to 1.5%, the bank's ir check ended in an error, and no top
@@ -172,7 +207,7 @@ define ir_fault
 	  || { cat $(IR_FAULTS)/$(1).log; echo "FAIL ir faults: $(1) fails without '$(3)'"; exit 1; }
 endef
 
-.PHONY: fault-moved-bank fault-grade-die check-ir-faults
+.PHONY: fault-moved-bank fault-grade-die fault-grade-die-lp check-ir-faults
 check-ir-faults:
 	@mkdir -p $(IR_FAULTS)
 	python3 scripts/check_targets.py ir $(SIGNOFF_REPORTS) > $(IR_FAULTS)/clean.log \

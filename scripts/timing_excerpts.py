@@ -406,6 +406,22 @@ def page(arguments, signoff, flat):
             if clocks:
                 lines += [f"Clocks of the worst setup path of ``{level}``:", ""] + clocks
 
+    if arguments.extra:
+        lines += [
+            "Further paths",
+            "-------------",
+            "",
+            "The worst setup path into each further group of endpoints, at SS in the",
+            "functional mode with sign-off's parasitics and constraints, excerpted as",
+            "above.",
+            "",
+        ]
+        for report in arguments.extra:
+            level, _, group = report.stem.partition("__")
+            path = min(signoff_paths(report), key=lambda entry: entry["slack"])
+            caption = f"``{level}``, {group.replace('_', ' ')}, slack {path['slack'] * 1000:+.1f} ps"
+            lines += [f"{caption}:", ""] + literal(path_excerpt(path))
+
     lines += [
         "Flat timing",
         "-----------",
@@ -445,6 +461,8 @@ def main():
                         help="ending of the partitions' sign-off folders, such as _1100 for the 1.1 GHz grade")
     parser.add_argument("--output", type=Path, default=Path("runs/timing_excerpts.rst"))
     parser.add_argument("--note", help="a sentence for the page's header, such as where a report was run again")
+    parser.add_argument("--extra", action="append", default=[], type=Path,
+                        help="LEVEL__GROUP.rpt, a report_checks report whose worst path is excerpted after sign-off's")
     arguments = parser.parse_args()
 
     try:
