@@ -96,13 +96,14 @@
    end
  
    for (genvar lane = 0; lane < BANK_LANES; lane++) begin : g_lane
-@@ -328,24 +365,40 @@
+@@ -328,24 +365,41 @@
    end
  
    // forward register
 -  logic forward_clk;
-+  // Each row is loaded only when it is written, so a row skipped by the
-+  // block in S2 is never forwarded.
++  // Each row is loaded only when it is written, to save its clock. A row
++  // skipped by the block in S2 is kept from the next block by the compare's
++  // write term, not by this gate.
 +  for (genvar r = 0; r < ROWS; r++) begin : g_forward
 +    logic              forward_enable;
 +    logic              forward_clk;
