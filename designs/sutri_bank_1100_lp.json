@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=empty_path",
-      "+test=gradient"
+      "+test=gradient",
+      "+test=rows"
     ],
     "instance": "dut.u_bank0",
     "timescale": "1ns/1ps"

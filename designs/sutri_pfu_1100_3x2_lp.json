@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=empty_path",
-      "+test=gradient"
+      "+test=gradient",
+      "+test=rows"
     ],
     "timescale": "1ns/1ps"
   },
