@@ -57,7 +57,7 @@ $(B)/$(1)/synth/$(1).v: $(B)/$(1)/stamp/synth.sha
 	@grep -E "^(cells|registers|area|worst slack)" $(B)/$(1)/synth/results.txt
 
 $(B)/$(1)/stamp/floorplan.sha: $(B)/$(1)/stamp/synth.sha FORCE
-	$$(call stamp,cat $$< flow/lib/common.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl $$(call level_settings,$(1)) constraints/$(1)*.sdc $$(PERIODS) tools/tools.mk)
+	$$(call stamp,cat $$< flow/lib/common.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl $$(call level_settings,$(1)) constraints/$(1)*.sdc $$(PERIODS) tools/tools.mk $$(PIN_SOURCES_$(1)))
 $(B)/$(1)/floorplan.odb: $(B)/$(1)/stamp/floorplan.sha | $(B)/$(1)/synth/$(1).v
 
 $(B)/$(1)/stamp/scan.sha: $(B)/$(1)/stamp/floorplan.sha FORCE
@@ -432,22 +432,23 @@ spare-map-3x2:
 # build/lp from the RTL with the patches of eco/, eco/metal/ and then
 # eco/gating/ applied to a copy. The bank and the top are laid out again
 # with the settings in each level's derivative_3x2_lp.tcl, which the top
-# reads after its derivative_3x2.tcl; the cover is release 2.0's, reused as
-# built in build/3x2. make in-lp DO="..." runs any other target there.
+# reads after its derivative_3x2.tcl. The bank takes its pins from the
+# grade's routed bank, built first, and the cover is release 2.0's, reused
+# as built in build/3x2. make in-lp DO="..." runs any other target there.
 B_LP := build/lp
 LP_RTL := $(B_LP)/gating/src/rtl
 IN_LP = $(MAKE) B=$(B_LP) GRADE=1100 DERIVATIVE=3x2_lp \
     RTL_sutri_pfu="$(patsubst rtl/%,$(LP_RTL)/%,$(RTL_sutri_pfu))" \
-    RTL_sutri_bank="$(patsubst rtl/%,$(LP_RTL)/%,$(RTL_sutri_bank))"
+    RTL_sutri_bank="$(patsubst rtl/%,$(LP_RTL)/%,$(RTL_sutri_bank))" \
+    PIN_SOURCES_sutri_bank="flow/lib/pin_copy.tcl $(B_1100)/sutri_bank/final.def"
 
 .PHONY: cover-lp bank-lp layouts-lp in-lp flat-timing-lp checks-lp signoff-2.1 handoff-2.1 release-2.1 bank-signoff-lp
 
-cover-lp:
-	$(IN_3X2) LEVEL=sutri_cover final views
+cover-lp: layouts-3x2
 	mkdir -p $(B_LP)
 	ln -sfn ../3x2/sutri_cover $(B_LP)/sutri_cover
 
-bank-lp:
+bank-lp: bank-3x2
 	$(IN_LP) gating-src
 	$(IN_LP) LEVEL=sutri_bank final views
 

@@ -68,4 +68,11 @@ place_pin -pin_name clk -layer M4 -location [list $die_width [expr {$die_height 
 # scan pins on the outer west edge
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:*
 
-place_pins -hor_layers M4 -ver_layers M5
+# A revision that keeps a released layout's boundary takes every signal
+# pin from that layout's DEF, named in pins_from_def.
+if {[info exists pins_from_def]} {
+    source flow/lib/pin_copy.tcl
+    copy_pins $pins_from_def
+} else {
+    place_pins -hor_layers M4 -ver_layers M5
+}

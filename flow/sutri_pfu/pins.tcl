@@ -78,4 +78,11 @@ set_io_pin_constraint -pin_names [get_ports rst_n] \
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
     -region top:$core_margin-[expr {$west_column_x + $bank_width / 2}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $core_margin
+# A revision that keeps a released layout's boundary takes every signal
+# pin from that layout's DEF, named in pins_from_def.
+if {[info exists pins_from_def]} {
+    source flow/lib/pin_copy.tcl
+    copy_pins $pins_from_def
+} else {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $core_margin
+}

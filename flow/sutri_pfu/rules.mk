@@ -48,7 +48,7 @@ $(B)/sutri_pfu/$(1).odb: $(B)/sutri_pfu/stamp/$(1).sha | $(4)
 	  || { tail -40 $(B)/sutri_pfu/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(B)/sutri_pfu/logs/times.txt
 endef
-$(eval $(call top_stage,floorplan,synth,flow/sutri_pfu/floorplan.tcl flow/sutri_pfu/pins.tcl flow/sutri_pfu/power.tcl,$(B)/sutri_pfu/synth/sutri_pfu.v $(TOP_VIEWS)))
+$(eval $(call top_stage,floorplan,synth,flow/sutri_pfu/floorplan.tcl flow/sutri_pfu/pins.tcl flow/sutri_pfu/power.tcl $(PIN_SOURCES_sutri_pfu),$(B)/sutri_pfu/synth/sutri_pfu.v $(TOP_VIEWS)))
 $(eval $(call top_stage,scan,floorplan,flow/lib/scan.tcl,$(B)/sutri_pfu/floorplan.odb))
 $(eval $(call top_stage,place,scan,flow/sutri_pfu/place.tcl flow/lib/chains.tcl flow/lib/spares.tcl flow/lib/report.tcl,$(B)/sutri_pfu/scan.odb))
 $(eval $(call top_stage,resize,place,flow/lib/resize.tcl flow/lib/report.tcl,$(B)/sutri_pfu/place.odb))
