@@ -18,3 +18,12 @@ set cover_strip_max_density 45
 # with the input register's short path, and left that path 1.8 ps short
 # (3.8 ps after detailed routing). A last setup round follows the hold round.
 set route_setup_after_hold 1
+
+# The gated build's route ends one track over capacity on one gcell edge
+# after repair, at bank 2's pin corner beside the crossing (capacity 13
+# there, over the bank's edge), where the repair's broadcast buffers stand.
+# Each change that moved it (free or copied pins, the early first stage,
+# the strip cap) put a track over at another spot of the crossing or the
+# configuration block instead (run r30). Detailed routing starts from that
+# one track and ends with no violation.
+set route_overflow_allowed 1
