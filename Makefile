@@ -444,7 +444,8 @@ IN_LP = $(MAKE) B=$(B_LP) GRADE=1100 DERIVATIVE=3x2_lp \
 
 .PHONY: cover-lp bank-lp layouts-lp in-lp flat-timing-lp checks-lp signoff-2.1 handoff-2.1 release-2.1 bank-signoff-lp
 
-cover-lp: layouts-3x2
+cover-lp:
+	$(IN_3X2) LEVEL=sutri_cover final views
 	mkdir -p $(B_LP)
 	ln -sfn ../3x2/sutri_cover $(B_LP)/sutri_cover
 

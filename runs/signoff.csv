@@ -39,6 +39,26 @@ sutri_bank_1100,setup_slack_ns,0.035216
 sutri_bank_1100,synth_cells,9738
 sutri_bank_1100,timed_endpoints,6822
 sutri_bank_1100,wire_length_um,71864.9
+sutri_bank_1100_lp,bench_bank_lanes,32
+sutri_bank_1100_lp,bench_cover_beats_per_kcycle,843
+sutri_bank_1100_lp,bench_cover_end_ns,15353
+sutri_bank_1100_lp,bench_cover_start_ns,8733
+sutri_bank_1100_lp,bench_cycles,16950
+sutri_bank_1100_lp,bench_stencil_blocks_per_kcycle,1000
+sutri_bank_1100_lp,bench_stencil_end_ns,6014
+sutri_bank_1100_lp,bench_stencil_start_ns,1032
+sutri_bank_1100_lp,cell_area_um2,1745.5
+sutri_bank_1100_lp,core_area_um2,5290.79
+sutri_bank_1100_lp,die_area_um2,5617.38
+sutri_bank_1100_lp,excepted_endpoints,0
+sutri_bank_1100_lp,exceptions,4
+sutri_bank_1100_lp,hold_slack_ns,0.009197
+sutri_bank_1100_lp,period_ns,0.909
+sutri_bank_1100_lp,power_mw,39.1202
+sutri_bank_1100_lp,setup_slack_ns,0.043435
+sutri_bank_1100_lp,synth_cells,10483
+sutri_bank_1100_lp,timed_endpoints,6858
+sutri_bank_1100_lp,wire_length_um,71546.9
 sutri_cover,bench_bank_lanes,32
 sutri_cover,bench_cover_beats_per_kcycle,844
 sutri_cover,bench_cover_end_ns,16872
