@@ -185,6 +185,28 @@ sutri_pfu_1100_3x2,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100_3x2,synth_cells,18128
 sutri_pfu_1100_3x2,timed_endpoints,24682
 sutri_pfu_1100_3x2,wire_length_um,435773
+sutri_pfu_1100_3x2_lp,bench_bank_lanes,32
+sutri_pfu_1100_3x2_lp,bench_cover_beats_per_kcycle,843
+sutri_pfu_1100_3x2_lp,bench_cover_end_ns,15353
+sutri_pfu_1100_3x2_lp,bench_cover_start_ns,8733
+sutri_pfu_1100_3x2_lp,bench_cycles,16950
+sutri_pfu_1100_3x2_lp,bench_stencil_blocks_per_kcycle,1000
+sutri_pfu_1100_3x2_lp,bench_stencil_end_ns,6014
+sutri_pfu_1100_3x2_lp,bench_stencil_start_ns,1032
+sutri_pfu_1100_3x2_lp,cell_area_um2,4813.19
+sutri_pfu_1100_3x2_lp,core_area_um2,55985.6
+sutri_pfu_1100_3x2_lp,die_area_um2,57086.3
+sutri_pfu_1100_3x2_lp,excepted_endpoints,8
+sutri_pfu_1100_3x2_lp,exceptions,6
+sutri_pfu_1100_3x2_lp,hold_slack_ns,0.0067
+sutri_pfu_1100_3x2_lp,max_delays_ns,0.227
+sutri_pfu_1100_3x2_lp,period_ns,0.909
+sutri_pfu_1100_3x2_lp,power_mw,189.296
+sutri_pfu_1100_3x2_lp,setup_slack_ns,0.028092
+sutri_pfu_1100_3x2_lp,stencil_rate_at_32_lanes,1000
+sutri_pfu_1100_3x2_lp,synth_cells,18177
+sutri_pfu_1100_3x2_lp,timed_endpoints,24688
+sutri_pfu_1100_3x2_lp,wire_length_um,443287
 sutri_pfu_1100_metal,bench_bank_lanes,32
 sutri_pfu_1100_metal,bench_cover_beats_per_kcycle,843
 sutri_pfu_1100_metal,bench_cover_end_ns,15353
