@@ -407,3 +407,52 @@ the cover in the stencil burst sees only the clock, so the window that a
 level does not take gives it less power in both cases. Added to the top's
 worst drop, the bank's gives 2.73% on VDD and 2.51% on VSS against the 3%
 per rail.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 gates the register files' clocks and keeps every port budget
+of release 2.0 at the bank and the cover. Flat timing of release run r32
+met them all, with the worst paths through the gated bank's ``bc_``,
+``cov_`` and reset pins at setup +273.8, +351.5 and +354.3 ps and hold
++98.5, +59.2 and +55.8 ps, against release 2.0's +282.3, +348.0 and
++246.5 ps and +86.4, +68.4 and +71.2 ps (``scripts/bank_budgets.py``).
+
+The power goals of release 2.1 are at the same windows of the same
+workload, with the bank at most 47.0 mW and the unit at most 228.0 mW
+(run r31 gives the other windows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Window taken
+     - Release 2.0
+     - Release 2.1
+     - Goal
+   * - ``sutri_bank``, each of four
+     - stencil burst
+     - 52.20 mW
+     - 39.12 mW
+     - <= 47.0 mW
+   * - ``sutri_cover`` (reused)
+     - cover section
+     - 9.74 mW
+     - 9.74 mW
+     -
+   * - top's own logic
+     - stencil burst
+     - 34.55 mW
+     - 23.08 mW
+     -
+   * - ``sutri_pfu``, partitions at their own windows
+     -
+     - 253.10 mW
+     - 189.30 mW
+     - <= 228.0 mW
+
+The bank saves 12.6 mW in its four register files, whose clocks now pulse
+only for the 46% of row slots that hold a covered lane, and the top saves
+most of the queue macros' clock power. Each figure rests on the register
+files' typical-only views and on the locked analysis figures for the
+macros (5.5 mW and 3.3 mW a macro, in both releases), and is an estimate.

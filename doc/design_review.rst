@@ -258,3 +258,105 @@ corner, the bus inputs' buffers in the first stages' fences) is given in
      - the goals of the top's sign-off, and the slot check of
        ``make checks-3x2`` with its fault entry ``die_off_slot``, which puts
        the grade's die in the derivative's place (runs r24 and r26)
+
+Register file clock gating (release 2.1)
+----------------------------------------
+
+The plan of release 2.1 was reviewed in one more round, in which blocks
+were worked cycle by cycle through S0 to S2. The plan was corrected for
+each finding, and the corrected plan is the section "Release 2.1: register
+file clock gating" of *Sutri-PFU specification*. A block that skips rows between
+two blocks at the same word, a cover block right after it, the 16-lane
+cadence, a core reset in mid-traffic and shift mode with the gates open
+were also worked through, and the per-row forward rule gave the correct
+count in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A row test of its own in S0, from the edge values at each row's two
+       ends, takes 24 signed sums of 37 bits, about 890 cells. The bank's
+       frozen 92.88 x 60.48 um outline at 54% (+-2) has room for about 800.
+     - serious
+     - The row enable is the OR of the row's existing lane tests. If the S1
+       path cannot take it, the lane tests move into S0 and the covered bits
+       are registered into S1.
+     - the bank's synthesis (run r28), its routed utilization and cell
+       count against release 2.0's, and the S1 and clock gate enable paths
+       in ``runs/timing_excerpts_2_1.rst``
+   * - G2
+     - Row ends taken at pixel corners miss a covered sample. For the fan
+       (7.5, 0), (7.5, 20), (40, 20), bank 1's lane 7 samples
+       (7.875, 0.375), which is inside the fan, but both ends of its row are
+       negative, so the row is skipped and the count is never incremented.
+     - minor
+     - The rule is exact, from the lane tests at the bank's own sample. A
+       row is used when at least one of its lanes passes.
+     - the bench run ``test=rows`` (thin fans along each row's first and
+       last lane in every bank) and the access check ``make check-gating``
+   * - G3
+     - For the fan (0, 32), (64, 0), (64, 32), blocks 0 to 6 cover no
+       sample, so the first macro write comes 7 cycles late. A latency
+       measured at the write enables gives 18 cycles against 15.
+     - minor
+     - Latency counts to the first block passing S2 in every bank, and the
+       specification says so.
+     - the latency check, which now counts to the first block leaving S2 in
+       every bank, with this fan among its trials
+   * - G4
+     - With a conservative rule, a mutant that ties a row enable or a macro
+       gate's enable to one keeps every count and pixel right and survives.
+     - minor
+     - The specification gives the exact rule, and added tests count each
+       block's row accesses and gated clock pulses against the reference
+       model.
+     - the access check (``tests/gating/access_tb.sv``, every block's row
+       accesses and gated clock pulses against the specification's rule)
+       and the targeted mutants ``make check-gating-mutants``
+
+Our own review of the revision, while it was built and tested, found these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G5
+     - With the forward compare reduced to the macro's write and the word,
+       at 16 lanes a lower half takes the upper half's rows of the block
+       ahead from the forward register, which that block wrote on another
+       half. ``test=forward`` of the released bench failed at 16 lanes.
+     - serious
+     - The compare keeps the block's half, as release 1.3's did, and drops
+       only the row's own use, which is redundant at 32 lanes.
+     - the released bench at 16 lanes, ``test=rows`` at 16 lanes, the
+       targeted mutant ``gating_half_ignored`` and the model's variant 9
+       (run r29)
+   * - G6
+     - Loading every row of the forward register on any write of the block
+       keeps every count right, so the per-row load does not protect the
+       data as its first comment said. The compare's write term does.
+     - minor
+     - None needed: the per-row load saves the register's clock, and the
+       comment says what keeps a skipped row from being forwarded.
+     - the model's broken variants (run r29), and the access check's count
+       of the forward gates' pulses (mutant ``gating_forward_every_write``)
+   * - G7
+     - The plan's estimate of 40% skipped row accesses in the stencil
+       burst is low: bank 0 used 10,171 of 21,900 row slots there, so
+       53.6% were skipped.
+     - minor
+     - None needed: the bank's power goal is met with more room than
+       planned.
+     - run r31

@@ -16,3 +16,4 @@ engine, built in ASAP7 at 1.0 GHz.
    model_check
    verification
    releases
+   build

@@ -409,6 +409,74 @@ places in ``build/3x2/spares/``:
    sutri_cover                  33    462     0
    sutri_pfu                    39    546     0   (two of them strip repeaters with a BUFx6f)
 
+Release 2.1, gated register files
+---------------------------------
+
+Release 2.1 replaces release 2.0 in the second chip's slot. Its function,
+registers, ports, port budgets, modes and clocks are release 2.0's
+(*Sutri-PFU interface* says what the ports show), and only the register
+files' clocks are gated inside (*Sutri-PFU specification*, section
+"Release 2.1: register file clock gating"). For the chip it differs from
+release 2.0 in this:
+
+* The bank cell is the gated bank. Its outline (92.88 x 60.48 um) and every
+  signal pin are release 1.3's bank's, so it can stand where that bank
+  stands, but its GDS, abstract and timing views are its own, and one chip
+  can no longer share one bank cell between release 1.3's unit and this
+  one. The cover is release 2.0's, with its views.
+* The top's outline and supply pins are release 2.0's. Its signal pins keep
+  their edges, layers and spans but for the two rows marked below, and
+  1,270 of the 1,730 stand at other places within them (table below).
+* ``make handoff-2.1`` delivers every view in ``build/lp/handoff/`` as
+  ``flow/handoff_2.1.txt`` lists them, the cover's from ``build/3x2/``.
+
+The gated bank's clock pin, from its timing views of release run r32 and
+the top's clock step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0's bank
+     - Release 2.1's bank
+   * - ``clk`` pin load, SS / TT / FF
+     - 7.74 / 7.83 / 7.97 fF
+     - 6.95 / 7.04 / 7.18 fF
+   * - insertion delay read from the view, SS / FF
+     - 157.1 / 94.9 ps
+     - 167.4 / 100.1 ps
+
+The insertion delays of release 2.1's tree, the figures
+``clock_arrival_<clock>_func_<corner>_ns`` of its top's sign-off, are
+325.5 / 243.0 / 195.9 ps for ``clk`` and 330.5 / 241.2 / 189.4 ps for
+``cfg_clk`` at SS / TT / FF, against release 2.0's 333.0 / 245.7 / 196.3
+and 348.5 / 253.8 / 199.2 ps. The unit's power at TT over the stencil
+burst is 189.30 mW (253.10 mW in release 2.0), and the top's static drop
+0.940% of its 2% on the worse rail (*Partition budgets*, section "Power").
+
+Pins of release 2.1, printed by ``scripts/pin_table.py`` from
+``build/lp/sutri_pfu/final.def`` of run r32. The south compositor inputs
+(1.168 to 20.172 um in release 2.0) and ``cfg_rst_n`` (223.248 um) moved:
+
+===========================================================  =====  ======  =========  =======  ====
+Interface                                                    Edge   Layers  From (um)  To (um)  Pins
+===========================================================  =====  ======  =========  =======  ====
+compositor in, ``cmp_in_data[271:0]``                        west   M4, M6  174.924    193.932  272
+fan link, ``fan_*``                                          west   M4, M6  101.484    163.020  130
+compositor in, ``cmp_in_data[511:272]``, ``cmp_in_side``     west   M4, M6  1.260      20.112   272
+scan, ``scan_*``, ``test_mode``                              north  M5, M7  1.164      75.280   106
+``clk``                                                      north  M7      127.760    127.760  1
+``rst_n``                                                    north  M5      133.740    133.740  1
+AXI4-Lite, ``s_axi_*``                                       north  M5, M7  181.548    237.516  112
+``cfg_clk``                                                  north  M7      209.552    209.552  1
+``cfg_rst_n``                                                north  M7      226.064    226.064  1
+compositor out, ``cmp_out_data[271:0]``                      east   M4, M6  177.552    193.932  272
+pixel link, ``pix_*``                                        east   M4, M6  42.636     152.464  290
+compositor out, ``cmp_out_data[511:272]``, ``cmp_out_side``  east   M4, M6  1.168      17.552   272
+===========================================================  =====  ======  =========  =======  ====
+
+The supply pins are release 2.0's M9 stripes.
+
 Hand-off
 --------
 

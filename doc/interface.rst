@@ -466,6 +466,12 @@ Where the changes meet other requests, the outcome is this:
   read in the first cycle after a configuration reset ends shows the queue as
   it is, because that reset does not touch it.
 
+Release 2.0 has release 1.3's ports and registers, and release 2.1 changes
+nothing at the unit's ports or registers either. It has the same transfers,
+registers, reset outcomes and order rules as releases 2.0 and 1.3, and the
+bank's ports are unchanged. Only the register files' clocks are gated
+inside the unit, which no port can observe.
+
 AXI4-Lite behaviour
 -------------------
 

@@ -1185,4 +1185,6 @@ edge values at the row's ends is not used: it would take about 24 sums of
 37 bits, which the bank's outline at 54% cannot hold, and it is exact only
 at the bank's own sample positions. Each bank gets 8 clock gates for its
 macros and three more for the forward register's rows, and the top 4 for
-the fan queue.
+the fan queue. The revision adds 745 cells to the bank's synthesis (9,738
+to 10,483) and takes its routed utilization from 53.7% to 54.8%, inside
+its 54% (+-2) and frozen outline (run r28).

@@ -89,7 +89,7 @@ The bank pipeline, at both lane counts, and the message flow from the walker
 to the pixel link were checked with Rumur before the bank RTL was written.
 *Model checking of the ordering protocol* gives the models, their checks,
 the runs and what was found. ``make model`` runs them outside CI, in about
-four minutes. Each counterexample became a bench run: the half compare at 16
+six minutes with release 2.1's model of the row enables. Each counterexample became a bench run: the half compare at 16
 lanes is covered by ``test=forward`` in the 16-lane run, and the paint switch
 at the pass start by ``test=backpressure``.
 
@@ -223,14 +223,18 @@ netlist with the partitions' netlists.
 Latency
 ~~~~~~~
 
-``tests/targets/latency_tb.sv`` sends twelve random fans, each into an empty
-unit (banks cleared, no bank writing for 20 cycles), and watches the write
-enables of the four count macros in every bank. A fan's first block is
-written when all four of its rows have been written, which at 16 lanes takes
-the bank two cycles. The count runs from the clock edge that takes the fan
-to the edge that writes its first block in the last bank, and all four banks
-must write in the same cycle. At 32 lanes every fan takes 11 cycles, as the
-specification's step count predicts, and at 16 lanes 12.
+``tests/targets/latency_tb.sv`` sends eleven random fans and the fan
+(0, 32), (64, 0), (64, 32) of finding G3, each into an empty unit (banks
+cleared, no bank writing for 20 cycles). The count runs from the clock edge
+that takes the fan to the edge at which its first block leaves S2 in the
+last bank, read from each bank's pipeline valid bits, and at 16 lanes when
+its second half does. All four banks must pass S2 in the same cycle. Any
+write of that block's word must come at the edge at which its half leaves
+S2, which is how a late write still fails the check. At 32 lanes every fan
+takes 11 cycles, as the specification's step count predicts, and at 16
+lanes 12, on the RTL of every release. In release 2.1 the G3 fan's first
+write comes 18 cycles after it is taken (25 at 16 lanes), because its
+first seven blocks cover no sample.
 
 Scan shift
 ~~~~~~~~~~
@@ -274,9 +278,14 @@ every edge that ``fan_ready``, ``pix_valid``, ``s_axi_awready``,
 are 0 or 1, and so are the banks' ``cov_valid``, ``cov_pass_start``,
 ``cov_pass_end`` and ``cov_clearing`` and the cover's ``crd_return``,
 ``crd_next_free``, ``crd_pass_done`` and ``pix_valid``. It also fails when
-no pixel beat was sent. On the RTL, on the RTL with the partitions' final
-netlists and on the top's final netlist with them, 506 edges pass with 40
-beats sent.
+no pixel beat was sent. Every register file clock pin (``rclk`` and ``wclk``
+of the sixteen bank macros and the two queue macros) must be 0 or 1 while
+``clk`` is high, from edge 13 on, which in release 2.1 checks the gates'
+outputs. The netlists name the macros as escaped identifiers of their
+level, which the bench reaches through ``BANK_NETLIST`` and ``TOP_NETLIST``
+defines in the netlist file lists. On the RTL, on the RTL with the
+partitions' final netlists and on the top's final netlist with them, 506
+edges pass with 40 beats sent.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -623,6 +632,104 @@ verified by its own stage against the patched synthesis on 33 rounds of
 65,536 random patterns (runs r18 and r20), and by sign-off's equivalence
 check on the changed top's netlist.
 
+Release 2.1
+-----------
+
+Release 2.1's RTL change is ``eco/gating/rtl.patch`` and its bench change
+``eco/gating/bench.patch``, which adds one run and changes no line of the
+released bench. ``make in-lp DO=gating-src`` applies both after the patches
+of ``eco/`` and ``eco/metal/`` to a copy in ``build/lp/gating/src/``. The
+released eleven runs pass on the revision unchanged, on the RTL and on the
+netlists, at 32 and at 16 lanes (``BENCH_EXTRA_RUNS=+test=rows bash
+tests/run_lanes16.sh verilator build/lp/gating/src``).
+
+The added run, ``test=rows``, checks through the ports, against the
+reference model, the cases in which a row skipped by a stencil block could
+leave a wrong count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - How
+   * - a block that skips rows between two blocks on the same word
+     - the specification's X, Y, Z example in every bank, under both fill
+       rules, after two fans on the next word have filled every row of the
+       forward register with another word's counts
+   * - a cover block right after a stencil block with skipped rows
+     - Z ends its path, and a second set uses one row of one bank right
+       before the cover block, with counts in the skipped rows
+   * - thin fans along each row's first and last lane (finding G2)
+     - single-sample fans on lanes 0 and 7 of every row in every bank,
+       column slivers with one covered lane a row, and the fan
+       (7.5, 0), (7.5, 20), (40, 20) and its mirror images
+   * - the latency fan of finding G3
+     - alone, and ahead of thin fans on its empty blocks, each with its
+       cover pass
+   * - a reset of each domain in mid-traffic, and a transfer in the first
+       cycle after it
+     - a core reset during row traffic and a 512-beat pass, with a fan
+       taken in the first cycle of ``fan_ready``, and a configuration
+       reset with a write in its first cycle
+   * - a tile clear
+     - a fan without an end leaves 1 in every count, then a path offered
+       during a core reset adds and removes one on every sample of a tile
+
+Each fan is checked with the model's stencil before it is sent, so a fan
+that misses its case fails the run. The run fails on a bank that forwards a
+row on any write of the block and on a row enable that drops a lane, at
+both lane counts, and on a clear that skips a macro. It cannot see a row
+enable or a gate enable tied to 1 (finding G4), since no port shows the
+extra accesses.
+
+Row accesses
+~~~~~~~~~~~~
+
+``tests/gating/access_tb.sv`` (``make check-gating``, at 32 and 16 lanes on
+the simulator) sends the same kinds of cases, a random mix and a burst of
+triangles over about 5 x 5 blocks. It watches every bank's broadcast inputs,
+computes the covered lanes at the bank's own sample from the broadcast
+coefficients, checks them against the reference model's stencil, and from
+the specification's row rule expects, in every cycle, each macro's read and
+write enables and ``rclk`` and ``wclk`` pulses, each forward row's clock,
+the 128 clear writes after each core reset and the queue macros' pulses on
+each push and pop. The run with seed 1 gave 81,923 reads and 86,038 writes
+expected and seen at 32 lanes. ``make check-gating-mutants`` applies each of
+the fifteen ``tests/faults/gating_*.patch`` to a copy of the gated RTL and
+requires the check to fail (the bench's runs follow on a survivor), and all
+fifteen are killed: a row's enable tied high, a lane dropped from a row's
+OR (first and last lane), cover blocks treated as stencil blocks, the half
+ignored at 16 lanes, a hit on any row or on any word, every forward row
+loaded on each write, a forwarded row read as well, the read gate enabled
+on write or open in every cycle, the queue's read gate shared, the write
+gate open, the write gate not forced open in reset, and the clear writing
+nothing.
+
+Sign-off's own mutants left four survivors on the new logic, which add
+reads, writes or clock pulses of unchanged counts that no port shows. The
+access check kills each of them, as the targeted mutant named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sign-off's survivor
+     - Targeted mutant
+   * - bank ``s1_row_covered`` stuck at 1 (rows 1 and 2)
+     - ``gating_row_tied_high``
+   * - top, ``~rst_n`` stuck at 1 in a bank read gate's open term
+     - ``gating_read_gate_open``
+   * - top, ``~s1_hit[m]`` stuck at 1 in a bank's read enable
+     - ``gating_read_after_hit``
+
+The other survivors of release 2.1's runs are of the kinds in the table
+above (``~rst_n`` in a coverage bit gate, ``~s0_cover`` in the S1 edge-sum
+gate, ``s2_area < 0`` and a cover lane's colour sum bit).
+
+The burst skips 53% of its rows' accesses at 32 lanes, against the plan's
+estimate of about 40%, and the scenario mix 64%.
+
 What is not checked
 -------------------
 
@@ -634,6 +741,14 @@ What is not checked
 * The latency is measured on the RTL only. The netlist's macro instances
   are not named as in the RTL, and the pipeline depth does not change in
   layout.
+* The access check runs on the RTL only, with ``test_mode`` at 0, so the
+  gates' test enable is checked only by the four-state reset run and by
+  sign-off. The edge at which the post-reset clear starts is taken from the
+  design, since the specification states only its end (``cov_clearing``).
+* In ``test=rows`` the cases that need blocks back to back rest on fans
+  sent with no gap into an idle cover. A probe outside the bench confirmed
+  that the blocks meet (58 to 67 stencil blocks a bank used a row that the
+  block just ahead skipped), but the run itself does not check it.
 * The scan check proves shift only. Capture, and the ATPG patterns that
   would use it, are not simulated.
 * Flat timing across the levels is a check of its own (``make

@@ -561,3 +561,43 @@ ran); area is the die.
      - 0
      - 
      - ``r27_make_signoff.rst``
+   * - r28
+     - gated bank
+     - routed, sign-off with ``--record``
+     - +43.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,617
+     - ``r28_gated_bank.rst``
+   * - r29
+     - bank pipeline model
+     - ``make model``, ten broken variants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r29_bank_rows_model.rst``
+   * - r30
+     - release 2.1 top
+     - routed, trial layouts (flow's slacks)
+     - +21.9
+     - 0
+     - +9.1
+     - 1
+     - 0
+     - 57,086
+     - ``r30_gated_top.rst``
+   * - r31
+     - release 2.1, every level
+     - power at TT by window
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r31_power.rst``
