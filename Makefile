@@ -405,7 +405,9 @@ bank-signoff-1100:
 	$(IN_1100) eco-src
 	$(IN_1100) signoff-sutri_bank_1100
 
+# The cover's sign-off reads the derivative's patched copy of the bench.
 cover-signoff-3x2:
+	$(IN_3X2) metal-src
 	$(IN_3X2) signoff-sutri_cover_1100_3x2
 
 handoff-2.0: layouts-3x2
