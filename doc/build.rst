@@ -11,7 +11,7 @@ reuses is linked from the build that made it.
 
 Note that ``make release`` now makes release 2.1, where it made release
 2.0 before, and ``make signoff`` now signs off releases 1.0, 1.1, 1.3, 2.0
-and 2.1 in one run. One run's split and times are in the README.
+and 2.1 in one run. The README gives the times of its parts.
 
 Tests
 -----
@@ -23,12 +23,13 @@ Tests
    * - Command
      - Does
    * - ``bash .ci/run``
-     - CI: bench, mutants and coverage of every level and both changed
-       tops, 16-lane bench, each grade's bank and the derivative's cover to
-       placement with their floorplan checks, early constraint checks of
-       every level of both grades and of the derivative, with the lock.
-       Release 2.0's function is release 1.3's RTL and bench, so CI runs
-       them once (12 minutes, run r24)
+     - CI: bench, mutants and coverage of every level, both changed tops
+       and release 2.1's gated bank and top, the 16-lane bench of the
+       released and the gated RTL, release 2.1's access check and its
+       mutants, each grade's bank, the gated bank and the derivative's
+       cover to placement with their floorplan checks, early constraint
+       checks of every level of each build, with the lock. Release 2.0's
+       function is release 1.3's RTL and bench, so CI runs them once
    * - ``make bench``
      - the eleven bench runs on the simulator and Verilator
    * - ``bash tests/run_lanes16.sh``

@@ -6,7 +6,11 @@ the routed 1.0 top by a functional ECO, and release 1.2 built that function
 again as a 1.1 GHz grade of the same chip. Release 1.3 lays the grade out
 again with spare cells and makes one metal-only change on it
 (*Sutri-PFU specification*, section "Release 1.3: spares and a metal-only
-change"), and its spared base is now the grade's database.
+change"), and its spared base is now the grade's database. Release 2.0
+brought the grade to a second chip's 3:2 slot with release 1.3's bank, and
+release 2.1 replaces it there with the register files' clocks gated
+(*Sutri-PFU specification*, section "Release 2.1: register file clock
+gating").
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +40,16 @@ change"), and its spared base is now the grade's database.
      - 1.1 GHz
      - ``a08c60e``
      - r20
+     - ``make release-1.3``
+   * - 2.0
+     - 1.1 GHz
+     - ``0446e47``
+     - r26
+     - ``make release-2.0``
+   * - 2.1
+     - 1.1 GHz
+     - ``17389f5``
+     - r32
      - ``make release``
 
 Release 1.0
@@ -208,3 +222,93 @@ The figures below are from run r16, and the limits are those of 1.0 GHz.
    * - hand-off views
      - every listed view present
      - 45 of 45 files
+
+Release 2.0
+-----------
+
+Release 2.0 is the 3:2 derivative for the second chip's 292.6 x 195.1 um
+slot. It has release 1.3's function with its register change synthesized
+in, reuses release 1.3's bank as signed off, lays the cover out again in a
+45.36 x 158.76 um outline, and floorplans the top anew (*Sutri-PFU
+specification*, section "The 3:2 derivative (release 2.0)"). It is built
+from commit ``0446e47``, and run r26 is its release run. Release 2.1
+replaced it for the second chip and reuses its cover as signed off. On
+main, ``make release-2.0`` still makes it.
+
+Release run r26 gave SIGNOFF PASS with ``--release`` for the bank (29
+checks), the cover (28) and the top (31, die goals, levels and the slot
+check's fault entry among them), and its flat timing, own checks and
+hand-off passed. The bank is release 1.3's, signed off once for both
+releases. Run r25 closed the two misses of the first release run (r24).
+The top's global route now ends with no track over capacity, and the cover
+holds the plan's 2% of spares. One ``make signoff`` from a clean checkout
+(run r27) then gave SIGNOFF PASS for all ten configurations of releases
+1.0, 1.1, 1.3 and 2.0, with flat timing and every own check passing. It
+took 111 minutes, about 50, 30 and 30 for its three parts.
+
+Figures are from release run r26 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Target
+     - Limit
+     - Measured
+   * - ``clk`` setup at SS (0.909 ns), hold at FF, 5% OCV, extracted
+     - slack >= 0
+     - setup bank +35.2, cover +34.7, top +28.1 ps; hold +8.7, +7.75,
+       +10.0 ps
+   * - flat timing with the partitions' parasitics
+     - no failing path at SS and FF, none failing only flat
+     - setup +20.6 ps ``func``, +172.6 ps ``shift`` (SS), hold +7.7 ps
+       (FF), 0 of 3,424 boundary paths
+   * - the reused bank's budgets in the new top
+     - met unchanged
+     - worst flat slack across ``bc_`` / ``cov_`` / ``rst_n`` pins: setup
+       +282.3 / +348.0 / +246.5 ps, hold +86.4 / +68.4 / +71.2 ps
+       (release 1.3: +268.7 / +246.7 / +272.9 and +107.8 / +71.5 / +109.7)
+   * - die within the slot
+     - width 292.3 to 292.6, height 194.9 to 195.1 um, 57,030 to
+       57,090 um2, 3:2
+     - 292.6 x 195.1 um, 57,086 um2, aspect 1.4997
+   * - cover outline, utilization at the routed layout
+     - frozen after the first routed layout, 58% (+-2)
+     - 45.36 x 158.76 um, 58.35% (bank 53.65%)
+   * - plain channels
+     - <= 12 um
+     - all six 11.976 um
+   * - global route of the top
+     - no overflow
+     - 0 tracks over before and after repair, detailed routing 0
+       violations (r25)
+   * - spares
+     - 2% of each level's cells
+     - clusters of 14: bank 16, cover 33 (2.06%), top 39 (two strip
+       repeaters), none used
+   * - scan
+     - chains <= 400 flops in one level and domain, hold at its cause
+     - 52 chains at the top, longest 390, all shift; chains in clock-leaf
+       order: top hold cells on scan inputs 305 to 71 (r23), 62 in this
+       layout
+   * - wire estimates against sign-off's extraction
+     - closure predicts sign-off
+     - long nets' slew at global route 1.060 to 1.001 of sign-off's, setup
+       estimate -0.3 to +9.6 ps against +29.4 (r23)
+   * - SLVT share
+     - <= 35%
+     - bank 16.5%, cover 15.2%, top 13.0%, all 15.0%
+   * - power at TT, busiest window
+     - estimate
+     - bank 52.20 mW each, cover 9.74 mW, unit 253.10 mW
+   * - static IR drop, VDD / VSS
+     - 1% partition, 2% top, 3% summed
+     - bank 0.628 / 0.640%, cover 0.379 / 0.389%, top 1.581 / 1.521%, bank
+       plus top 2.209 / 2.162%, cover plus top 1.960 / 1.911%
+   * - function, rates, latency, bus
+     - as release 1.3
+     - bench, mutants 27 of 30 (19 of 20 control), lines 100%, branches
+       99.52%; 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles, 3 cycles
+   * - hand-off views
+     - every listed view present
+     - 45 of 45 files (``make handoff-2.0``)

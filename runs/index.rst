@@ -601,3 +601,23 @@ ran); area is the die.
      -
      -
      - ``r31_power.rst``
+   * - r32
+     - release 2.1, every level
+     - ``make release`` in a fresh clone, sign-off with ``--release``
+     - +28.1
+     - 0
+     - +6.7
+     - 1
+     - 0
+     - 57,086
+     - ``r32_release_2_1.rst``
+   * - r32
+     - 1.0, 1.1, 1.3 and 2.0
+     - layouts in a fresh clone, byte for byte
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r32_release_2_1.rst``

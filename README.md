@@ -9,51 +9,48 @@ premultiplied RGBA8 pixels a cycle to the blend unit. It is built in ASAP7
 at 1.0 GHz and as a 1.1 GHz grade, in three hardened levels (top
 `sutri_pfu`, bank `sutri_bank` placed four times, cover `sutri_cover`) with
 18 SRAM macros, from frozen RTL planned in *Sutri-PFU specification*
-(`doc/`).
+(`doc/`). Two releases are current, one for each chip and both at the
+1.1 GHz grade. Release 2.1 is built for the second chip's
+292.6 x 195.1 um slot (3:2), where it replaces release 2.0, and release 1.3
+for the first chip's 2:1 slot.
 
-![The routed top of release 2.0, the 3:2 derivative (run r25, the layout of release run r26): four banks, the tall cover at the east end, the fan queue macros on the west edge, the configuration block in the north strip over bank 1 and the layer pipe in the north and south strips, with wires, straps and fill hidden](doc/images/sutri_pfu_1100_3x2_final.png)
+![The routed top of release 2.1 (release run r32): four banks, the cover at the east end, the fan queue on the west edge, the configuration block over bank 1 and the layer pipe in the strips, wires and fill hidden](doc/images/sutri_pfu_1100_3x2_lp_final.png)
 
 ## Targets and results
 
-Two releases are current, both built from main at the 1.1 GHz grade:
-release 2.0 for the second chip's 292.6 x 195.1 um slot (3:2), and release
-1.3 for the first chip's 2:1 slot. One `make signoff` from a clean checkout
-(run r27) gave SIGNOFF PASS at every level of both, and of releases 1.0
-and 1.1, with flat timing and every own check passing.
+### Release 2.1, the 3:2 derivative with gated register files
 
-### Release 2.0, the 3:2 derivative
+Release 2.1 has release 2.0's function and ports. Its register file ports
+are clocked only in the cycles that use them, the bank keeps its outline
+and pins, and the cover is reused as release 2.0 signed it off
+(*Sutri-PFU specification*, section "Release 2.1: register file clock
+gating").
 
-Release 2.0 has release 1.3's function with its register change
-synthesized in, reuses release 1.3's bank as signed off, lays the cover
-out again in a 45.36 x 158.76 um outline, and floorplans the top anew
-(*Sutri-PFU specification*, section "The 3:2 derivative (release 2.0)").
-
-**Every level of release 2.0 is signed off.** Release run r26 gave SIGNOFF
-PASS with `--release` for the bank (29 checks), the cover (28) and the top
-(31, die goals, levels and the slot check's fault entry among them), and
-its flat timing, own checks and hand-off passed. The bank is release 1.3's,
-signed off once for both releases. Run r25 closed the two misses of the
-first release run (r24): the top's global route now ends with no track
-over capacity, and the cover holds the plan's 2% of spares. Figures are
-from release run r26 unless a row names another run.
+**Every level of release 2.1 is signed off.** Release run r32 (a fresh
+clone of `17389f5`) gave SIGNOFF PASS with `--release` for the gated bank,
+the reused cover and the new top, and its flat timing, own checks and
+hand-off passed. One target of the plan is missed: the top's global route
+ends one track over capacity (below). Figures are from r32 unless a row
+names another run. Power, and timing and drop that touch the register
+files, rest on their typical-only model and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk` setup at SS (0.909 ns), hold at FF, 5% OCV, extracted | slack >= 0 | setup bank +35.2, cover +34.7, top +28.1 ps; hold +8.7, +7.75, +10.0 ps |
-| flat timing with the partitions' parasitics | no failing path at SS and FF, none failing only flat | setup +20.6 ps `func`, +172.6 ps `shift` (SS), hold +7.7 ps (FF), 0 of 3,424 boundary paths |
-| the reused bank's budgets in the new top | met unchanged | worst flat slack across `bc_` / `cov_` / `rst_n` pins: setup +282.3 / +348.0 / +246.5 ps, hold +86.4 / +68.4 / +71.2 ps (release 1.3: +268.7 / +246.7 / +272.9 and +107.8 / +71.5 / +109.7) |
-| die within the slot | width 292.3 to 292.6, height 194.9 to 195.1 um, 57,030 to 57,090 um2, 3:2 | 292.6 x 195.1 um, 57,086 um2, aspect 1.4997 |
-| cover outline, utilization at the routed layout | frozen after the first routed layout, 58% (+-2) | 45.36 x 158.76 um, 58.35% (bank 53.65%) |
-| plain channels | <= 12 um | all six 11.976 um |
-| global route of the top | no overflow | 0 tracks over before and after repair, detailed routing 0 violations (r25) |
-| spares | 2% of each level's cells | clusters of 14: bank 16, cover 33 (2.06%), top 39 (two strip repeaters), none used |
-| scan | chains <= 400 flops in one level and domain, hold at its cause | 52 chains at the top, longest 390, all shift; chains in clock-leaf order: top hold cells on scan inputs 305 to 71 (r23), 62 in this layout |
-| wire estimates against sign-off's extraction | closure predicts sign-off | long nets' slew at global route 1.060 to 1.001 of sign-off's, setup estimate -0.3 to +9.6 ps against +29.4 (r23) |
-| SLVT share | <= 35% | bank 16.5%, cover 15.2%, top 13.0%, all 15.0% |
-| power at TT, busiest window | estimate | bank 52.20 mW each, cover 9.74 mW, unit 253.10 mW |
-| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.628 / 0.640%, cover 0.379 / 0.389%, top 1.581 / 1.521%, bank plus top 2.209 / 2.162%, cover plus top 1.960 / 1.911% |
-| function, rates, latency, bus | as release 1.3 | bench, mutants 27 of 30 (19 of 20 control), lines 100%, branches 99.52%; 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles, 3 cycles |
-| hand-off views | every listed view present | 45 of 45 files (`make handoff-2.0`) |
+| `clk` setup at SS (0.909 ns), hold at FF, 5% OCV, extracted, each level | slack >= 0 | setup bank +43.4, cover +34.7, top +28.1 ps; hold +9.2, +7.75, +6.7 ps |
+| flat timing with the partitions' parasitics | no failing path at SS and FF, none failing only flat | setup +21.9 ps `func`, +173.7 ps `shift` (SS), hold +7.7 ps (FF), 0 of 3,424 boundary paths |
+| the bank's budgets in the new top | met unchanged, against release 2.0's | flat slack at `bc_` / `cov_` / reset pins: setup +273.8 / +351.5 / +354.3, hold +98.5 / +59.2 / +55.8 ps |
+| power of the gated bank at TT, stencil burst | <= 47.0 mW | 39.12 mW (2.0: 52.20), 33.83 mW in the cover section, 22.80 mW with no traffic (r31) |
+| unit power at TT, each level at its busiest window | <= 228.0 mW | 189.30 mW (2.0: 253.10), top's own logic 23.08 mW (34.55) |
+| bank row accesses skipped in the stencil burst | estimate, about 40% | 53.6% of bank 0's row slots (r31) |
+| bank cells and utilization at the routed layout | 54% (+-2), against release 2.0's | 10,483 synthesized cells (9,738), 54.84% (53.65%), 17 clock gates (6) |
+| die and outlines | bank 92.88 x 60.48 um kept, top within the slot | bank 92.88 x 60.48 um with release 1.3's pins, top 292.6 x 195.1 um |
+| global route of the top | no overflow | **missed**: 0 tracks over before repair, 1 after, at bank 2's pin corner; detailed routing 0 violations (r30) |
+| top hold cells, all and on input paths | against release 2.0's 3,723 | 3,668 and 2,005 (2,389); an early first bus stage, 2,814 on 2.0's top, is not kept (r30) |
+| SLVT share | <= 35% | bank 15.1%, cover 15.2%, top 11.8%, all 14.0% |
+| static IR drop, VDD / VSS | 1% partition, 2% top, 3% summed | bank 0.496 / 0.469%, top 0.784 / 0.940%, bank plus top 1.280 / 1.409% |
+| function | locked bench at 32 and 16 lanes, added tests, mutants, coverage | 11 released runs and `test=rows` pass at 32 and 16 lanes; access check passes, 15 of 15 targeted mutants killed; mutants 30 of 30 (bank), 26 of 30 (top); lines 100%, branches 99.52% |
+| latency, fan taken to its first block leaving S2 in every bank | <= 15 cycles | 11 cycles (12 at 16 lanes), the late-first-write fan included |
+| hand-off views | every listed view present | 45 of 45 files (`make handoff-2.1`) |
 
 ### Release 1.3
 
@@ -64,13 +61,13 @@ write without `s_axi_wstrb[0]` with SLVERR and shows a full fan queue in
 `STATUS` bit 2 (*Sutri-PFU specification*, section "Release 1.3: spares and
 a metal-only change").
 
-**Release 1.3 is signed off.** One `make release` in a fresh clone of
-commit `a08c60e` (run r20) gave SIGNOFF PASS with `--release` at every
-level, the changed top `sutri_pfu_1100_metal` included, and no item is
-open. Release 1.2 was signed off from commit `0641624` in run r16 and
-release 1.1 in run r14. Releases 1.0 and 1.1 (1.0 GHz) stay buildable byte
-for byte from main, and their tables are in *Release history*
-(`doc/releases.rst`).
+**Release 1.3 is signed off.** One `make release` (now
+`make release-1.3`) in a fresh clone of commit `a08c60e` (run r20) gave
+SIGNOFF PASS with `--release` at every level, the changed top
+`sutri_pfu_1100_metal` included, and no item is open. Release 1.2 was
+signed off from commit `0641624` in run r16 and release 1.1 in run r14.
+Releases 1.0 and 1.1 (1.0 GHz) stay buildable byte for byte from main, and
+their tables are in *Release history* (`doc/`) with release 2.0's.
 
 Figures are from r20 unless a row names another run. Timing, power and drop
 that touch the register files rest on their typical-only model, derated by
@@ -94,40 +91,33 @@ that touch the register files rest on their typical-only model, derated by
 
 ## Building and testing
 
-The project runs on the machine's installed tools (`tools/README.rst` lists
-them and which step each runs) and needs the sign-off command `signoff`,
-which judges every level. `build/` is never committed.
+The project runs on the machine's installed tools (`tools/` lists them,
+their versions and the step each runs) and needs the sign-off command
+`signoff`, which judges every level. `build/` is never committed.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | CI: bench, mutants and coverage of every level and both changed tops, 16-lane bench, each grade's bank and the derivative's cover to placement with their floorplan checks, early constraint checks of every level of both grades and of the derivative, with the lock. Release 2.0's function is release 1.3's RTL and bench, so CI runs them once (12 minutes, run r24) |
-| `make layouts` | release 1.0, every level to GDS |
-| `make eco` | release 1.1's ECO on the routed 1.0 top, in `build/eco/` |
-| `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, then `make signoff-2.0` without the bank, which 1.3's part signed off; each part also runs alone. One run from a fresh clone took 111 minutes, about 50, 30 and 30 for the three parts, and gave SIGNOFF PASS for all ten configurations with every own script passing (r27) |
-| `make release RUN=rNN` | release 2.0: `make signoff-2.0` with release bars, `make handoff-2.0` into `build/3x2/handoff/` and the timing excerpts |
+| `bash .ci/run` | CI: bench, mutants and coverage of every level, both changed tops and release 2.1's gated bank and top, the 16-lane bench of the released and the gated RTL, release 2.1's access check and its 15 mutants, each grade's bank, the gated bank and the derivative's cover to placement with their floorplan checks, early constraint checks of every level of each build, with the lock (@@CITIME) |
+| `make layouts-lp` | release 2.1 to GDS in `build/lp/`, the gated bank and the new top, with release 2.0's cover linked from `build/3x2/` |
+| `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, `make signoff-2.0` without the bank, then `make signoff-2.1` without the cover. Its first three parts took about 50, 30 and 30 minutes in one run (r27), and release 2.1's part about 35 minutes in release run r32; the four have not yet run in one go |
+| `make release RUN=rNN` | release 2.1, `make signoff-2.1` with release bars, `make handoff-2.1` into `build/lp/handoff/` and the timing excerpts |
 | `make release-1.3 RUN=rNN` | release 1.3, `make signoff-1.3` with release bars and `make handoff-1.3` |
-| `make release-1.1 RUN=rNN` | release 1.1, `make signoff-1000` with release bars and `make handoff` |
-| `make layouts-1100` | the grade's spared base to GDS in `build/1100/` |
-| `make layouts-3x2` | release 2.0 to GDS in `build/3x2/`, on the grade's bank; `make in-3x2 DO="..."` runs any target there, `make checks-3x2`, `make flat-timing-3x2`, `make spare-map-3x2` |
-| `make in-1100 DO="..."` | a target in the grade: `DO=metal` (release 1.3's change to GDS), `DO=spare-map` (spares drawn), `DO="LEVEL=sutri_bank place"` |
-| `make hold-cells` | hold cells of both grades, and those on scan inputs (r15, r17) |
-| `make handoff` | release 1.1's hand-off (`make handoff-1.0` for 1.0) |
 | `make bench` | the eleven bench runs on the simulator and Verilator |
-| `bash tests/run_lanes16.sh` | the bench at 16 lanes per bank |
-| `make checks` | own checks on the 1.0 top (`make checks-eco` on the ECO's top) |
 | `make model` | protocol models (needs `rumur`, outside CI) |
-| `make ir-model` | the top's drop, partition current at one node and spread (r13) |
+
+The other targets, release 2.0's and the older releases' among them, are
+in *Building and testing* (`doc/`).
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | release 1.0 SystemVerilog, register file models in `macro_models/` |
-| `eco/` | release 1.1's patches, 1.3's in `eco/metal/` |
+| `eco/` | release 1.1's patches, 1.3's in `eco/metal/`, 2.1's in `eco/gating/` |
 | `model/` | reference model, protocol models in `murphi/` |
-| `tb/`, `tests/` | testbench, run scripts, own checks |
+| `tb/`, `tests/` | testbench, run scripts, own checks, release 2.1's added tests in `tests/gating/` |
 | `constraints/` | SDC by level and mode, periods in `clock_periods.sdc` |
-| `flow/` | layout scripts, steps in `lib/`, settings per level with the grade's (`grade_1100.tcl`) and the derivative's (`derivative_3x2.tcl`) differences, `eco/` and `metal/` changes |
+| `flow/` | layout scripts, steps in `lib/`, settings per level with the grade's (`grade_1100.tcl`) and the derivative's (`derivative_3x2.tcl`) and release 2.1's (`derivative_3x2_lp.tcl`) differences, `eco/`, `metal/` and `gating/` changes |
 | `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification and design documents, release history |
 | `runs/` | table of runs and their records |
