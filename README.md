@@ -97,7 +97,7 @@ their versions and the step each runs) and needs the sign-off command
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | CI: bench, mutants and coverage of every level, both changed tops and release 2.1's gated bank and top, the 16-lane bench of the released and the gated RTL, release 2.1's access check and its 15 mutants, each grade's bank, the gated bank and the derivative's cover to placement with their floorplan checks, early constraint checks of every level of each build, with the lock (@@CITIME) |
+| `bash .ci/run` | CI: bench, mutants and coverage of every level, both changed tops and release 2.1's gated bank and top, the 16-lane bench of the released and the gated RTL, release 2.1's access check and its 15 mutants, each grade's bank, the gated bank and the derivative's cover to placement with their floorplan checks, early constraint checks of every level of each build, with the lock |
 | `make layouts-lp` | release 2.1 to GDS in `build/lp/`, the gated bank and the new top, with release 2.0's cover linked from `build/3x2/` |
 | `make signoff` | every current release: `make signoff-1000` (1.0 and 1.1), `make signoff-1.3`, `make signoff-2.0` without the bank, then `make signoff-2.1` without the cover. Its first three parts took about 50, 30 and 30 minutes in one run (r27), and release 2.1's part about 35 minutes in release run r32; the four have not yet run in one go |
 | `make release RUN=rNN` | release 2.1, `make signoff-2.1` with release bars, `make handoff-2.1` into `build/lp/handoff/` and the timing excerpts |
