@@ -639,9 +639,11 @@ Release 2.1's RTL change is ``eco/gating/rtl.patch`` and its bench change
 ``eco/gating/bench.patch``, which adds one run and changes no line of the
 released bench. ``make in-lp DO=gating-src`` applies both after the patches
 of ``eco/`` and ``eco/metal/`` to a copy in ``build/lp/gating/src/``. The
-released eleven runs pass on the revision unchanged, on the RTL and on the
-netlists, at 32 and at 16 lanes (``BENCH_EXTRA_RUNS=+test=rows bash
-tests/run_lanes16.sh verilator build/lp/gating/src``).
+released eleven runs pass on the revision unchanged, with the added run,
+on the RTL and on the synthesized and final netlists of the gated bank and
+the new top at 32 lanes (sign-off's bench and gate-level runs), and on the
+RTL at 16 lanes (``BENCH_EXTRA_RUNS=+test=rows bash tests/run_lanes16.sh
+verilator build/lp/gating/src``).
 
 The added run, ``test=rows``, checks through the ports, against the
 reference model, the cases in which a row skipped by a stencil block could
