@@ -21,7 +21,12 @@ RTL_COMMON := rtl/sutri_pkg.sv rtl/sutri_sram_128x64.sv rtl/sutri_sram_64x64.sv 
 RTL_sutri_bank ?= $(RTL_COMMON) $(wildcard rtl/sutri_bank*.sv)
 RTL_sutri_cover ?= $(RTL_COMMON) $(wildcard rtl/sutri_cover*.sv)
 
-export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS GRADE DERIVATIVE BUILD_ROOT
+# A build whose flow constraints are patched reads them from its own copy,
+# which its top's stamps then hold too.
+CONSTRAINTS ?= constraints
+PATCHED_TOP_SDC = $(filter-out constraints/%,$(CONSTRAINTS)/sutri_pfu.sdc)
+
+export FLOW_HOME PDK_ROOT THREADS LAYOUT_OPTIONS GRADE DERIVATIVE BUILD_ROOT CONSTRAINTS
 
 .PHONY: signoff-1000 layouts-1100 signoff-1100 checks-1100 checks-metal-1100 flat-timing-1100 early-1100 in-1100 signoff-1.3 handoff-1.3 release-1.3 release-1.1
 .PHONY: all synth floorplan scan place resize detail cts groute droute final views gds image ci-flow check-floorplan clean-level FORCE equivalence model bench layouts handoff handoff-1.0 handoff-files signoff release

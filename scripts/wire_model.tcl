@@ -42,7 +42,7 @@ if {$fragment ne ""} {
 # count from the mean clock arrival. The same order is kept here, and those
 # delays then stay fixed for every model.
 read_spef $signoff_spef
-read_constraints constraints/$level.sdc
+read_constraints $constraints_dir/$level.sdc
 
 # longest signal nets
 set routed {}

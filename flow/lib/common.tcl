@@ -6,6 +6,8 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
 # ECO's top in its own folder.
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$build_root/$level"}]
+# A change that patches the flow constraints reads its own copy of them.
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
@@ -117,7 +119,7 @@ proc load_stage {name} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         estimate_parasitics -placement
     }
-    read_constraints constraints/$::level.sdc
+    read_constraints $::constraints_dir/$::level.sdc
 }
 
 proc save_stage {name} {

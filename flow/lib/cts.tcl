@@ -21,7 +21,7 @@ check_placement -verbose
 # port budgets from the mean arrival behind the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_constraints constraints/$level.sdc
+read_constraints $constraints_dir/$level.sdc
 check_macro_clocks $macro_clock_offset
 report_clock_tree $build_dir/reports/cts_clock.txt
 

@@ -25,7 +25,7 @@ proc constraints_without_drivers {file} {
 }
 set model_sdc $view_dir/${level}_model.sdc
 set channel [open $model_sdc w]
-puts $channel [join [constraints_without_drivers constraints/$level.sdc] \n]
+puts $channel [join [constraints_without_drivers $constraints_dir/$level.sdc] \n]
 close $channel
 
 read_db $build_dir/$source_stage.odb

@@ -13,7 +13,7 @@ file mkdir $build_dir/reports
 # again.
 read_def $build_dir/final.def
 set_wire_values
-read_constraints constraints/$level.sdc
+read_constraints $constraints_dir/$level.sdc
 check_supplies
 write_db $build_dir/final.odb
 write_verilog $build_dir/final.v

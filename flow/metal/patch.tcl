@@ -12,7 +12,7 @@ file mkdir $build_dir/reports
 
 read_db $start_dir/final.odb
 set_wire_values
-read_constraints constraints/$level.sdc
+read_constraints $constraints_dir/$level.sdc
 set block [ord::get_db_block]
 
 # start state

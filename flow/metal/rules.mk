@@ -20,19 +20,21 @@ $(METAL)/src/applied.txt: $(METAL)/stamp/src.sha
 .PHONY: metal-src
 metal-src: $(METAL)/src/applied.txt
 
-# the changed top, synthesized as the base top was
-METAL_RTL = $(foreach file,$(RTL_sutri_pfu),$(METAL)/src/rtl/$(notdir $(file)))
+# A changed top, synthesized as the base top was: $(1) is its folder, with
+# the patched copy in src/, and $(2) its flow constraints.
+define changed_top_synth_rule
+$(1)/stamp/rtl.sha: $(1)/src/applied.txt FORCE
+	$$(call stamp,cat $$(foreach file,$$(RTL_sutri_pfu),$(1)/src/rtl/$$(notdir $$(file))) $(filter-out constraints/%,$(2)))
 
-$(METAL)/stamp/rtl.sha: $(METAL)/src/applied.txt FORCE
-	$(call stamp,cat $(METAL_RTL))
-
-$(METAL)/synth/sutri_pfu.v: $(METAL)/stamp/rtl.sha $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
-	@mkdir -p $(METAL)/logs
-	THREADS=$(THREADS) $(SYNTHESIZE) sutri_pfu constraints/sutri_pfu.sdc $(METAL)/synth.tmp \
-	  $(METAL_RTL) $(TOP_BOXES) > $(METAL)/logs/synth.log 2>&1 \
-	  || { tail -30 $(METAL)/logs/synth.log; exit 1; }
-	rm -rf $(METAL)/synth && mv $(METAL)/synth.tmp $(METAL)/synth
-	@grep -E "^(cells|registers)" $(METAL)/synth/results.txt
+$(1)/synth/sutri_pfu.v: $(1)/stamp/rtl.sha $$(B)/sutri_pfu/stamp/synth.sha $$(TOP_BOXES)
+	@mkdir -p $(1)/logs
+	THREADS=$$(THREADS) $$(SYNTHESIZE) sutri_pfu $(2) $(1)/synth.tmp \
+	  $$(foreach file,$$(RTL_sutri_pfu),$(1)/src/rtl/$$(notdir $$(file))) $$(TOP_BOXES) > $(1)/logs/synth.log 2>&1 \
+	  || { tail -30 $(1)/logs/synth.log; exit 1; }
+	rm -rf $(1)/synth && mv $(1)/synth.tmp $(1)/synth
+	@grep -E "^(cells|registers)" $(1)/synth/results.txt
+endef
+$(eval $(call changed_top_synth_rule,$(METAL),constraints/sutri_pfu.sdc))
 
 .PHONY: metal-synth
 metal-synth: $(METAL)/synth/sutri_pfu.v
@@ -69,47 +71,50 @@ metal-patch: $(METAL)/patched.odb
 # a spare's output partly on M4 and M5, and their branches to that pin come
 # out there.
 METAL_LAYERS ?= M2-M5
-METAL_BASE := $(B)/sutri_pfu/final.def
-METAL_PATCHED := $(METAL)/patched.def
-METAL_LIST := $(METAL)/nets.txt
-METAL_ROUTE := $(METAL)/route
 
-$(METAL)/final.def: $(METAL_PATCHED) $(METAL_LIST) flow/metal/held_wires.py flow/metal/route.tcl \
-    flow/metal/wire_changes.py $(TOP_COMMON)
-	@mkdir -p $(METAL_ROUTE)
-	@start=$$(date +%s); \
-	LEVEL=sutri_pfu METAL_DEF=$(METAL_PATCHED) METAL_NETS=$(METAL_LIST) METAL_LAYERS=$(METAL_LAYERS) \
-	  METAL_BASE=$(METAL_BASE) METAL_OUT=$(METAL_ROUTE)/routed.def METAL_REPORTS=$(METAL_ROUTE) \
-	  $(LAYOUT) flow/metal/route.tcl > $(METAL_ROUTE)/route.log 2>&1 \
-	  || { tail -30 $(METAL_ROUTE)/route.log; exit 1; }; \
-	echo "route $$(( $$(date +%s) - start )) s" >> $(METAL)/logs/times.txt
-	@grep -E "^(metal|router violations|held wires)" $(METAL_ROUTE)/route.log
-	python3 flow/metal/wire_changes.py $(METAL_BASE) $(METAL_ROUTE)/routed.def \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --nets $(METAL_LIST) \
-	  --top-layer $(lastword $(subst -, ,$(METAL_LAYERS))) > $(METAL_ROUTE)/wire_changes.txt \
-	  || { cat $(METAL_ROUTE)/wire_changes.txt; exit 1; }
-	@grep -v " no " $(METAL_ROUTE)/wire_changes.txt
-	mv $(METAL_ROUTE)/routed.def $@
+# Routing, database, GDS and views of a change: $(1) is its folder, with
+# patched.def and nets.txt, $(2) the routed DEF that it changes and $(3)
+# its layers.
+define metal_change_rules
+$(1)/final.def: $(1)/patched.def $(1)/nets.txt flow/metal/held_wires.py flow/metal/route.tcl \
+    flow/metal/wire_changes.py $$(TOP_COMMON)
+	@mkdir -p $(1)/route
+	@start=$$$$(date +%s); \
+	LEVEL=sutri_pfu METAL_DEF=$(1)/patched.def METAL_NETS=$(1)/nets.txt METAL_LAYERS=$(3) \
+	  METAL_BASE=$(2) METAL_OUT=$(1)/route/routed.def METAL_REPORTS=$(1)/route \
+	  $$(LAYOUT) flow/metal/route.tcl > $(1)/route/route.log 2>&1 \
+	  || { tail -30 $(1)/route/route.log; exit 1; }; \
+	echo "route $$$$(( $$$$(date +%s) - start )) s" >> $(1)/logs/times.txt
+	@grep -E "^(metal|router violations|held wires)" $(1)/route/route.log
+	python3 flow/metal/wire_changes.py $(2) $(1)/route/routed.def \
+	  --tech-lef $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --nets $(1)/nets.txt \
+	  --top-layer $(lastword $(subst -, ,$(3))) > $(1)/route/wire_changes.txt \
+	  || { cat $(1)/route/wire_changes.txt; exit 1; }
+	@grep -v " no " $(1)/route/wire_changes.txt
+	mv $(1)/route/routed.def $$@
+
+# database, netlist, parasitics and timing of the changed top
+$(1)/final.odb: $(1)/final.def flow/metal/final.tcl flow/metal/timing.tcl $$(TOP_COMMON) flow/lib/report.tcl flow/lib/clocks.tcl
+	@start=$$$$(date +%s); \
+	LEVEL=sutri_pfu BUILD_DIR=$(1) $$(addprefix CONSTRAINTS=,$$(CONSTRAINTS_$(1))) \
+	  $$(LAYOUT) flow/metal/final.tcl > $(1)/logs/final.log 2>&1 \
+	  || { tail -30 $(1)/logs/final.log; exit 1; }; \
+	echo "final $$$$(( $$$$(date +%s) - start )) s" >> $(1)/logs/times.txt
+	@grep -E "^(setup_wns_ps|hold_wns_ps)" $(1)/reports/final.txt
+	@grep "^metal: extracted slack" $(1)/logs/final.log
+
+$(1)/final.v $(1)/final.spef: $(1)/final.odb ;
+
+$$(eval $$(call top_gds_rule,$(1)))
+
+# views and hand-off constraints of the changed top
+$$(foreach mode,$$(HANDOFF_MODES),$$(eval $$(call top_variant_handoff_rules,$(1),$$(mode))))
+$$(eval $$(call top_variant_view_rules,$(1)))
+endef
+$(eval $(call metal_change_rules,$(METAL),$(B)/sutri_pfu/final.def,$(METAL_LAYERS)))
 
 .PHONY: metal-route
 metal-route: $(METAL)/final.def
-
-# database, netlist, parasitics and timing of the changed top
-$(METAL)/final.odb: $(METAL)/final.def flow/metal/final.tcl flow/metal/timing.tcl $(TOP_COMMON) flow/lib/report.tcl flow/lib/clocks.tcl
-	@start=$$(date +%s); \
-	LEVEL=sutri_pfu BUILD_DIR=$(METAL) $(LAYOUT) flow/metal/final.tcl > $(METAL)/logs/final.log 2>&1 \
-	  || { tail -30 $(METAL)/logs/final.log; exit 1; }; \
-	echo "final $$(( $$(date +%s) - start )) s" >> $(METAL)/logs/times.txt
-	@grep -E "^(setup_wns_ps|hold_wns_ps)" $(METAL)/reports/final.txt
-	@grep "^metal: extracted slack" $(METAL)/logs/final.log
-
-$(METAL)/final.v $(METAL)/final.spef: $(METAL)/final.odb ;
-
-$(eval $(call top_gds_rule,$(METAL)))
-
-# views and hand-off constraints of the changed top
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call top_variant_handoff_rules,$(METAL),$(mode))))
-$(eval $(call top_variant_view_rules,$(METAL)))
 
 .PHONY: metal flat-timing-metal checks-metal
 metal: $(METAL)/final.odb $(METAL)/final.gds

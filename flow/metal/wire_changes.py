@@ -120,6 +120,9 @@ def main():
         if name == "VIAS" and old is not None and new is not None and vias_kept(old, new):
             print("vias: the route added definitions, every old one is kept")
             continue
+        if name == "GROUPS" and old is not None and new is not None and groups_kept(old, new):
+            print("groups: every group keeps its members and region, listed in another order")
+            continue
         failures.append(f"section {name} changed")
     if failures:
         for failure in failures:
@@ -133,6 +136,13 @@ def vias_kept(old, new):
         return {line.split()[1]: line for line in re.findall(r"^\s*- [^;]*;", text, re.M)}
     old_entries, new_entries = entries(old), entries(new)
     return all(new_entries.get(name) == text for name, text in old_entries.items())
+
+
+# A database read from DEF writes each group's members in another order.
+def groups_kept(old, new):
+    def entries(text):
+        return {words[1]: sorted(words[2:]) for words in (entry.split() for entry in re.findall(r"^\s*- [^;]*;", text, re.M))}
+    return entries(old) == entries(new)
 
 
 if __name__ == "__main__":

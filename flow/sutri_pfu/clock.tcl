@@ -20,7 +20,7 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 order_chains_by_clock_leaf
 estimate_parasitics -placement
-read_constraints constraints/$level.sdc
+read_constraints $constraints_dir/$level.sdc
 
 # insertion delay of a partition pin, from its view
 proc view_insertion {pin corner} {
@@ -206,7 +206,7 @@ check_placement -verbose
 
 # port budgets from the mean arrival behind the tree
 estimate_parasitics -placement
-read_constraints constraints/$level.sdc
+read_constraints $constraints_dir/$level.sdc
 check_partition_clocks $macro_clock_offset
 set port_offset [report_port_registers $build_dir/reports/clock_port_registers.txt]
 if {$port_offset > $port_register_window} {

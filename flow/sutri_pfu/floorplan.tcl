@@ -6,7 +6,7 @@ source flow/sutri_pfu/query.tcl
 
 read_verilog $build_dir/synth/$level.v
 link_design $level
-read_constraints constraints/$level.sdc
+read_constraints $constraints_dir/$level.sdc
 set_wire_values
 
 initialize_floorplan -site asap7sc7p5t \

@@ -20,12 +20,13 @@ $(B)/sutri_pfu/boxes/%.sv: rtl/%.sv
 # In the grade the top's RTL is the patched copy, made first.
 $(B)/sutri_pfu/stamp/synth.sha: FORCE $(if $(filter $(B)/eco/%,$(RTL_sutri_pfu)),$(B)/eco/src/applied.txt) \
     $(if $(filter $(B)/metal/%,$(RTL_sutri_pfu)),$(B)/metal/src/applied.txt) \
-    $(if $(filter $(B)/gating/%,$(RTL_sutri_pfu)),$(B)/gating/src/applied.txt)
-	$(call stamp,echo grade $(GRADE); cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc $(PERIODS); $(TOOL_VERSIONS))
+    $(if $(filter $(B)/gating/%,$(RTL_sutri_pfu)),$(B)/gating/src/applied.txt) \
+    $(if $(filter $(B)/ready/%,$(RTL_sutri_pfu)),$(B)/ready/src/applied.txt)
+	$(call stamp,echo grade $(GRADE); cat $(RTL_sutri_pfu) rtl/sutri_bank.sv rtl/sutri_cover.sv tools/synth.tcl tools/tools.mk constraints/sutri_pfu*.sdc $(PATCHED_TOP_SDC) $(PERIODS); $(TOOL_VERSIONS))
 
 $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
 	@mkdir -p $(B)/sutri_pfu/logs
-	THREADS=$(THREADS) $(SYNTHESIZE) sutri_pfu constraints/sutri_pfu.sdc $(B)/sutri_pfu/synth.tmp \
+	THREADS=$(THREADS) $(SYNTHESIZE) sutri_pfu $(CONSTRAINTS)/sutri_pfu.sdc $(B)/sutri_pfu/synth.tmp \
 	  $(RTL_sutri_pfu) $(TOP_BOXES) > $(B)/sutri_pfu/logs/synth.log 2>&1 \
 	  || { tail -30 $(B)/sutri_pfu/logs/synth.log; exit 1; }
 	rm -rf $(B)/sutri_pfu/synth && mv $(B)/sutri_pfu/synth.tmp $(B)/sutri_pfu/synth
@@ -33,7 +34,7 @@ $(B)/sutri_pfu/synth/sutri_pfu.v: $(B)/sutri_pfu/stamp/synth.sha $(TOP_BOXES)
 
 # layout stages: the top's own scripts where it differs from a partition
 TOP_COMMON := flow/lib/common.tcl flow/lib/checks.tcl flow/sutri_pfu/setup.tcl flow/sutri_pfu/query.tcl \
-              constraints/sutri_pfu*.sdc $(PERIODS) tools/tools.mk $(wildcard flow/sutri_pfu/grade_$(GRADE).tcl) \
+              constraints/sutri_pfu*.sdc $(PATCHED_TOP_SDC) $(PERIODS) tools/tools.mk $(wildcard flow/sutri_pfu/grade_$(GRADE).tcl) \
               $(if $(DERIVATIVE),$(wildcard flow/sutri_pfu/derivative_$(DERIVATIVE).tcl)) \
               $(if $(findstring _,$(DERIVATIVE)),$(wildcard flow/sutri_pfu/derivative_$(firstword $(subst _, ,$(DERIVATIVE))).tcl))
 define top_stage
@@ -87,7 +88,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,sutri_pfu,$(mode
 define top_variant_view_rules
 $(1)/views/sutri_pfu_%.lib: $(1)/final.odb flow/lib/views.tcl $$(TOP_COMMON) $$(TOP_MODEL_VIEWS)
 	@mkdir -p $(1)/views $(1)/logs
-	LEVEL=sutri_pfu BUILD_DIR=$(1) CORNER=$$* VIEW_STAGE=final $$(LAYOUT) flow/lib/views.tcl \
+	LEVEL=sutri_pfu BUILD_DIR=$(1) CORNER=$$* VIEW_STAGE=final $$(addprefix CONSTRAINTS=,$$(CONSTRAINTS_$(1))) \
+	  $$(LAYOUT) flow/lib/views.tcl \
 	  > $(1)/logs/views_$$*.log 2>&1 || { tail -30 $(1)/logs/views_$$*.log; exit 1; }
 
 $(1)/views/sutri_pfu.lef: $(1)/views/sutri_pfu_SS.lib
