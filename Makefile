@@ -191,6 +191,9 @@ include flow/metal/rules.mk
 # release 2.1: the register file gating patches
 include flow/gating/rules.mk
 
+# releases 1.4 and 2.2: ready pins held low by their resets
+include flow/ready/rules.mk
+
 synth: $(B)/$(LEVEL)/synth/$(LEVEL).v
 floorplan scan place resize detail cts groute droute: %: $(B)/$(LEVEL)/%.odb
 final: $(B)/$(LEVEL)/final.odb $(B)/$(LEVEL)/final.gds
@@ -264,19 +267,22 @@ handoff-files: $(filter-out $(B)/flat/% $(B)/flat_eco/% $(B)/flat_metal/%,$(HAND
 
 # Sign-off of the current releases: release 1.1 at 1.0 GHz with its base
 # (release 1.0), then release 1.3, the 1.1 GHz grade's spared base and its
-# metal change, then release 2.0, the 3:2 derivative, whose bank is 1.3's
-# and signed off with it, then release 2.1, whose cover is 2.0's and signed
-# off with it. Each run signs off its partitions first (side by
-# side), then its tops, then runs flat timing and the project's own checks;
-# each run must end in PASS, or in OPEN with every miss listed. The parts
-# run alone as signoff-1000, signoff-1.3, signoff-2.0 and signoff-2.1.
+# metal change, and release 1.4, its second metal change, then release 2.0,
+# the 3:2 derivative, whose bank is 1.3's and signed off with it, then
+# releases 2.1 and 2.2, whose cover is 2.0's and signed off with it. Each
+# run signs off its partitions first (side by side), then its tops, then
+# runs flat timing and the project's own checks; each run must end in PASS,
+# or in OPEN with every miss listed. The parts run alone as signoff-1000,
+# signoff-1.3, signoff-1.4, signoff-2.0, signoff-2.1 and signoff-2.2.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff-1000
 	$(MAKE) signoff-1.3
+	$(MAKE) signoff-1.4 SIGNOFF_PARTS=0
 	$(MAKE) signoff-2.0 SIGNOFF_BANK=0
 	$(MAKE) signoff-2.1 SIGNOFF_COVER=0
+	$(MAKE) signoff-2.2 SIGNOFF_PARTS=0
 
 signoff-1000: layouts eco
 	$(MAKE) -j 2 signoff-sutri_bank signoff-sutri_cover
@@ -295,10 +301,10 @@ signoff-%:
 
 # A release: sign-off at the release bars, where nothing may be open, then
 # the hand-off and the timing excerpts of the run named in RUN. make release
-# makes the newest, 2.1; release-2.0, release-1.3 and release-1.1 remake the
-# others. Release 1.2 is made from its own commit, 0641624 (make
-# release-1100).
-release: release-2.1
+# makes the newest, 2.2; release-1.4 makes the first chip's, and
+# release-2.1, release-2.0, release-1.3 and release-1.1 remake the others.
+# Release 1.2 is made from its own commit, 0641624 (make release-1100).
+release: release-2.2
 
 release-1.1:
 	test -n "$(RUN)" || { echo "FAIL release-1.1: name the run, as in make release-1.1 RUN=r14"; exit 1; }
@@ -513,3 +519,93 @@ gated-paths-lp:
 	    || { tail -20 $(B_LP)/gated_paths/$${level%%:*}.log; exit 1; }; \
 	  grep "^gated paths:" $(B_LP)/gated_paths/$${level%%:*}.log; \
 	done
+
+# Release 1.4: release 1.3 with its ready pins held low by their resets, a
+# second metal-only change on release 1.3's changed top (target ready in
+# the grade), with the patches of eco/ready/ on release 1.3's copy. The
+# partitions are signed off first unless make signoff has already run them
+# (SIGNOFF_PARTS=0), then the changed top.
+.PHONY: ready-1100 signoff-1.4 checks-ready-1100 handoff-1.4 release-1.4
+
+ready-1100: layouts-1100
+	$(IN_1100) metal
+	$(IN_1100) ready
+
+SIGNOFF_PARTS ?= 1
+signoff-1.4: ready-1100
+	$(if $(filter 1,$(SIGNOFF_PARTS)),$(IN_1100) -j 2 signoff-sutri_bank_1100 signoff-sutri_cover_1100)
+	$(IN_1100) ready-src
+	$(IN_1100) signoff-sutri_pfu_1100_ready
+	$(IN_1100) flat-timing-ready
+	$(MAKE) checks-ready-1100
+
+checks-ready-1100:
+	$(IN_1100) checks-ready
+
+handoff-1.4: ready-1100
+	$(IN_1100) flat-timing-ready
+	$(IN_1100) handoff-files HANDOFF_LIST=flow/handoff_1.4.txt HANDOFF=$(B_1100)/handoff_1.4
+
+release-1.4:
+	test -n "$(RUN)" || { echo "FAIL release-1.4: name the run, as in make release-1.4 RUN=r34"; exit 1; }
+	$(MAKE) signoff-1.4 SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-1.4
+	$(IN_1100) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_ready EXCERPT_FLAT=$(B_1100)/flat_ready \
+	  EXCERPT_OUTPUT=runs/timing_excerpts_1_4.rst
+
+# Release 2.2: release 2.1 with its ready pins held low by their resets and
+# the patched flow constraints, built in build/lp_ready from the patches of
+# eco/ready/ on release 2.1's copy. Only the top is synthesized and laid out
+# again, on release 2.1's settings; the gated bank and the cover are
+# release 2.1's, linked. make in-lpr DO="..." runs any other target there.
+B_LPR := build/lp_ready
+LPR_SRC := $(B_LPR)/ready/src
+# The partitions' sources are named as release 2.1's build names them, so
+# that their linked folders are up to date here too and never rebuilt.
+IN_LPR = $(MAKE) B=$(B_LPR) GRADE=1100 DERIVATIVE=3x2_lp READY_BASE=gating CONSTRAINTS=$(LPR_SRC)/constraints \
+    RTL_sutri_pfu="$(patsubst rtl/%,$(LPR_SRC)/rtl/%,$(RTL_sutri_pfu))" \
+    RTL_sutri_bank="$(patsubst rtl/%,$(LP_RTL)/%,$(RTL_sutri_bank))" \
+    PIN_SOURCES_sutri_bank="flow/lib/pin_copy.tcl $(B_1100)/sutri_bank/final.def"
+
+.PHONY: partitions-lpr layouts-lpr in-lpr checks-lpr signoff-2.2 handoff-2.2 release-2.2
+
+partitions-lpr: cover-lp bank-lp
+	mkdir -p $(B_LPR)
+	ln -sfn ../lp/sutri_bank $(B_LPR)/sutri_bank
+	ln -sfn ../3x2/sutri_cover $(B_LPR)/sutri_cover
+
+layouts-lpr: partitions-lpr
+	$(IN_LPR) ready-src
+	$(IN_LPR) LEVEL=sutri_pfu final views
+
+in-lpr:
+	$(IN_LPR) ready-src
+	$(IN_LPR) $(DO)
+
+checks-lpr:
+	$(IN_LPR) checks check-gating check-gating-mutants check-test-inputs CHECK_RTL=$(LPR_SRC)/rtl \
+	  SIGNOFF_REPORTS="sutri_bank=$(B_LP)/signoff/sutri_bank_1100_lp/report.json sutri_cover=$(B_3X2)/signoff/sutri_cover_1100_3x2/report.json sutri_pfu=$(B_LPR)/signoff/sutri_pfu_1100_3x2_ready/report.json"
+
+# Release 2.2's sign-off: the gated bank and the cover side by side unless
+# make signoff has already run them (SIGNOFF_PARTS=0), then the top, flat
+# timing and the own checks.
+signoff-2.2: layouts-lpr
+	$(if $(filter 1,$(SIGNOFF_PARTS)),$(MAKE) -j 2 bank-signoff-lp cover-signoff-3x2)
+	$(IN_LPR) ready-src
+	$(IN_LPR) signoff-sutri_pfu_1100_3x2_ready
+	$(IN_LPR) flat-timing
+	$(MAKE) checks-lpr
+
+handoff-2.2: layouts-lpr
+	$(IN_LPR) flat-timing
+	$(IN_LPR) handoff-files HANDOFF_LIST=flow/handoff_2.2.txt
+
+release-2.2:
+	test -n "$(RUN)" || { echo "FAIL release-2.2: name the run, as in make release-2.2 RUN=r35"; exit 1; }
+	$(MAKE) signoff-2.2 SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-2.2
+	mkdir -p $(B_LPR)/signoff
+	ln -sfn ../../lp/signoff/sutri_bank_1100_lp $(B_LPR)/signoff/sutri_bank_1100_3x2_lp
+	ln -sfn ../../3x2/signoff/sutri_cover_1100_3x2 $(B_LPR)/signoff/sutri_cover_1100_3x2_lp
+	$(IN_LPR) timing-excerpts RUN=$(RUN) EXCERPT_TOP=sutri_pfu_1100_3x2_ready EXCERPT_FLAT=$(B_LPR)/flat \
+	  EXCERPT_OUTPUT=runs/timing_excerpts_2_2.rst

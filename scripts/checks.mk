@@ -22,7 +22,7 @@ UTILIZATION_sutri_cover := 58
 
 .PHONY: checks check-utilization check-channels check-pins check-vt check-ir check-pipe check-pipe-rtl \
         check-pipe-netlist check-latency check-scan check-reset check-reset-rtl \
-        check-reset-partitions check-reset-netlist timing-excerpts
+        check-reset-partitions check-reset-netlist check-test-inputs timing-excerpts
 
 # The per-level targets are pattern rules, which make never tries for a
 # phony target, so they are left off the list above.
@@ -86,6 +86,15 @@ check-pins:
 check-vt:
 	python3 scripts/check_targets.py vt sutri_bank=$(B)/sutri_bank/final.v \
 	  sutri_cover=$(B)/sutri_cover/final.v sutri_pfu=$(TOP_NETLIST)
+
+# Paths from scan_en and test_mode on the routed top, under the flow
+# constraints that its build read (the patched ones of releases 1.4 and 2.2)
+TEST_INPUT_DIR ?= $(patsubst %/,%,$(dir $(CHANNEL_DATABASE)))
+check-test-inputs:
+	@mkdir -p $(CHECKS)
+	LEVEL=sutri_pfu BUILD_DIR=$(TEST_INPUT_DIR) OUT_DIR=$(CHECKS)/test_inputs $(LAYOUT) scripts/test_input_paths.tcl \
+	  > $(CHECKS)/test_inputs.log 2>&1 || { grep -E "^test inputs|Error" $(CHECKS)/test_inputs.log; exit 1; }
+	@grep "^test inputs" $(CHECKS)/test_inputs.log
 
 # IR drop of each partition plus the top's, per rail
 check-ir:
@@ -189,6 +198,9 @@ fault-grade-die:
 fault-grade-die-lp:
 	DATABASE=build/lp/sutri_pfu/final.odb $(LAYOUT) tests/faults/grade_die.tcl
 
+fault-grade-die-lpr:
+	DATABASE=build/lp_ready/sutri_pfu/final.odb $(LAYOUT) tests/faults/grade_die.tcl
+
 # The summed IR drop on bad copies of the sign-off reports: the bank's VDD
 # drop raised to 1.5%, the bank's ir check ended in an error, and no top
 # report. The target passes when the check passes on the reports as they
@@ -207,7 +219,7 @@ define ir_fault
 	  || { cat $(IR_FAULTS)/$(1).log; echo "FAIL ir faults: $(1) fails without '$(3)'"; exit 1; }
 endef
 
-.PHONY: fault-moved-bank fault-grade-die fault-grade-die-lp check-ir-faults
+.PHONY: fault-moved-bank fault-grade-die fault-grade-die-lp fault-grade-die-lpr check-ir-faults
 check-ir-faults:
 	@mkdir -p $(IR_FAULTS)
 	python3 scripts/check_targets.py ir $(SIGNOFF_REPORTS) > $(IR_FAULTS)/clean.log \
