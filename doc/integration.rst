@@ -675,11 +675,17 @@ Resets
 any time, with no timing relation to its clock. Each pin goes straight into
 a two-stage synchronizer on its own clock, and everything behind the
 synchronizer resets synchronously. The unit has no asynchronous reset path,
-so a reset takes effect only while its clock runs. The synchronizer passes
-a change of the pin on two or three rising edges later, and a core reset
-reaches the partitions one edge after the top's own logic, through a
-register at the top. Each pin must be held low for at least 8 rising edges
-of its own clock, with both clocks running.
+so a reset takes effect only while its clock runs. Each pin must be held low
+for at least 8 rising edges of its own clock, with both clocks running.
+
+Counting the first rising edge of its clock that sees the pin low as edge 1,
+a reset is asserted from edge 2, or edge 3 when the synchronizer resolves
+late, and in the partitions one edge later. It ends the same way after the
+pin rises. ``fan_ready`` and the AXI4-Lite readies are 0 from the edge at
+which their reset is asserted. Every other register takes its reset value at
+the next edge, so ``pix_valid``, ``s_axi_bvalid``, ``s_axi_rvalid``, the
+counters and ``STATUS`` keep their old values for that one cycle, and a beat
+or response offered then may still be taken.
 
 Either reset may be asserted alone:
 
@@ -691,12 +697,12 @@ Either reset may be asserted alone:
      - Effect
    * - ``rst_n``
      - The fan queue, edge setup, walker, banks, cover, counters and status
-       return to reset, and beats in flight are lost. ``fan_ready`` and
-       ``pix_valid`` stay 0 until the banks have cleared their counts, 128
-       to 136 cycles after the reset ends. The paint slots and the AXI4-Lite
-       port keep working.
+       return to reset, and beats not taken before ``pix_valid`` falls are
+       lost. ``fan_ready`` and ``pix_valid`` stay 0 until the banks have
+       cleared their counts, 128 to 136 cycles after the reset ends. The paint
+       slots and the AXI4-Lite port keep working.
    * - ``cfg_rst_n``
-     - The paint slots return to 0 and the AXI4-Lite port answers nothing
+     - The paint slots return to 0 and the AXI4-Lite port takes no request
        while the reset is asserted. A pass that has started keeps its
        paint, and fan and pixel traffic go on.
 
@@ -733,8 +739,10 @@ test controls       ``scan_en``, ``test_mode``          ``clk``      400 ps
 
 Hold is checked with zero external delay. The ports are timed with a
 ``BUFx4_ASAP7_75t_R`` driver on inputs and a 10 fF load on outputs.
-``scan_en`` and ``test_mode`` change only between modes, and the build
-checks their setup over ten ``clk`` periods. The reset pins have no budget.
+``scan_en`` and ``test_mode`` change only between modes. The build checks
+their setup over one shift period (ten ``clk`` periods, or five ``cfg_clk``
+periods at registers on ``cfg_clk``) and their hold at the launching edge.
+The reset pins have no budget.
 
 Power grid
 ----------

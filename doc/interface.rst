@@ -179,14 +179,15 @@ the unit is out of reset and has finished clearing its counts.
      -
      - reserved, ignored
 
-Coordinates are unsigned, from 0 to 4095.9375 pixels. A front end that has
-a path reaching outside the canvas must clip the path to the canvas before
-it fans it, so that the winding number of every sample on the canvas is kept.
-Vertices at 0 and at 4095.9375 are legal. ``tile_x``, ``tile_y``, ``even_odd``
-and ``slot`` are taken from the fan that has ``end`` set. All fans of a path
-carry the same tile. The unit renders a path in one tile at a time: a path
-that spans several tiles is sent once for each tile, each time ending with
-its own ``end`` fan, and each such sending is a separate pass.
+Coordinates are unsigned, from 0 to 4095.9375 pixels. A front end that has a
+path reaching outside the canvas must clip the path to the canvas before it
+fans it, so that the winding number of every sample on the canvas is kept.
+Vertices at 0 and at 4095.9375 are legal. ``tile_x``, ``tile_y``,
+``even_odd``, ``slot`` and ``tag`` are taken from the fan that has ``end``
+set. All fans of a path carry the same tile. The unit renders a path in one
+tile at a time: a path that spans several tiles is sent once for each tile,
+each time ending with its own ``end`` fan, and each such sending is a separate
+pass.
 
 Rasterisation rules
 -------------------
@@ -238,12 +239,12 @@ For every sample of a walked block with all three ``E >= 0``, the bank adds
 ``+1`` (``sign`` 0) or ``-1`` (``sign`` 1) to the sample's 8-bit count,
 wrapping modulo 256.
 
-A path's box is the union of the boxes of its fans that walk blocks. When
-the ``end`` fan has been walked, the path's box is walked again as a cover
-pass. For each sample of each block of the cover pass, the sample is inside
-the path when its count is nonzero (nonzero rule) or odd (even-odd rule), and
-the count is then cleared to 0. A path whose fans all walk no blocks has an
-empty box and no cover pass; see `Passes and status`_.
+A path's box is the smallest block rectangle that holds the boxes of its fans
+that walk blocks. When the ``end`` fan has been walked, the path's box is
+walked again as a cover pass. For each sample of each block of the cover pass,
+the sample is inside the path when its count is nonzero (nonzero rule) or odd
+(even-odd rule), and the count is then cleared to 0. A path whose fans all
+walk no blocks has an empty box and no cover pass; see `Passes and status`_.
 
 Pixel output
 ------------
@@ -407,21 +408,26 @@ bit 0 alone.
      - 0
      - live copy of slot s, same layout as staging
 
+A read returns a register as it stood just before the edge that takes its
+address, and each counter steps one ``clk`` edge after the edge of its event.
+
 ``idle`` is 1 when the fan queue is empty, no fan is being set up or walked,
 no block is in the banks and no pass is open. ``clearing`` is 1 while the
 banks clear their counts after a core reset. Both are registered and trail
-their conditions by one ``clk`` cycle. ``queue_full`` is 1 while the fan
-queue holds 64 fans, its whole depth, and is taken straight from the queue's
-count. A fan is held from the edge that takes it on the fan link until it is
-read out of the queue towards edge setup. Once the banks have cleared after a
-core reset, ``fan_ready`` is 0 exactly while ``queue_full`` is 1, so a read
-of 1 means that the unit is holding back the front end. ``queue_full`` is 0
-from the edge at which a core reset acts until the banks have cleared, and a
-configuration reset leaves it alone. The counters are kept on
-``clk`` and wrap modulo 2^32. The ``COMMIT`` copy takes effect at the
-``cfg_clk`` edge that sends the write response's ``bvalid``. A pass whose
-start falls on that same edge takes the values from before the commit, so
-every pass sees a slot entirely before or entirely after a commit.
+their conditions by one ``clk`` cycle. ``STATUS`` holds its reset value 0
+through a core reset, and ``idle`` is 1 while the banks clear. ``queue_full``
+is 1 while the fan queue holds 64 fans, its whole depth, and is taken straight
+from the queue's count. A fan is held from the edge that takes it on the fan
+link until it is read out of the queue towards edge setup. Past the queue, its
+output register, the three stages of edge setup and the walker hold at most
+one fan each. Once the banks have cleared after a core reset, ``fan_ready`` is
+0 exactly while ``queue_full`` is 1, so a read of 1 means that the unit is
+holding back the front end. After a core reset ``queue_full`` stays 0 until
+the banks have cleared, and a configuration reset leaves it alone. The
+counters are kept on ``clk`` and wrap modulo 2^32. The ``COMMIT`` copy takes
+effect at the ``cfg_clk`` edge that sends the write response's ``bvalid``. A
+pass whose start falls on that same edge takes the values from before the
+commit, so every pass sees a slot entirely before or entirely after a commit.
 
 ``FAN_STALL_COUNT`` came in release 1.1, added by a functional ECO on the
 routed top of release 1.0. A count that stays small means the unit was
@@ -457,9 +463,8 @@ Where the changes meet other requests, the outcome is this:
   any other edge. Answered OKAY, it copies the slot, and the pass takes the
   values from before the copy. Answered SLVERR, it copies nothing, and the
   pass takes the live slot as it was.
-* A ``STATUS`` read returns ``queue_full`` as it stood just before the edge
-  that takes the read address. A read taken at the edge where a fan fills the
-  queue returns 0, and one taken at the edge where a fan leaves a full queue
+* A ``STATUS`` read taken at the edge where a fan fills the queue returns
+  ``queue_full`` 0, and one taken at the edge where a fan leaves a full queue
   returns 1.
 * A ``COMMIT`` write in a core reset, or in the first cycle after either
   reset ends, is answered by its strobes as at any other time. A ``STATUS``
@@ -476,23 +481,33 @@ AXI4-Lite behaviour
 -------------------
 
 The slave takes one write and one read at a time. ``s_axi_awready`` and
-``s_axi_wready`` rise together, for one cycle, once both ``s_axi_awvalid``
-and ``s_axi_wvalid`` are 1 and no write response is waiting; ``bvalid``
-follows in the next cycle. ``s_axi_arready`` pulses once ``s_axi_arvalid``
-is 1 and no read response is waiting, and ``rvalid`` follows in the next
-cycle. A read and a write taken on the same edge to the same address are
-ordered read first: the read returns the value from before the write. Writes
-to one staging register from the bus are applied in order.
+``s_axi_wready`` are 1 together for one cycle after the first ``cfg_clk``
+edge at which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1 and
+``s_axi_bvalid`` is 0, and ``s_axi_bvalid`` follows in the next cycle.
+``s_axi_arready`` is 1 for one cycle after the first edge at which
+``s_axi_arvalid`` is 1 and ``s_axi_rvalid`` is 0, and ``s_axi_rvalid``
+follows in the next cycle. A write takes effect at the edge that takes it. A
+read and a write taken on the same edge to the same address are ordered read
+first: the read returns the value from before the write. Writes to one
+staging register from the bus are applied in order.
 
 Resets
 ------
 
 Both reset pins are asynchronous, active low, and each passes a two-stage
-synchronizer on its own clock, so a reset takes effect two to three rising
-edges after the pin falls and ends two to three edges after the pin rises.
-Everything else is reset synchronously, so both clocks must run while a
-reset is asserted, and each reset pin must stay low for at least 8 rising
-edges of its own clock. The layer pipe has no reset.
+synchronizer on its own clock. Everything behind the synchronizers is reset
+synchronously, so both clocks must run while a reset is asserted, and each
+reset pin must stay low for at least 8 rising edges of its own clock. The
+layer pipe has no reset.
+
+Counting the first rising edge of its clock that sees the pin low as edge 1,
+a reset is asserted from edge 2, or edge 3 when the synchronizer resolves
+late, and in the partitions one edge later. It ends the same way after the
+pin rises. ``fan_ready`` and the AXI4-Lite readies are 0 from the edge at
+which their reset is asserted. Every other register takes its reset value at
+the next edge, so ``pix_valid``, ``s_axi_bvalid``, ``s_axi_rvalid``, the
+counters and ``STATUS`` keep their old values for that one cycle, and a beat
+or response offered then may still be taken.
 
 .. list-table::
    :header-rows: 1
@@ -501,18 +516,20 @@ edges of its own clock. The layer pipe has no reset.
      - Effect
    * - ``rst_n``
      - The fan queue, edge setup, walker, banks, cover, counters and status
-       return to reset. ``fan_ready`` and ``pix_valid`` are 0 while the reset
-       is asserted and until the banks have cleared their 128 count words,
-       which takes 128 to 136 cycles after the reset ends. Beats in flight
-       are lost. Registers on ``cfg_clk`` keep their values, and the AXI4-Lite
-       port keeps working; counters read 0 while the core is in reset.
+       return to reset. ``fan_ready`` and ``pix_valid`` are 0 from the edges
+       given above until the banks have cleared their 128 count words, which
+       takes 128 to 136 cycles after the reset ends. Beats not taken before
+       ``pix_valid`` falls are lost. The counters read 0 from the edge after
+       the reset is asserted. Registers on ``cfg_clk`` keep their values, and
+       the AXI4-Lite port keeps working.
    * - ``cfg_rst_n``
-     - Staging and live paint slots return to 0, and ``s_axi_awready``,
-       ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-       ``s_axi_rvalid`` are 0 while the reset is asserted. A response that
-       was waiting is lost. A pass that has started keeps its paint. A pass
-       that starts while ``cfg_rst_n`` is asserted takes the reset values.
-       Fan and pixel traffic go on.
+     - Staging and live paint slots return to 0. ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` are 0 from the edge at which
+       the reset is asserted, and ``s_axi_bvalid`` and ``s_axi_rvalid`` from
+       the next edge, until the reset ends. A response not taken by then is
+       lost. A pass that has started keeps its paint. A pass that starts at
+       the edge where the slots return to 0 takes the old values, and one
+       that starts later takes the reset values. Fan and pixel traffic go on.
 
 The first access after a reset ends is served normally: a fan offered in the
 first cycle in which ``fan_ready`` is 1 is taken, and an AXI request offered

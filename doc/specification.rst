@@ -69,9 +69,9 @@ Fan word
 
 The fan word, its fields and the rasterisation rules are defined in *Sutri-PFU
 interface*, sections "Fan link" and "Rasterisation rules". Fill rule, paint
-slot and tile are taken from the fan that ends the path. The count delta is
-the winding sign alone, because edge setup orients each triangle so that
-its inside is positive.
+slot, tile and tag are taken from the fan that ends the path. The count
+delta is the winding sign alone, because edge setup orients each triangle so
+that its inside is positive.
 
 Fan coordinates are unsigned 12.4 fixed point, from 0 to 4095.9375 pixels.
 There is no sign bit, so a vertex cannot lie left of or above the canvas. A
@@ -105,9 +105,9 @@ which is tied at the top, because a hardened block is instantiated without
 parameters.
 
 A fan of zero area, or one whose box misses the tile, walks no block but
-still counts for its path. A path's box is the union of the boxes of its
-fans that walk blocks. When the fan with ``end`` has been walked, the walker
-walks that union again as a cover pass.
+still counts for its path. A path's box is the smallest block rectangle that
+holds the boxes of its fans that walk blocks. When the fan with ``end`` has
+been walked, the walker walks that rectangle again as a cover pass.
 
 Example
 ~~~~~~~
@@ -384,11 +384,11 @@ pipeline, the counters and the counts, and drops ``fan_ready`` and
 ``pix_valid``. The paint slots and the AXI4-Lite port keep working. A
 configuration reset returns the registers to their defaults and holds the
 AXI4-Lite ready signals low, while a pass that has already started keeps its
-paint. No port takes a transfer while the logic behind it is in reset. The
-layer pipe has no reset, no clock gate and no stall, because its bits belong
-to the display and mean nothing to us, so its traffic passes through both
-resets. The full outcome of each reset, and of an access in the first cycle
-after it, is given in *Sutri-PFU interface*, section "Resets".
+paint. No fan and no AXI4-Lite request is taken while the reset of its domain
+is asserted. The layer pipe has no reset, no clock gate and no stall, because
+its bits belong to the display and mean nothing to us, so its traffic passes
+through both resets. The full outcome of each reset, and of an access in the
+first cycle after it, is given in *Sutri-PFU interface*, section "Resets".
 
 Modes and scan
 --------------
