@@ -562,7 +562,7 @@ B_LPR := build/lp_ready
 LPR_SRC := $(B_LPR)/ready/src
 # The partitions' sources are named as release 2.1's build names them, so
 # that their linked folders are up to date here too and never rebuilt.
-IN_LPR = $(MAKE) B=$(B_LPR) GRADE=1100 DERIVATIVE=3x2_lp READY_BASE=gating CONSTRAINTS=$(LPR_SRC)/constraints \
+IN_LPR = $(MAKE) B=$(B_LPR) GRADE=1100 DERIVATIVE=3x2_lp READY_BASE=gating CONSTRAINTS=$(LPR_SRC)/constraints IMAGE_SUFFIX=_1100_3x2_ready \
     RTL_sutri_pfu="$(patsubst rtl/%,$(LPR_SRC)/rtl/%,$(RTL_sutri_pfu))" \
     RTL_sutri_bank="$(patsubst rtl/%,$(LP_RTL)/%,$(RTL_sutri_bank))" \
     PIN_SOURCES_sutri_bank="flow/lib/pin_copy.tcl $(B_1100)/sutri_bank/final.def"

@@ -64,7 +64,9 @@ doc/images/sutri_pfu_placed.png: $(B)/sutri_pfu/stamp/detail.sha flow/sutri_pfu/
 	  flow/sutri_pfu/image.tcl > $(B)/sutri_pfu/logs/image.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/image.log; exit 1; }
 	cp $(B)/sutri_pfu/placed.png $@
 
-doc/images/sutri_pfu$(GRADE_SUFFIX)_final.png: $(B)/sutri_pfu/stamp/final.sha flow/sutri_pfu/image.tcl | $(B)/sutri_pfu/final.odb
+# A build whose name is not its grade's and derivative's gives its own.
+IMAGE_SUFFIX ?= $(GRADE_SUFFIX)
+doc/images/sutri_pfu$(IMAGE_SUFFIX)_final.png: $(B)/sutri_pfu/stamp/final.sha flow/sutri_pfu/image.tcl | $(B)/sutri_pfu/final.odb
 	LEVEL=sutri_pfu STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	  flow/sutri_pfu/image.tcl > $(B)/sutri_pfu/logs/image_final.log 2>&1 || { tail -20 $(B)/sutri_pfu/logs/image_final.log; exit 1; }
 	cp $(B)/sutri_pfu/final.png $@
