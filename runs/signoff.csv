@@ -87,18 +87,18 @@ sutri_cover_1100,bench_cycles,16950
 sutri_cover_1100,bench_stencil_blocks_per_kcycle,1000
 sutri_cover_1100,bench_stencil_end_ns,6014
 sutri_cover_1100,bench_stencil_start_ns,1032
-sutri_cover_1100,cell_area_um2,3855.93
+sutri_cover_1100,cell_area_um2,3895.76
 sutri_cover_1100,core_area_um2,6841.64
 sutri_cover_1100,die_area_um2,7203.69
 sutri_cover_1100,excepted_endpoints,0
 sutri_cover_1100,exceptions,4
-sutri_cover_1100,hold_slack_ns,0.009521
+sutri_cover_1100,hold_slack_ns,0.009732
 sutri_cover_1100,period_ns,0.909
-sutri_cover_1100,power_mw,9.52463
-sutri_cover_1100,setup_slack_ns,0.03468
+sutri_cover_1100,power_mw,9.52282
+sutri_cover_1100,setup_slack_ns,0.042255
 sutri_cover_1100,synth_cells,21179
-sutri_cover_1100,timed_endpoints,19258
-sutri_cover_1100,wire_length_um,114158
+sutri_cover_1100,timed_endpoints,19322
+sutri_cover_1100,wire_length_um,113800
 sutri_cover_1100_3x2,bench_bank_lanes,32
 sutri_cover_1100_3x2,bench_cover_beats_per_kcycle,843
 sutri_cover_1100_3x2,bench_cover_end_ns,15353
@@ -207,6 +207,28 @@ sutri_pfu_1100_3x2_lp,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100_3x2_lp,synth_cells,18177
 sutri_pfu_1100_3x2_lp,timed_endpoints,24688
 sutri_pfu_1100_3x2_lp,wire_length_um,443287
+sutri_pfu_1100_3x2_ready,bench_bank_lanes,32
+sutri_pfu_1100_3x2_ready,bench_cover_beats_per_kcycle,843
+sutri_pfu_1100_3x2_ready,bench_cover_end_ns,15353
+sutri_pfu_1100_3x2_ready,bench_cover_start_ns,8733
+sutri_pfu_1100_3x2_ready,bench_cycles,16950
+sutri_pfu_1100_3x2_ready,bench_stencil_blocks_per_kcycle,1000
+sutri_pfu_1100_3x2_ready,bench_stencil_end_ns,6014
+sutri_pfu_1100_3x2_ready,bench_stencil_start_ns,1032
+sutri_pfu_1100_3x2_ready,cell_area_um2,4802.03
+sutri_pfu_1100_3x2_ready,core_area_um2,55985.6
+sutri_pfu_1100_3x2_ready,die_area_um2,57086.3
+sutri_pfu_1100_3x2_ready,excepted_endpoints,8
+sutri_pfu_1100_3x2_ready,exceptions,6
+sutri_pfu_1100_3x2_ready,hold_slack_ns,0.009776
+sutri_pfu_1100_3x2_ready,max_delays_ns,0.227
+sutri_pfu_1100_3x2_ready,period_ns,0.909
+sutri_pfu_1100_3x2_ready,power_mw,189.277
+sutri_pfu_1100_3x2_ready,setup_slack_ns,0.034127
+sutri_pfu_1100_3x2_ready,stencil_rate_at_32_lanes,1000
+sutri_pfu_1100_3x2_ready,synth_cells,18192
+sutri_pfu_1100_3x2_ready,timed_endpoints,24688
+sutri_pfu_1100_3x2_ready,wire_length_um,437879
 sutri_pfu_1100_metal,bench_bank_lanes,32
 sutri_pfu_1100_metal,bench_cover_beats_per_kcycle,843
 sutri_pfu_1100_metal,bench_cover_end_ns,15353
@@ -229,6 +251,28 @@ sutri_pfu_1100_metal,stencil_rate_at_32_lanes,1000
 sutri_pfu_1100_metal,synth_cells,18128
 sutri_pfu_1100_metal,timed_endpoints,24686
 sutri_pfu_1100_metal,wire_length_um,475390
+sutri_pfu_1100_ready,bench_bank_lanes,32
+sutri_pfu_1100_ready,bench_cover_beats_per_kcycle,843
+sutri_pfu_1100_ready,bench_cover_end_ns,15353
+sutri_pfu_1100_ready,bench_cover_start_ns,8733
+sutri_pfu_1100_ready,bench_cycles,16950
+sutri_pfu_1100_ready,bench_stencil_blocks_per_kcycle,1000
+sutri_pfu_1100_ready,bench_stencil_end_ns,6014
+sutri_pfu_1100_ready,bench_stencil_start_ns,1032
+sutri_pfu_1100_ready,cell_area_um2,5102.27
+sutri_pfu_1100_ready,core_area_um2,55918.3
+sutri_pfu_1100_ready,die_area_um2,57078.7
+sutri_pfu_1100_ready,excepted_endpoints,8
+sutri_pfu_1100_ready,exceptions,6
+sutri_pfu_1100_ready,hold_slack_ns,0.009194
+sutri_pfu_1100_ready,max_delays_ns,0.227
+sutri_pfu_1100_ready,period_ns,0.909
+sutri_pfu_1100_ready,power_mw,255.15
+sutri_pfu_1100_ready,setup_slack_ns,0.035701
+sutri_pfu_1100_ready,stencil_rate_at_32_lanes,1000
+sutri_pfu_1100_ready,synth_cells,18130
+sutri_pfu_1100_ready,timed_endpoints,24686
+sutri_pfu_1100_ready,wire_length_um,475554
 sutri_pfu_eco,bench_bank_lanes,32
 sutri_pfu_eco,bench_cover_beats_per_kcycle,844
 sutri_pfu_eco,bench_cover_end_ns,16872
