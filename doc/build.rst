@@ -9,9 +9,12 @@ committed. A grade or derivative builds in its own folder under it
 (``build/1100/``, ``build/3x2/``, ``build/lp/``), and a level that it
 reuses is linked from the build that made it.
 
-Note that ``make release`` now makes release 2.1, where it made release
-2.0 before, and ``make signoff`` now signs off releases 1.0, 1.1, 1.3, 2.0
-and 2.1 in one run. The README gives the times of its parts.
+``make release`` makes release 2.2, and ``make signoff`` signs off
+releases 1.0, 1.1, 1.3, 1.4, 2.0, 2.1 and 2.2 in one run. Releases 1.4 and
+2.2 read the flow constraints from their patched copy in
+``build/1100/ready/src/constraints/`` and
+``build/lp_ready/ready/src/constraints/`` (``CONSTRAINTS``), the other
+builds from ``constraints/``.
 
 Tests
 -----
@@ -46,6 +49,15 @@ Sign-off and releases
 
    * - Command
      - Does
+   * - ``make layouts-lpr``
+     - release 2.2 to GDS in ``build/lp_ready/``, its top laid out there and
+       release 2.1's gated bank and cover linked from ``build/lp/`` and
+       ``build/3x2/``
+   * - ``make in-lpr DO="..."``
+     - any target in release 2.2's build, after its patched copy is made
+   * - ``make ready-1100``
+     - release 1.4's metal change to GDS in ``build/1100/ready/``, on release
+       1.3's changed top
    * - ``make layouts-lp``
      - release 2.1 to GDS in ``build/lp/``, with the gated bank and the new
        top laid out there and release 2.0's cover linked from
@@ -54,16 +66,34 @@ Sign-off and releases
      - any target in release 2.1's build, after the gated copy of the RTL
        is made
    * - ``make signoff``
-     - every current release: ``make signoff-1000`` (1.0 and 1.1),
-       ``make signoff-1.3``, ``make signoff-2.0`` without the bank, which
-       1.3's part signed off, then ``make signoff-2.1`` without the cover,
-       which 2.0's part signed off. Each part also runs alone
+     - every release built on main: ``make signoff-1000`` (1.0 and 1.1),
+       ``make signoff-1.3``, ``make signoff-1.4`` without the partitions,
+       ``make signoff-2.0`` without the bank, which 1.3's part signed off,
+       then ``make signoff-2.1`` without the cover, which 2.0's part signed
+       off, and ``make signoff-2.2`` without the partitions. Each part also
+       runs alone
+   * - ``make signoff-2.2``
+     - the gated bank and the cover side by side, then release 2.2's top,
+       flat timing and the own checks (``SIGNOFF_PARTS=0`` leaves the
+       partitions out)
+   * - ``make signoff-1.4``
+     - the grade's bank and cover side by side, then release 1.4's changed
+       top, its flat timing and the own checks (``SIGNOFF_PARTS=0`` leaves
+       the partitions out)
    * - ``make signoff-2.1``
      - the gated bank and release 2.0's cover side by side, then the top,
        flat timing and the own checks (``SIGNOFF_COVER=0`` leaves the cover
        out)
    * - ``make release RUN=rNN``
-     - release 2.1, as ``make release-2.1``
+     - release 2.2, as ``make release-2.2``
+   * - ``make release-2.2 RUN=rNN``
+     - release 2.2, ``make signoff-2.2`` with release bars,
+       ``make handoff-2.2`` into ``build/lp_ready/handoff/`` and the timing
+       excerpts in ``runs/timing_excerpts_2_2.rst``
+   * - ``make release-1.4 RUN=rNN``
+     - release 1.4, ``make signoff-1.4`` with release bars,
+       ``make handoff-1.4`` into ``build/1100/handoff_1.4/`` and the timing
+       excerpts in ``runs/timing_excerpts_1_4.rst``
    * - ``make release-2.1 RUN=rNN``
      - release 2.1, ``make signoff-2.1`` with release bars,
        ``make handoff-2.1`` into ``build/lp/handoff/`` and the timing

@@ -477,6 +477,49 @@ compositor out, ``cmp_out_data[511:272]``, ``cmp_out_side``  east   M4, M6  1.16
 
 The supply pins are release 2.0's M9 stripes.
 
+Releases 1.4 and 2.2, ready pins in reset
+-----------------------------------------
+
+Releases 1.4 and 2.2 replace releases 1.3 and 2.1 in their slots. They
+hold ``fan_ready`` and the AXI4-Lite readies low from the edge at which
+their reset is asserted (*Sutri-PFU interface*, section "Resets"), and
+change nothing else that the ports show.
+
+* Release 1.4 is a metal-only change on release 1.3's changed top. Its
+  outline, pins, supply pins, cells and places are release 1.3's, and only
+  M1 to M5 and V1 to V4 change. The bank and the cover are release 1.3's,
+  with their views. The top's GDS, netlist, parasitics and timing views are
+  its own. ``make handoff-1.4`` delivers them in
+  ``build/1100/handoff_1.4/`` as ``flow/handoff_1.4.txt`` lists them.
+* Release 2.2's top is laid out again. Its outline and supply pins are
+  release 2.1's. Its signal pins keep their edges, and 1,269 of the 1,728
+  stand at other places (table below). The gated bank and the cover are
+  release 2.1's, with their views. ``make handoff-2.2`` delivers every view in
+  ``build/lp_ready/handoff/`` as ``flow/handoff_2.2.txt`` lists them.
+
+Pins of release 2.2, printed by ``scripts/pin_table.py`` from
+``build/lp_ready/sutri_pfu/final.def``. Against release 2.1, ``rst_n``
+(M5 at 133.740 um) and ``cfg_rst_n`` (M7 at 226.064 um) changed layer and
+place, the fan link ends at 162.192 um (163.020) and the south compositor
+inputs span 1.168 to 20.172 um (1.260 to 20.112):
+
+===========================================================  =====  ======  =========  =======  ====
+Interface                                                    Edge   Layers  From (um)  To (um)  Pins
+===========================================================  =====  ======  =========  =======  ====
+compositor in, ``cmp_in_data[271:0]``                        west   M4, M6  174.924    193.932  272
+fan link, ``fan_*``                                          west   M4, M6  101.484    162.192  130
+compositor in, ``cmp_in_data[511:272]``, ``cmp_in_side``     west   M4, M6  1.168      20.172   272
+scan, ``scan_*``, ``test_mode``                              north  M5, M7  1.164      75.280   106
+``clk``                                                      north  M7      127.760    127.760  1
+``rst_n``                                                    north  M7      133.264    133.264  1
+AXI4-Lite, ``s_axi_*``                                       north  M5, M7  181.548    237.516  112
+``cfg_clk``                                                  north  M7      209.552    209.552  1
+``cfg_rst_n``                                                north  M5      223.980    223.980  1
+compositor out, ``cmp_out_data[271:0]``                      east   M4, M6  177.552    193.932  272
+pixel link, ``pix_*``                                        east   M4, M6  42.636     152.464  290
+compositor out, ``cmp_out_data[511:272]``, ``cmp_out_side``  east   M4, M6  1.168      17.552   272
+===========================================================  =====  ======  =========  =======  ====
+
 Hand-off
 --------
 

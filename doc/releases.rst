@@ -223,6 +223,75 @@ The figures below are from run r16, and the limits are those of 1.0 GHz.
      - every listed view present
      - 45 of 45 files
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.1 GHz grade for the first chip's 2:1 slot, laid out
+again with spares at every level and lock-up latches in the top's scan
+chains, and one metal-only change on its routed top that answers a ``COMMIT``
+write without ``s_axi_wstrb[0]`` with SLVERR and shows a full fan queue in
+``STATUS`` bit 2 (*Sutri-PFU specification*, section "Release 1.3: spares and
+a metal-only change").
+
+Release 1.3 is signed off. It is built from commit ``a08c60e``, and on main
+``make release-1.3`` still makes it. Release 1.4 replaces it for the first
+chip with a second metal-only change on its changed top. One ``make
+release`` in a fresh clone of commit ``a08c60e`` (run r20) gave
+SIGNOFF PASS with ``--release`` at every level, the changed top
+``sutri_pfu_1100_metal`` included, and no item is open. Release 1.2 was
+signed off from commit ``0641624`` in run r16 and release 1.1 in run r14.
+
+Figures are from r20 unless a row names another run. Timing, power and drop
+that touch the register files rest on their typical-only model, derated by
+10%, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Target
+     - Limit
+     - Measured
+   * - ``clk`` setup at SS (0.909 ns), 5% OCV, extracted, hold at FF
+     - slack >= 0
+     - setup bank +35.2, cover +42.3, base and changed top +35.7 ps, hold +8.7, +9.7 and +9.2 ps
+   * - flat timing, changed top with partitions
+     - no failing path at SS and FF, none failing only flat
+     - setup +30.2 ps ``func``, +157.7 ps ``shift`` (SS), hold +9.0 ps (FF), 0 of 3,424 boundary paths
+   * - spares, utilization with them
+     - 2% of each level's cells, bank 54%, cover 58% (+-2)
+     - clusters of 14: bank 16, cover 32, top 40 (two strip repeaters), 1,904 spare cells, 53.65%, 57.41%
+   * - metal change
+     - 0 cells added, removed, moved, resized, <= 15 nets rerouted, masks as few as routing allows
+     - 0, 0, 0, 0 with 4 spares used, 13 nets, M1 to M5 and V1 to V4 changed, M6 to M9 and V5 to V8 kept
+   * - change's own paths, flow's extraction
+     - slack >= 0
+     - setup +101.0 ps (SS), hold +23.4 ps (FF) at the worst pin
+   * - slew, load, fanout of the changed top
+     - Liberty and SDC limits
+     - worst slew 0.1917 ns against 0.2 ns at ``spare_038_repeat/A`` (SS), 0.2675 ns at ``spare_015_ao22/B2`` without the repeater (r19)
+   * - function
+     - bench, mutants, coverage
+     - 11 runs pass, mutants 27 of 30 (19 of 20 control), lines 100%, branches 99.52% (CI)
+   * - rates, latency, bus, outlines, channels
+     - as at 1.0 GHz, channels <= 12 um
+     - 1000 blocks/kcycle, 843 beats/kcycle, 11 cycles (12 at 16 lanes), 3 cycles, 5,617.4 / 7,203.7 / 57,079 um2, all six channels 11.976 um
+   * - SLVT share
+     - <= 35%
+     - bank 16.5%, cover 13.2%, top 13.0%, all 14.5%
+   * - power at TT, busiest window
+     - estimate
+     - bank 52.20 mW each, cover 9.52 mW, unit 255.15 mW
+   * - static IR drop, VDD / VSS
+     - 1% partition, 2% top, 3% summed
+     - bank 0.628 / 0.640%, cover 0.406 / 0.419%, top 1.580 / 1.520%, bank plus top 2.209 / 2.161%, cover plus top 1.987 / 1.939%
+   * - scan and its hold cells
+     - chains <= 400 flops in one level and domain, hold fixed at its cause
+     - 52 chains, longest 390, all shift, 105 lock-up latches at the top, top hold cells 4,443 to 2,998 (scan inputs 282 to 89), bank 683 / 14, cover 966 / 45 (r17)
+   * - hand-off views
+     - every listed view present
+     - 45 of 45 files, the top's from the changed top
+
 Release 2.0
 -----------
 
@@ -312,3 +381,75 @@ Figures are from release run r26 unless a row names another run.
    * - hand-off views
      - every listed view present
      - 45 of 45 files (``make handoff-2.0``)
+
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's function and ports. Its register file ports
+are clocked only in the cycles that use them, the bank keeps its outline
+and pins, and the cover is reused as release 2.0 signed it off
+(*Sutri-PFU specification*, section "Release 2.1: register file clock
+gating").
+
+Every level of release 2.1 is signed off. It is built from commit
+``17389f5``, and on main ``make release-2.1`` still makes it. Release 2.2
+replaces it for the second chip with its top laid out again. Release run
+r32 (a fresh clone of ``17389f5``) gave SIGNOFF PASS with ``--release`` for the gated bank,
+the reused cover and the new top, and its flat timing, own checks and
+hand-off passed. One target of the plan is missed: the top's global route
+ends one track over capacity (below). Figures are from r32 unless a row
+names another run. Power, and timing and drop that touch the register
+files, rest on their typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Target
+     - Limit
+     - Measured
+   * - ``clk`` setup at SS (0.909 ns), hold at FF, 5% OCV, extracted, each level
+     - slack >= 0
+     - setup bank +43.4, cover +34.7, top +28.1 ps; hold +9.2, +7.75, +6.7 ps
+   * - flat timing with the partitions' parasitics
+     - no failing path at SS and FF, none failing only flat
+     - setup +21.9 ps ``func``, +173.7 ps ``shift`` (SS), hold +7.7 ps (FF), 0 of 3,424 boundary paths
+   * - the bank's budgets in the new top
+     - met unchanged, against release 2.0's
+     - flat slack at ``bc_`` / ``cov_`` / reset pins: setup +273.8 / +351.5 / +354.3, hold +98.5 / +59.2 / +55.8 ps
+   * - power of the gated bank at TT, stencil burst
+     - <= 47.0 mW
+     - 39.12 mW (2.0: 52.20), 33.83 mW in the cover section, 22.80 mW with no traffic (r31)
+   * - unit power at TT, each level at its busiest window
+     - <= 228.0 mW
+     - 189.30 mW (2.0: 253.10), top's own logic 23.08 mW (34.55)
+   * - bank row accesses skipped in the stencil burst
+     - estimate, about 40%
+     - 53.6% of bank 0's row slots (r31)
+   * - bank cells and utilization at the routed layout
+     - 54% (+-2), against release 2.0's
+     - 10,483 synthesized cells (9,738), 54.84% (53.65%), 17 clock gates (6)
+   * - die and outlines
+     - bank 92.88 x 60.48 um kept, top within the slot
+     - bank 92.88 x 60.48 um with release 1.3's pins, top 292.6 x 195.1 um
+   * - global route of the top
+     - no overflow
+     - missed: 0 tracks over before repair, 1 after, at bank 2's pin corner; detailed routing 0 violations (r30)
+   * - top hold cells, all and on input paths
+     - against release 2.0's 3,723
+     - 3,668 and 2,005 (2,389); an early first bus stage, 2,814 on 2.0's top, is not kept (r30)
+   * - SLVT share
+     - <= 35%
+     - bank 15.1%, cover 15.2%, top 11.8%, all 14.0%
+   * - static IR drop, VDD / VSS
+     - 1% partition, 2% top, 3% summed
+     - bank 0.496 / 0.469%, top 0.784 / 0.940%, bank plus top 1.280 / 1.409%
+   * - function
+     - locked bench at 32 and 16 lanes, added tests, mutants, coverage
+     - 11 released runs and ``test=rows`` pass at 32 and 16 lanes; access check passes, 15 of 15 targeted mutants killed; mutants 30 of 30 (bank), 26 of 30 (top); lines 100%, branches 99.52%
+   * - latency, fan taken to its first block leaving S2 in every bank
+     - <= 15 cycles
+     - 11 cycles (12 at 16 lanes), the late-first-write fan included
+   * - hand-off views
+     - every listed view present
+     - 45 of 45 files (``make handoff-2.1``)

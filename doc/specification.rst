@@ -385,7 +385,9 @@ pipeline, the counters and the counts, and drops ``fan_ready`` and
 configuration reset returns the registers to their defaults and holds the
 AXI4-Lite ready signals low, while a pass that has already started keeps its
 paint. No fan and no AXI4-Lite request is taken while the reset of its domain
-is asserted. The layer pipe has no reset, no clock gate and no stall, because
+is asserted. Each ready register clears only at the edge after its reset is
+asserted, so the top also gates each ready pin with that reset (releases 1.4
+and 2.2). The layer pipe has no reset, no clock gate and no stall, because
 its bits belong to the display and mean nothing to us, so its traffic passes
 through both resets. The full outcome of each reset, and of an access in the
 first cycle after it, is given in *Sutri-PFU interface*, section "Resets".
@@ -1188,3 +1190,57 @@ macros and three more for the forward register's rows, and the top 4 for
 the fan queue. The revision adds 745 cells to the bank's synthesis (9,738
 to 10,483) and takes its routed utilization from 53.7% to 54.8%, inside
 its 54% (+-2) and frozen outline (run r28).
+
+Releases 1.4 and 2.2: ready pins in reset
+-----------------------------------------
+
+Releases 1.0 to 2.1 drive ``fan_ready``, ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` straight from registers that clear
+one edge after their synchronized reset is asserted. For that one cycle a
+ready can be 1 while the logic behind it is in reset, and a transfer
+handshaken at the next edge is lost: an AXI4-Lite request gets no
+``bvalid`` or ``rvalid``, so the master waits for ever, and a fan is
+neither stored nor counted. Releases 1.4 and 2.2 hold each ready pin low
+while its reset is asserted, by an AND of the ready register and the
+synchronized reset of its domain at the top. Nothing else changes at the
+ports (*Sutri-PFU interface*, section "Resets"). Release 1.4 serves the
+first chip and release 2.2 the second, in place of releases 1.3 and 2.1.
+
+Both releases also correct the flow's multicycle from ``scan_en`` and
+``test_mode``. It counts periods of the capturing clock, and ten periods
+of ``cfg_clk`` let a ``cfg_clk`` register's setup fall 17.3 ns after the
+launch at the 1.1 GHz grade, against the 10 ns shift period that is its
+reason. The counts are now ten and nine for paths captured by ``clk`` and
+five and four for paths captured by ``cfg_clk``. Both sign-off modes hold
+the two inputs by case analysis, so this exception is the only timing
+that their nets get.
+
+The RTL change, the added tests and the constraint change are three
+patches in ``eco/ready/``, which make applies to a copy after each
+release's own patches (in ``build/1100/ready/src/`` and
+``build/lp_ready/ready/src/``). The released constraints stay as they are,
+because the released layouts depend on their text: with the corrected
+multicycle in place, global placement of the 1.0 and 1.1 GHz tops came out
+differently and their global route ended 6 and 5 tracks over capacity
+(run r33).
+
+Release 1.4 is a second metal-only change, made on release 1.3's changed
+top as release 1.3's change was made on its spared base. For each ready
+pin, ``flow/ready/gates.tcl`` takes the free ``AO22`` spare nearest the
+pin's port buffer and puts it in front of that buffer: one input of the
+first pair takes the buffer's old input net, the other the synchronized
+reset, and the second pair stays on the cluster's tie net. The reset is
+taken from the net of its buffer tree, in its own polarity, that reaches
+the gate first among those within 50 um of it, so that no long unbuffered
+branch breaks the slew limit. The changed nets are routed on M2 to M5 with
+every other wire held, and M6 to M9 and V5 to V8 stay as release 1.3 has
+them. The configuration ``sutri_pfu_1100_ready`` includes the grade's top
+limits, and its ``[frozen]`` table starts from release 1.3's changed top.
+Its goals were set from the patch before sign-off: no cell added, removed,
+moved or resized, and at most 16 nets rerouted, four for each gate.
+
+Release 2.2 synthesizes release 2.1's top again from its patched copy and
+lays it out on release 2.1's settings in ``build/lp_ready/``. The gated
+bank and the cover are release 2.1's, linked from ``build/lp/`` and
+``build/3x2/``. The configuration is ``sutri_pfu_1100_3x2_ready``, which
+includes release 2.1's top limits.

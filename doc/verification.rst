@@ -732,6 +732,59 @@ gate, ``s2_area < 0`` and a cover lane's colour sum bit).
 The burst skips 53% of its rows' accesses at 32 lanes, against the plan's
 estimate of about 40%, and the scenario mix 64%.
 
+Releases 1.4 and 2.2
+--------------------
+
+The ready gates of releases 1.4 and 2.2 are tested by
+``eco/ready/bench.patch``, which adds a sweep to the end of the released
+``core_reset`` and ``cfg_reset`` runs and changes no line of the bench, so
+the run lists stay at eleven (1.4) and twelve (2.2). ``make in-1100
+DO=ready-src`` and ``make in-lpr DO=ready-src`` apply it, with the RTL
+and constraint patches, after each release's own patches.
+
+* ``cfg_reset`` lets ``cfg_rst_n`` fall at 16 phases of the ``cfg_clk``
+  period, at odd sixteenths of the ``clk`` period so never on an edge, and
+  for each phase offers a write to a staging word and a read of ``ID`` at 8
+  offsets, from 3 cycles before the pin falls to 4 after, with the pin low
+  for 5 cycles (128 cases). Both requests must be answered OKAY, the read
+  must return ``ID``, and a read-back of the word must give the written
+  value if the write was taken after the reset and 0 if the reset cleared
+  it.
+* ``core_reset`` lets ``rst_n`` fall at 8 phases of ``clk`` and offers a
+  one-fan path at 8 offsets (64 cases). A fan not taken by edge 2 must be
+  taken once ``fan_ready`` rises after the reset, and ``FAN_COUNT`` must
+  then read 1, or 0 if the fan was taken before the reset and lost with it.
+* During both sweeps a monitor samples the pins at each rising edge and
+  fails an AXI4-Lite handshake at ``cfg_clk`` edge m, or a fan handshake at
+  ``clk`` edge m, when the pin was low at edge m-2, and an AXI4-Lite
+  handshake without ``bvalid`` or ``rvalid`` in the next cycle.
+
+Each sweep also fails unless the case of a request first offered between
+edges 1 and 2 (AXI4-Lite) or between edges 2 and 3 (fan) came up in every
+phase. On release 1.3's and 2.1's copies without the RTL patch both runs
+fail in both simulators, with the first messages ``fan taken at clk edge 3
+of a core reset, with the core in reset`` and ``AXI write taken at cfg_clk
+edge 3 of a configuration reset, with the registers in reset``, and only
+offset 1 fails in each phase. With the patch every run passes, on the RTL
+at 32 lanes in both simulators and, for release 2.2's copy, at 16 lanes.
+The two runs grow from 6,248 to about 17,200 cycles and from 2,884 to
+about 8,300, and all runs together from 1.3 s to 1.6 s in Verilator.
+
+``make check-test-inputs`` (``scripts/test_input_paths.tcl``) times the
+paths from ``scan_en`` and ``test_mode`` on a routed top under the flow
+constraints that its build read, with the flow's extraction. For each
+capturing clock it fails when the setup check falls more than ten ``clk``
+periods after the launch, when the hold check falls after the launching
+edge, or when either slack is negative. On release 1.3's spared top with
+the released constraints it fails on ``cfg_clk`` (capture 17,271 ps after
+the launch), and with the patched ones it passes. It runs in
+``checks-ready-1100`` and ``checks-lpr``.
+
+The wire check of a metal change (``flow/metal/wire_changes.py``) accepts
+a DEF whose groups list the same members in another order, which a
+database read from DEF writes, and still fails on one with a member
+dropped from a group.
+
 What is not checked
 -------------------
 
@@ -764,3 +817,8 @@ What is not checked
   one to four of each in a run.
 * The 16-lane bench (``tests/run_lanes16.sh``) copies the frozen RTL and
   bench, so release 1.3 is not run at 16 lanes.
+* The reset sweeps' monitor of handshakes in reset runs only during the
+  sweeps. The other tests drive the reset pins at rising edges, where the
+  bench and the synchronizer can see the pin change one edge apart.
+* A synchronizer that resolves late (a reset asserted from edge 3) cannot
+  happen in the zero-delay simulations, so only the edge-2 case is run.
