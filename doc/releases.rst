@@ -8,9 +8,12 @@ again with spare cells and makes one metal-only change on it
 (*Sutri-PFU specification*, section "Release 1.3: spares and a metal-only
 change"), and its spared base is now the grade's database. Release 2.0
 brought the grade to a second chip's 3:2 slot with release 1.3's bank, and
-release 2.1 replaces it there with the register files' clocks gated
+release 2.1 replaced it there with the register files' clocks gated
 (*Sutri-PFU specification*, section "Release 2.1: register file clock
-gating").
+gating"). Releases 1.4 and 2.2 replace releases 1.3 and 2.1 with the
+ready pins held low from the first cycle of a reset, release 1.4 by a
+second metal-only change (*Sutri-PFU specification*, section "Releases 1.4
+and 2.2: ready pins in reset"). Their tables are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,16 @@ gating").
      - 1.1 GHz
      - ``17389f5``
      - r32
+     - ``make release-2.1``, byte for byte (run r33)
+   * - 1.4
+     - 1.1 GHz
+     - ``cc376e9``
+     - r34
+     - ``make release-1.4``
+   * - 2.2
+     - 1.1 GHz
+     - ``cc376e9``
+     - r35
      - ``make release``
 
 Release 1.0

@@ -822,3 +822,6 @@ What is not checked
   bench and the synchronizer can see the pin change one edge apart.
 * A synchronizer that resolves late (a reset asserted from edge 3) cannot
   happen in the zero-delay simulations, so only the edge-2 case is run.
+* Sign-off's comparison of the top's RTL and netlist is not a full proof:
+  about 220 of some 17,300 compare points, the edge setup's wide outputs
+  among them, rest on 20,000 random cycles (runs r11, r34 and r35).

@@ -621,3 +621,83 @@ ran); area is the die.
      -
      -
      - ``r32_release_2_1.rst``
+   * - r33
+     - 1.0, 1.3, 2.0, 2.1
+     - layouts on a new machine, byte for byte
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r33_ready_changes.rst``
+   * - r33
+     - top, constraint in place (1.0 / 1.1 GHz)
+     - global route, stopped
+     -
+     -
+     -
+     - 6 / 5
+     -
+     -
+     - ``r33_ready_changes.rst``
+   * - r33
+     - top, release 1.4 change, first edits
+     - sign-off ``--only``, failed slew and port buffers
+     - +31.3
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 57,079
+     - ``r33_ready_changes.rst``
+   * - r33
+     - top, release 1.4 change
+     - routed change, sign-off with ``--record``
+     - +35.7
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 57,079
+     - ``r33_ready_changes.rst``
+   * - r33
+     - top, release 2.2, on the ungated bank by mistake
+     - routed
+     - +11.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 57,086
+     - ``r33_ready_changes.rst``
+   * - r33
+     - top, release 2.2
+     - routed, sign-off with ``--record``
+     - +34.1
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 57,086
+     - ``r33_ready_changes.rst``
+   * - r34
+     - release 1.4, every level
+     - ``make release-1.4`` in a fresh clone, sign-off with ``--release``
+     - +35.7
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 57,079
+     - ``r34_release_1_4.rst``
+   * - r35
+     - release 2.2, every level
+     - ``make release-2.2`` in a fresh clone, sign-off with ``--release``
+     - +34.1
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 57,086
+     - ``r35_release_2_2.rst``

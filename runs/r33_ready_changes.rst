@@ -13,9 +13,11 @@ working tree gave final DEF, netlist and SPEF digests equal to runs r14,
 r20, r26 and r32 (the 1.0 top ``c495ae9b6ee8``, the grade's spared top
 ``ae95cc466ec1``, release 1.3's changed top ``e2e63e2df8b7``, release 2.1's
 top ``15aa3b124449`` among them). After the flow read its constraints
-from ``constraints_dir`` and the metal change's rules became macros, the
-grade's levels, release 1.3's change and release 2.1's gated bank rebuilt
-to the same digests.
+from ``constraints_dir`` and the metal change's rules became macros,
+``make layouts eco``, the grade's levels, release 1.3's change and
+releases 2.0's and 2.1's levels, rebuilt on the final tree of this
+session, gave the same final DEF, netlist and SPEF digests again,
+release 1.1's ECO top (``c92bfe2b1910``) included.
 
 The constraint in place
 -----------------------
